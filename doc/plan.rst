@@ -1,0 +1,463 @@
+Pasodoble-SCA plan
+==================
+
+Pasodoble-SCA is one slice of the SRS covariance assembler of a massive-MIMO
+radio unit, which instantiates it eight times. A slice serves six users on five
+sounding subbands and keeps 30 contexts, each the 528-entry upper triangle of a
+32 x 32 complex covariance. It is built flat as one level, ``pasodoble_sca``, in
+ASAP7 at 1.125 GHz with OpenROAD-flow-scripts. What you see at the ports and
+registers is specified in *Pasodoble-SCA interface*. This document covers how
+the slice is built, floorplanned and clocked.
+
+Units
+-----
+
+Estimate vectors enter on the west edge and wait in the vector buffer. The issue
+unit reads one vector at a time and broadcasts it to the lanes. Each lane owns
+whole banks and updates its share of a context's words by read-modify-write.
+The coverage tracker watches hop completions and slot strobes and starts the
+export of a user once all five subbands are fresh. The export unit reads the
+user's five contexts from the banks, forwarding words that are still in a lane
+pipeline, and sends them out on the east edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 58
+
+   * - Unit
+     - Module
+     - Contents
+   * - Input unpacker
+     - ``sca_unpack``
+     - ``est_`` stream slave, four 192-bit beats into three 256-bit words, marker and format checks
+   * - Vector buffer
+     - ``sca_vector_buffer``
+     - One fakeram7_64x256 (63 words for 21 vectors) and a 21-entry marker FIFO in flops
+   * - Issue
+     - ``sca_issue``
+     - Commit, hold rules, capture of factor and windows, word-serial broadcast, entry counter
+   * - Lane (x LANES)
+     - ``sca_lane``
+     - Vector registers, operand select, complex multiply, decay, saturating add, word register, forward port
+   * - Bank (x 4)
+     - ``sca_bank``
+     - Four fakeram7_256x256 behind ``sca_sram_256x256`` and the slot arbitration
+   * - Coverage tracker
+     - ``sca_tracker``
+     - Context-valid flags, refresh flags, slot ages, trigger and trigger prediction
+   * - Export
+     - ``sca_export``
+     - Export sequencer, bank reads with forwarding, two crossing stages, output FIFO, ``cov_`` stream master
+   * - Registers
+     - ``sca_registers``
+     - Register file in the core clock domain
+   * - APB bridge
+     - ``sca_apb_bridge``
+     - APB slave in the APB domain and its request and acknowledge handshake into the core domain
+   * - Wrappers
+     - ``sca_sram_256x256``, ``sca_sram_64x256``, ``sca_clock_gate``, ``sca_sync``, ``sca_reset_sync``
+     - Macros, ICGx1, two-flop synchronizer, reset synchronizer
+
+LANES sets the size and is 4, or 2 if the first synthesis calls for it. A lane
+owns whole banks, so LANES must divide 4. With two lanes, lane l serves banks l
+and l+2. All 17 macros are present at either count. A vector takes 528/LANES
+issue cycles, so 132 with four lanes, and vectors issue back to back without a
+bubble because the next vector's words load into each lane while the current one
+issues.
+
+Arithmetic and memory layout
+----------------------------
+
+Entry n = (i, j) with i ≤ j, in row-major order of the upper triangle, holds a
+32-bit signed I and Q. A 256-bit word holds entries 4w to 4w+3, so a context is
+132 words. Word w of context c lives in bank w mod 4 at bank address
+33c + floor(w/4). Address bits [9:8] select one of the bank's four macros and
+bits [7:0] its row, so 990 of each bank's 1,024 rows are used.
+
+The lane computes h\ :sub:`i` · conj(h\ :sub:`j`) exactly, 25 bits for each of I
+and Q. The decay acc − (acc >>> k) is applied as the word is read from the bank,
+and the sum saturates to 32 bits. The factor k and the five windows are captured
+when the vector is committed, and k travels with the vector. Each lane walks a
+context from its highest word down to its lowest. A word is read once, its four
+entries are updated in four consecutive cycles, and it is written back once.
+From a last issue to the completed word register takes at most four cycles
+(operand select, two multiply stages, add and saturate).
+
+The banks are never initialized. The tracker keeps a valid flag for each
+context, which the core reset clears. The first vector into an invalid context
+starts from zero, and its last issue sets the flag. A vector committed while an
+earlier vector to the same invalid context is still issuing treats the context
+as valid.
+
+Bank slots
+----------
+
+Every macro is single-port. Each bank runs a four-cycle frame that is aligned
+across the banks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Slot
+     - Use
+   * - 0
+     - Lane read of the next word
+   * - 1
+     - Export read, one word from every bank at once
+   * - 2
+     - Lane write-back of the completed word
+   * - 3
+     - Export read, one word from every bank at once
+
+A lane needs one read and one write every four cycles, since it updates one
+entry a cycle. The export reads eight words every four cycles and sends four,
+so it has twice the read bandwidth it needs. Export and update never compete
+for a port. A word is in flight from its read in slot 0 to its write-back. Each
+export read compares its context and word with the words in flight in that lane
+and takes the pipeline's copy on a match, once the last entry has landed.
+Because the lanes walk downward and the export reads upward, the first words
+an export needs are the last ones the triggering vector updates.
+
+Scheduling
+----------
+
+The issue unit commits a vector (reads it from the buffer and captures its
+settings) a few cycles before its first issue, and the hold rules are applied
+at commit. A vector is predicted to trigger when it is hop_last and the other
+four contexts of its user are fresh against the captured windows. A context
+also counts as fresh when a hop_last vector committed ahead of this one, and
+still issuing, will refresh it. From the commit of a predicted vector of user u
+until its last issue, an export of u is pending.
+
+A vector is held at commit while an export of its user is pending or still has
+words to read. A predicted vector is also held while another export is pending
+or the export unit is busy. Ages only grow between refreshes and the windows
+are captured, so a vector that was not predicted can never trigger. Exports
+therefore never overlap, and no vector changes a word before its export has
+read it.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 28 40
+
+   * - Clock (SDC name)
+     - Port
+     - Period
+     - Use
+   * - ``core_clk``
+     - ``clk``
+     - 888.9 ps (1.125 GHz)
+     - Everything except the APB slave
+   * - ``apb_clk``
+     - ``apb_clk``
+     - 10 ns, asynchronous
+     - APB slave and its half of the bridge
+
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 and both
+clocks run at 10 ns. Capture is not a timed mode. Uncertainty is 27 ps for setup
+and 8 ps for hold in both modes, with a 5% OCV derate on cells and nets and 10%
+on the macros, whose Liberty has only a typical view.
+
+Each domain has its own reset. ``sca_reset_sync`` synchronizes both assertion
+and release to the domain's clock, and every other flop has a synchronous reset,
+because no ASAP7 scan flop has an asynchronous one. The core domain drops
+``est_tready`` and ``cov_tvalid`` one cycle before the logic behind them is
+reset. The minimum reset length of 40 ns covers four ``apb_clk`` cycles, which is
+enough for both synchronizers, that early cycle and the bridge handshake in
+either direction.
+
+Timing budgets
+--------------
+
+Each register-to-register stage has 888.9 ps, less 27 ps of setup uncertainty.
+The table takes a flop's clock-to-output as 70 ps and its setup as 40 ps (SDFHx1
+and DFFHQNx1, LVT, slow corner, from Liberty). The macros' clock-to-output is
+218 ps plus 10% (240 ps) and their setup is 50 ps. What is left is then divided
+by 1.05 for OCV. Port budgets count from the mean clock arrival at the
+registers, so insertion delay does not enter them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 15 15
+
+   * - Stage
+     - Fixed cost (ps)
+     - Left (ps)
+     - For logic and wire (ps)
+   * - Flop to flop (multiply stages, add and saturate, broadcast, crossing)
+     - 27 + 70 + 40
+     - 752
+     - 716
+   * - Macro to flop (bank read with decay, export read, buffer read)
+     - 27 + 240 + 40
+     - 582
+     - 554
+   * - Flop to macro (address, write data, enables)
+     - 27 + 70 + 50
+     - 742
+     - 706
+   * - ``est_`` and ``slot_strobe`` input to flop (355 ps outside)
+     - 355 + 27 + 40
+     - 467
+     - 445
+   * - Flop to ``est_tready`` (355 ps outside)
+     - 355 + 27 + 70
+     - 437
+     - 416
+   * - ``cov_tready`` input to flop (445 ps outside)
+     - 445 + 27 + 40
+     - 377
+     - 359
+   * - Flop to ``cov_`` outputs (445 ps outside)
+     - 445 + 27 + 70
+     - 347
+     - 330
+
+The bank read is the tightest internal stage. It carries the four-way macro
+select, the shift by k and a 32-bit subtract in 554 ps, which leaves room for
+the wire along the lane channel. The broadcast runs about 310 um from the buffer
+to the farthest lane in one flop-to-flop stage, and each of the two crossing
+stages runs about 150 um toward the east region. ``cov_tready`` goes
+straight into the output FIFO's first flop, and each ``cov_`` output leaves from
+a register in the east region. The decay-enable flop and the spare status flop
+keep at least 100 ps of setup slack for revision B.
+
+The export latency is counted from the trigger's last issue at edge T.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Edge
+     - Step
+   * - T
+     - Last issue of the triggering vector. The tracker's fresh flags are registered, so the trigger is known in this cycle.
+   * - T+1 to T+4
+     - Operand select, two multiply stages, add and saturate. Word 0 of the triggering context completes in lane 0.
+   * - T+5
+     - Forward capture. The export read of word 0 was issued in the first export slot and waited for the match.
+   * - T+6, T+7
+     - Two crossing stages along the central channel to the east region
+   * - T+8
+     - Output register, ``cov_tvalid`` high
+
+That is 8 cycles against the specification's 9, so one cycle is spare. The RTL
+checks the bound with an assertion on every export.
+
+Floorplan
+---------
+
+Utilization counts standard cells and macros over the core area, as the flow's
+``CORE_UTILIZATION`` does, and starts at 46% on the synthesized netlist. The
+outline is a rectangle of 1.6:1 with its long side east-west. Until the first
+synthesis the cell area is the estimate below, and the outline is recomputed
+from the synthesized area when it is known.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - Derivation
+     - Value
+   * - Bank macros
+     - 16 x 33.25 x 84 um
+     - 44,688 um²
+   * - Buffer macro
+     - 33.25 x 46.8 um
+     - 1,556 um²
+   * - Standard cells, estimate
+     - about 50,000 cells
+     - 9,000 um²
+   * - Standard cells, first synthesis (placeholder)
+     - synthesized netlist
+     - to be entered
+   * - Core area
+     - (44,688 + 1,556 + 9,000) / 0.46
+     - 120,096 um²
+   * - Core width
+     - √(120,096 x 1.6)
+     - 438.4 um
+   * - Core height
+     - √(120,096 / 1.6)
+     - 274.0 um
+
+The macros cover 38.5% of the core. Width and height are rounded to whole
+placement sites (0.054 um) and rows (0.27 um).
+
+The 16 bank macros stand in two rows of eight, flush with the north and south
+core edges, with their 84 um side running north-south. Each bank is a 2 x 2
+group whose two columns face each other across a lane channel, where the lane
+sits. Every macro pin is on one long edge (M4), so the west column is mirrored
+and both columns present their pins to the channel. Banks 0 to 3 run west to
+east with their backs abutting. The widths add up as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Region
+     - Width or height
+   * - Four banks, each 33.25 + 20 + 33.25 um
+     - 346.0 um
+   * - West region (buffer macro, unpacker, ``est_`` pins)
+     - 46.2 um
+   * - East region (export output stage, ``cov_`` pins)
+     - 46.2 um
+   * - Two macro rows
+     - 168.0 um
+   * - Central channel between the rows
+     - 106.0 um
+
+A lane channel of 20 um gives about 1,280 vertical tracks on M3, M5 and M7
+(36, 48 and 64 nm pitch), or about 1,150 after the power straps. At most about
+790 bank nets cross the channel beside either macro pair (two macros' read data,
+the shared write data, address and enables), which is about 70% of the tracks
+and leaves room for the lane's own wiring. At the 6 um that a reading of 46% as
+cell density would leave, the same nets would meet about 385 tracks.
+
+The central channel, 106 um high, carries the broadcast bus eastward, the export
+gather bus to the east edge, the tracker and the export sequencer. The vector
+buffer macro sits in the west region at the height of the central channel, with
+its pins facing east. The export output stage sits in the east region beside the
+``cov_`` pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - Edge
+     - Pins
+     - Placement
+   * - West
+     - ``est_`` (204) and ``slot_strobe``
+     - M4, spread over the whole edge
+   * - East
+     - ``cov_`` (266)
+     - M4, spread over the whole edge
+   * - South
+     - APB (81), clocks and resets (4), scan (17)
+     - M5, in the gaps of the south macro row
+
+The ``clk`` pin sits at the south mouth of bank 1's lane channel, about 176 um
+from the west core edge. The midpoint of the south edge is where banks 1 and 2
+abut, so a pin there would have to cross 84 um of macro. Signals route on M2 to
+M7.
+
+Power
+-----
+
+The rails are M1 and M2 followpins on every row. The mesh is on M8 (horizontal)
+and M9 (vertical), and the M9 straps are the block's supply pins. Via stacks
+join the mesh to the rails over the standard-cell regions. Over each macro, M5
+straps under the M9 straps cross the macro's 110 horizontal M4 supply stripes
+of each net and are stacked up to the mesh. Stacks over the lane channels are
+limited to the mesh crossings so that they block few signal tracks.
+
+The static drop is limited to 3% of the supply on each rail, 21 mV at 0.7 V.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Load
+     - Power
+     - Current at 0.7 V
+   * - 16 bank macros at 5 mW
+     - 80 mW
+     - 114 mA
+   * - Buffer macro
+     - 2 mW
+     - 3 mA
+   * - Standard cells (estimate until the workload run)
+     - 40 mW
+     - 57 mA
+   * - Total
+     - 122 mW
+     - 174 mA
+
+With VDD and VSS straps on M9 every 10.8 um per net, a macro's 7.1 mA reaches
+its M5 straps through about 50 stacks, and a 4-cut stack of about 9 ohm then
+drops about 1.3 mV. Cell current reaches the rails at every mesh crossing, so a
+rail carries current for at most 5.4 um, and at three times the average cell
+density the rail and its stack add under 2 mV. The rest of the 21 mV is left for
+the M8 mesh and for crowding in the lane channels. These figures are hand
+estimates, and the sign-off drop analysis replaces them. The platform gives M8
+and M9 no resistance, so the flow sets them from the extraction rules before its
+own drop report.
+
+Clock tree
+----------
+
+The core clock enters at the south mouth of bank 1's lane channel and runs a
+trunk north to the central channel. From there a spine along the central channel
+feeds each lane channel (84 um north and south into the macro rows), the west
+region and the east region. The tree is routed on M5 and M6 with BUFx12-class
+buffers, and the target insertion delay is about 300 ps with a clock-pin slew
+of at most 60 ps at the typical corner.
+
+Each macro clock pin (25 fF) gets a leaf buffer of its own, which is balanced
+with the lane flops on the same tree instead of a separate macro tree. The
+macros are disconnected from the clock net before clock tree synthesis and
+attached to their leaf buffers afterwards. Registers on port paths stay within
+30 ps of the mean arrival. Clock gates (ICGx1 with SE on ``scan_en``) gate the
+lane vector registers, the word registers and the export pipeline.
+
+The APB clock enters on the south edge and drives a small tree for the APB slave
+and its half of the bridge.
+
+Scan
+----
+
+Scan uses SDFHx1 flops, swapped in for the synthesized flops by an odb script and
+stitched by location. Chains 0 to 6 hold the core domain, about 1,430 flops each,
+and chain 7 the APB domain, so no chain crosses a clock domain. Synchronizer and
+reset-synchronizer flops are not scanned, and no chain ends on a synchronizer
+stage. In ``shift`` a chain of 1,430 flops loads in 14.3 us at 10 ns.
+
+Spare cells
+-----------
+
+Spare cells make up about 2% of the instances, about 1,000 cells at 50,000. They
+are placed in groups of one INVx1, NAND2x1, NOR2x1, AO22x1 and SDFHx1 (0.71 um²
+a group). The kit has no MUX2 cell, so the AO22x1 serves as a multiplexer with an
+inverter. About 200 groups are tiled on a grid of about 19 um over the
+standard-cell regions, with one row of groups along the middle of each lane
+channel, so every logic cell has each kind within 20 um (Manhattan). Designated
+groups sit beside the two revision B insertion points. Spare inputs are tied
+low. Spare flops are clocked from existing leaves of their domain's tree and are
+stitched into that domain's chains.
+
+Revision B design-in
+--------------------
+
+Revision A carries ``est_tuser[8]`` through the marker FIFO and down each lane's
+pipeline to ``u_lane*/repeat_q``, which is registered beside
+``u_lane*/decay_enable_q``. Revision B gates the D input of the decay-enable flop
+with the repeat bit (an INVx1 and a NOR2x1 a lane, eight gates at four lanes), so
+the added gate stays off the accumulate stage's critical path.
+
+Each lane registers its saturation event in ``u_lane*/saturation_q``, and
+``sca_registers`` registers their OR in ``saturation_any_q`` next to the
+status register. ``status_sat_q`` is a real register bit on the read path
+through the bridge, and in revision A it only follows the status clear.
+Revision B adds the OR with ``saturation_any_q`` to its D input from spare cells,
+so the bit becomes sticky and is cleared by the existing write of 1.
+
+These revision A flops have no load, so they carry keep attributes in the RTL
+and in synthesis, and ``check_hooks`` finds each one in the revision A netlist.
+Each change uses spare cells only, moves and resizes nothing, and leaves every
+layer below M1 as it is in revision A.
+
+Reference model
+---------------
+
+The Python model in ``model/`` follows the interface specification at the level
+of vectors, strobes and register writes. It commits and finishes vectors
+separately, so it checks the prediction and hold rules and reports a trigger
+that was not predicted as an error. ``model/make_cases.py`` writes the golden
+case that the testbench replays, and the model's own tests run with pytest.
