@@ -1,12 +1,23 @@
 -- APB bridge handshake
 
 const
+  -- core_clk edges between two apb_clk edges (10 ns against 888.9 ps)
   RATIO_MIN: 11;
   RATIO_MAX: 12;
+
+  -- core_clk edges in the 40 ns minimum of either reset
   RESET_HOLD: 45;
+
+  -- apb_clk edges after rst_n release from which accesses complete normally
   RELEASE_SETTLE: 4;
-  WAIT_LIMIT: 12;
+
+  -- apb_clk edges from the setup phase to the last PREADY low
+  WAIT_LIMIT: 9;
+
   TAG_COUNT: 4;
+
+  -- new access only once the last acknowledge is seen low, false only to show
+  -- the failure of the handshake without it
   WAIT_FOR_ACK_LOW: true;
 
 type
@@ -71,6 +82,7 @@ var
   -- APB side
   slave: SlaveState;
   request: boolean;
+  request_tag: Tag;
   access_data: Tag;
   pready: boolean;
   pslverr: boolean;
@@ -90,6 +102,7 @@ function referenced(t: Tag): boolean;
 begin
   return (!isundefined(current) & current = t)
        | (!isundefined(access_data) & access_data = t)
+       | (!isundefined(request_tag) & request_tag = t)
        | (!isundefined(request_stage_tag) & request_stage_tag = t)
        | (!isundefined(request_seen_tag) & request_seen_tag = t)
        | (!isundefined(acknowledge_tag) & acknowledge_tag = t)
@@ -106,11 +119,6 @@ begin
       undefine accesses[t];
     endif;
   endfor;
-end;
-
-function apb_in_reset(): boolean;
-begin
-  return apb_pin | apb_reset;
 end;
 
 -- Take one synchronizer edge. A stage that sees its input change may hold
@@ -132,6 +140,10 @@ begin
   return source != stage & !meta;
 end;
 
+-- Start in reset with every synchronizer flop at any value
+ruleset request_stage_start: boolean; request_seen_start: boolean;
+        acknowledge_stage_start: boolean; acknowledge_seen_start: boolean;
+        flag_stage_start: boolean; flag_seen_start: boolean do
 startstate "power-up"
 begin
   core_edges := 0;
@@ -147,24 +159,25 @@ begin
   apb_reset_stage := true;
   apb_reset := true;
   request_meta := false;
-  request_stage := false;
+  request_stage := request_stage_start;
   undefine request_stage_tag;
-  request_seen := false;
+  request_seen := request_seen_start;
   undefine request_seen_tag;
   seen_low := false;
   acknowledge := false;
   undefine acknowledge_tag;
   undefine read_data;
   acknowledge_meta := false;
-  acknowledge_stage := false;
+  acknowledge_stage := acknowledge_stage_start;
   undefine acknowledge_stage_tag;
-  acknowledge_seen := false;
+  acknowledge_seen := acknowledge_seen_start;
   undefine acknowledge_seen_tag;
   flag_meta := false;
-  flag_stage := false;
-  flag_seen := false;
+  flag_stage := flag_stage_start;
+  flag_seen := flag_seen_start;
   slave := SLAVE_IDLE;
   request := false;
+  undefine request_tag;
   undefine access_data;
   pready := false;
   pslverr := false;
@@ -175,6 +188,7 @@ begin
   undefine in_core_reset;
   undefine expect_okay;
   undefine accesses;
+end;
 end;
 
 -- Core clock edge
@@ -190,15 +204,18 @@ var
   was_tag: Tag;
 begin
   core_edges := core_edges + 1;
+
+  -- count the reset lengths
   if core_pin & core_hold < RESET_HOLD then
     core_hold := core_hold + 1;
   endif;
   if apb_pin & apb_hold < RESET_HOLD then
     apb_hold := apb_hold + 1;
   endif;
+
   was_reset := core_reset;
   was_request := request_seen;
-  if request_seen then
+  if request_seen & !isundefined(request_seen_tag) then
     was_tag := request_seen_tag;
   endif;
 
@@ -212,7 +229,7 @@ begin
   synchronize(request, hold_request, request_meta, request_stage, request_seen);
   if !hold_request then
     if request then
-      request_stage_tag := access_data;
+      request_stage_tag := request_tag;
     else
       undefine request_stage_tag;
     endif;
@@ -232,7 +249,7 @@ begin
       endif;
     endfor;
 
-  -- drop ack and arm on request low
+  -- drop the acknowledge and arm on a low request
   elsif !was_request then
     seen_low := true;
     acknowledge := false;
@@ -240,7 +257,8 @@ begin
 
   -- execute a request seen rising
   elsif seen_low & !acknowledge then
-    assert was_tag = access_data "access data changed under a request";
+    assert !isundefined(access_data) & !isundefined(was_tag) & was_tag = access_data
+           "access data changed under a request";
     assert !accesses[access_data].executed "access executed twice";
     assert accesses[access_data].status != ACCESS_CLOSED "stale access executed";
     accesses[access_data].executed := true;
@@ -275,13 +293,14 @@ begin
   core_edges := 0;
   was_reset := apb_reset;
   was_acknowledge := acknowledge_seen;
-  if acknowledge_seen then
+  if acknowledge_seen & !isundefined(acknowledge_seen_tag) then
     was_acknowledge_tag := acknowledge_seen_tag;
   endif;
   was_flag := flag_seen;
   was_phase := phase;
   was_ready := pready;
 
+  -- count apb_clk edges since rst_n was released
   if !isundefined(core_released) then
     if core_released + 1 >= RELEASE_SETTLE then
       undefine core_released;
@@ -367,6 +386,7 @@ begin
   if was_reset then
     slave := SLAVE_IDLE;
     request := false;
+    undefine request_tag;
     pready := false;
     pslverr := false;
     undefine prdata;
@@ -380,19 +400,23 @@ begin
         slave := SLAVE_WAIT;
         access_data := current;
         request := true;
+        request_tag := current;
       endif;
     endif;
   elsif slave = SLAVE_WAIT then
     if was_acknowledge then
-      assert was_acknowledge_tag = access_data "acknowledge of another access";
+      assert !isundefined(was_acknowledge_tag) & was_acknowledge_tag = access_data
+             "acknowledge of another access";
       slave := SLAVE_DONE;
       request := false;
+      undefine request_tag;
       pready := true;
       pslverr := false;
       prdata := read_data;
     elsif was_flag then
       slave := SLAVE_DONE;
       request := false;
+      undefine request_tag;
       pready := true;
       pslverr := true;
     endif;
@@ -458,3 +482,20 @@ begin
   apb_pin := false;
   undefine apb_hold;
 end;
+
+cover "access completes with PSLVERR"
+  phase = MASTER_ACCESS & pready & pslverr;
+
+cover "access completes normally"
+  phase = MASTER_ACCESS & pready & !pslverr;
+
+cover "access waits for the last acknowledge to drop"
+  slave = SLAVE_IDLE & phase != MASTER_IDLE & acknowledge_seen & !apb_reset & !flag_seen;
+
+cover "rst_n asserted under a request"
+  core_pin & request;
+
+cover "access executed after apb_rst_n dropped it"
+  exists t: Tag do
+    !isundefined(accesses[t].status) & accesses[t].status = ACCESS_DROPPED & accesses[t].executed
+  endexists;
