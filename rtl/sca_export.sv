@@ -1,0 +1,404 @@
+// Covariance export
+
+module sca_export #(
+  parameter int DEPTH = 7
+) (
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          port_rst_n,
+  input  logic          scan_en,
+
+  // Trigger from the tracker
+  input  logic          trigger,
+  input  logic [2:0]    trigger_user,
+  input  logic [2:0]    trigger_subband,
+
+  // Bank ports
+  input  logic          lane_port_busy,
+  output logic          export_slot_now,
+  output logic          export_slot_after,
+  output logic          export_read,
+  output logic          export_forward,
+  output logic [9:0]    export_address,
+  input  logic [1023:0] export_data,
+
+  // Export stream
+  output logic          cov_tvalid,
+  input  logic          cov_tready,
+  output logic [255:0]  cov_tdata,
+  output logic [6:0]    cov_tuser,
+  output logic          cov_tlast,
+
+  // State for the hold rules and the registers
+  output logic          export_reading,
+  output logic [2:0]    export_user,
+  output logic          export_busy,
+  output logic          event_export
+);
+
+  localparam int STORE = DEPTH - 1;
+
+  function automatic logic [9:0] context_base(logic [2:0] user, logic [2:0] subband);
+    logic [9:0] context_number;
+    context_number = 10'(user) * 10'd5 + 10'(subband);
+    return (context_number << 5) + context_number;
+  endfunction
+
+  // Subband of each position in the order: trigger first, then ascending
+  function automatic logic [2:0] order_subband(logic [2:0] position, logic [2:0] first);
+    if (position == 3'd0) begin
+      return first;
+    end
+    if (position - 3'd1 < first) begin
+      return position - 3'd1;
+    end
+    return position;
+  endfunction
+
+  // Sequencer state
+  logic       active_q;
+  logic       first_q;
+  logic [2:0] user_q;
+  logic [2:0] trigger_subband_q;
+  logic [2:0] position_q;
+  logic [2:0] subband_q;
+  logic [5:0] group_q;
+  logic [9:0] base_q;
+
+  // Read pipeline
+  logic       stage1_valid_q;
+  logic [2:0] stage1_user_q;
+  logic [2:0] stage1_subband_q;
+  logic [5:0] stage1_group_q;
+  logic       stage2_valid_q;
+  logic [2:0] stage2_user_q;
+  logic [2:0] stage2_subband_q;
+  logic [5:0] stage2_group_q;
+
+  // Gathered words, one in each bank
+  logic [2:0] gather_count_q;
+  logic [2:0] gather_user_q;
+  logic [2:0] gather_subband_q;
+  logic [5:0] gather_group_q;
+
+  // Output credits
+  logic [3:0] credit_q;
+
+  // Decide the next group: the first one is forwarded from the lanes
+  // without a read, the rest use free read slots
+  logic pipe_busy;
+  logic gather_drains;
+  logic issue_read;
+  logic issue_group;
+
+  assign pipe_busy     = stage1_valid_q || stage2_valid_q;
+  assign gather_drains = gather_count_q <= 3'd3 && credit_q >= 4'(gather_count_q);
+  assign issue_read    = active_q && !first_q && !pipe_busy && gather_drains && !lane_port_busy;
+  assign issue_group   = first_q || issue_read;
+
+  assign export_read    = issue_read;
+  assign export_forward = first_q;
+  assign export_address = base_q + 10'(group_q);
+
+  // Step through the groups and contexts
+  logic       last_group;
+  logic [2:0] next_position;
+  logic [2:0] next_subband;
+
+  assign last_group    = group_q == 6'd32;
+  assign next_position = position_q + 3'd1;
+  assign next_subband  = order_subband(next_position, trigger_subband_q);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active_q <= 1'b0;
+      first_q  <= 1'b0;
+    end else if (trigger) begin
+      active_q <= 1'b1;
+      first_q  <= 1'b1;
+    end else if (issue_group) begin
+      first_q <= 1'b0;
+      if (last_group && position_q == 3'd4) begin
+        active_q <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (trigger) begin
+      user_q            <= trigger_user;
+      trigger_subband_q <= trigger_subband;
+      position_q        <= 3'd0;
+      subband_q         <= trigger_subband;
+      group_q           <= 6'd0;
+      base_q            <= context_base(trigger_user, trigger_subband);
+    end else if (issue_group) begin
+      if (last_group) begin
+        position_q <= next_position;
+        subband_q  <= next_subband;
+        group_q    <= 6'd0;
+        base_q     <= context_base(user_q, next_subband);
+      end else begin
+        group_q <= group_q + 6'd1;
+      end
+    end
+  end
+
+  // Claim the slot four cycles after each group, so that lane reads and
+  // writes move out of the way and the groups follow without a gap
+  logic [3:0] group_history_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      group_history_q <= '0;
+    end else begin
+      group_history_q <= {group_history_q[2:0], issue_group};
+    end
+  end
+
+  assign export_slot_now   = active_q && group_history_q[3];
+  assign export_slot_after = active_q && group_history_q[2];
+
+  // Follow each group to the bank capture registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage1_valid_q <= 1'b0;
+      stage2_valid_q <= 1'b0;
+    end else begin
+      stage1_valid_q <= issue_group;
+      stage2_valid_q <= stage1_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage1_user_q    <= user_q;
+    stage1_subband_q <= subband_q;
+    stage1_group_q   <= group_q;
+    stage2_user_q    <= stage1_user_q;
+    stage2_subband_q <= stage1_subband_q;
+    stage2_group_q   <= stage1_group_q;
+  end
+
+  // Serialize the gathered group in bank order
+  logic       send;
+  logic [1:0] beat_bank;
+
+  assign send      = gather_count_q != 3'd0 && credit_q != 4'd0;
+  assign beat_bank = 2'(3'd4 - gather_count_q);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      gather_count_q <= 3'd0;
+    end else if (stage2_valid_q) begin
+      gather_count_q <= 3'd4;
+    end else if (send) begin
+      gather_count_q <= gather_count_q - 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage2_valid_q) begin
+      gather_user_q    <= stage2_user_q;
+      gather_subband_q <= stage2_subband_q;
+      gather_group_q   <= stage2_group_q;
+    end
+  end
+
+  // Cross to the east edge in two stages
+  logic         cross1_valid_q;
+  logic         cross1_clk;
+  logic [263:0] cross1_beat_q;
+  logic         cross2_valid_q;
+  logic         cross2_clk;
+  logic [263:0] cross2_beat_q;
+  logic [263:0] serial_beat;
+
+  assign serial_beat = {gather_group_q == 6'd32 && beat_bank == 2'd3,
+                        gather_group_q == 6'd0 && beat_bank == 2'd0,
+                        gather_subband_q,
+                        gather_user_q,
+                        export_data[256*int'(beat_bank) +: 256]};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cross1_valid_q <= 1'b0;
+      cross2_valid_q <= 1'b0;
+    end else begin
+      cross1_valid_q <= send;
+      cross2_valid_q <= cross1_valid_q;
+    end
+  end
+
+  sca_clock_gate u_cross1_gate (
+    .clk         (clk),
+    .enable      (send),
+    .test_enable (scan_en),
+    .gated_clk   (cross1_clk)
+  );
+
+  always_ff @(posedge cross1_clk) begin
+    cross1_beat_q <= serial_beat;
+  end
+
+  sca_clock_gate u_cross2_gate (
+    .clk         (clk),
+    .enable      (cross1_valid_q),
+    .test_enable (scan_en),
+    .gated_clk   (cross2_clk)
+  );
+
+  always_ff @(posedge cross2_clk) begin
+    cross2_beat_q <= cross1_beat_q;
+  end
+
+  // Output register, refilled from the FIFO or straight from the crossing
+  logic         out_valid_q;
+  logic         out_clk;
+  logic [255:0] out_beat_q;
+  logic         accept;
+  logic         out_free;
+  logic         fifo_empty;
+  logic         out_load;
+  logic         fifo_push;
+  logic         fifo_pop;
+  logic [2:0]   fifo_count_q;
+  logic [2:0]   write_pointer_q;
+  logic [2:0]   read_pointer_q;
+  logic [263:0] fifo_beat [STORE];
+
+  assign accept     = out_valid_q && cov_tready && port_rst_n;
+  assign out_free   = !out_valid_q || accept;
+  assign fifo_empty = fifo_count_q == 3'd0;
+  assign out_load   = out_free && (!fifo_empty || cross2_valid_q);
+  assign fifo_pop   = out_free && !fifo_empty;
+  assign fifo_push  = cross2_valid_q && !(out_free && fifo_empty);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid_q     <= 1'b0;
+      fifo_count_q    <= 3'd0;
+      write_pointer_q <= 3'd0;
+      read_pointer_q  <= 3'd0;
+    end else begin
+      if (out_free) begin
+        out_valid_q <= !fifo_empty || cross2_valid_q;
+      end
+      if (fifo_push && !fifo_pop) begin
+        fifo_count_q <= fifo_count_q + 3'd1;
+      end else if (fifo_pop && !fifo_push) begin
+        fifo_count_q <= fifo_count_q - 3'd1;
+      end
+      if (fifo_push) begin
+        write_pointer_q <= (write_pointer_q == 3'(STORE - 1)) ? 3'd0 : write_pointer_q + 3'd1;
+      end
+      if (fifo_pop) begin
+        read_pointer_q <= (read_pointer_q == 3'(STORE - 1)) ? 3'd0 : read_pointer_q + 3'd1;
+      end
+    end
+  end
+
+  for (genvar k = 0; k < STORE; k++) begin : g_fifo
+    logic         entry_clk;
+    logic [263:0] entry_q;
+
+    sca_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (fifo_push && write_pointer_q == 3'(k)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_q <= cross2_beat_q;
+    end
+
+    assign fifo_beat[k] = entry_q;
+  end
+
+  sca_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (out_load),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  logic [263:0] next_beat;
+
+  assign next_beat = fifo_empty ? cross2_beat_q : fifo_beat[read_pointer_q];
+
+  always_ff @(posedge out_clk) begin
+    out_beat_q <= next_beat[255:0];
+  end
+
+  // Keep the side-band outputs known from reset
+  logic [7:0] out_side_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_side_q <= '0;
+    end else if (out_load) begin
+      out_side_q <= next_beat[263:256];
+    end
+  end
+
+  assign cov_tvalid = out_valid_q && port_rst_n;
+  assign cov_tdata  = out_beat_q[255:0];
+  assign cov_tuser  = out_side_q[6:0];
+  assign cov_tlast  = out_side_q[7];
+
+  // Return a credit for every beat taken
+  logic accept_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      accept_q <= 1'b0;
+      credit_q <= 4'(DEPTH);
+    end else begin
+      accept_q <= accept;
+      credit_q <= credit_q - 4'(send) + 4'(accept_q);
+    end
+  end
+
+  // State for the hold rules and the registers
+  assign export_reading = trigger || active_q;
+  assign export_user    = trigger ? trigger_user : user_q;
+  assign export_busy    = trigger || active_q || pipe_busy || gather_count_q != 3'd0
+                       || credit_q != 4'(DEPTH);
+  assign event_export   = trigger;
+
+  // Checks
+  start_idle : assert property (@(posedge clk) disable iff (!rst_n)
+    !trigger || (!active_q && !pipe_busy && gather_count_q == 3'd0 && credit_q == 4'(DEPTH)));
+
+  gather_free : assert property (@(posedge clk) disable iff (!rst_n)
+    !stage2_valid_q || gather_count_q == 3'd0 || (gather_count_q == 3'd1 && send));
+
+  // Beat 0 of the triggering context must be on the port when the edge T+9
+  // samples it, T being the edge of the last issue. The count is 0 in the
+  // cycle after the trigger pulse, which is cycle T+2.
+  localparam int LATENCY_LIMIT = 9;
+
+  logic       first_beat_out;
+  logic       latency_active_q;
+  logic [3:0] latency_count_q;
+
+  assign first_beat_out = cov_tvalid && cov_tuser[6] && cov_tuser[5:3] == trigger_subband
+                       && cov_tuser[2:0] == trigger_user;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      latency_active_q <= 1'b0;
+      latency_count_q  <= 4'd0;
+    end else if (trigger) begin
+      latency_active_q <= 1'b1;
+      latency_count_q  <= 4'd0;
+    end else if (latency_active_q) begin
+      latency_active_q <= !first_beat_out;
+      latency_count_q  <= latency_count_q + 4'd1;
+    end
+  end
+
+  export_latency : assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n)
+    !latency_active_q || first_beat_out || latency_count_q < 4'(LATENCY_LIMIT - 3));
+
+endmodule
