@@ -24,7 +24,22 @@
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "apb_rst_n", "active": "low", "sync": false}],
-  "bench": null,
+  "bench": {"top": "pasodoble_sca_tb", "files": ["tb/pasodoble_sca_tb.sv"], "inc": ["tb"],
+    "data": ["tests/cases/golden_basic.txt"], "seconds": 4, "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=reset_core +seed=4",
+      "+test=reset_apb +seed=5",
+      "+test=reset_both +seed=6",
+      "+test=malformed +seed=7",
+      "+test=arith +seed=8 +verilator+rand+reset+2",
+      "+test=window +seed=9",
+      "+test=schedule +seed=10",
+      "+test=golden +seed=11",
+      "+test=registers +seed=12"
+    ]},
   "spec": "doc/interface.rst",
   "model": "model/pasodoble_model.py",
   "macros": ["fakeram7_256x256", "fakeram7_64x256"],

@@ -10,9 +10,10 @@ Once all five subbands of a user have been refreshed within their windows, the
 slice sends that user's five covariances on the ``cov_`` stream. You set the
 factors and windows through APB registers.
 
-Everything on this page is observable at the ports. The figures hold for
-``LANES = 4``. With ``LANES = 2`` only the issue cycles change, as stated
-under `Issue timing`_.
+Everything on this page is observable at the ports. The slice is built with
+two lanes (``LANES = 2``), which the first synthesis chose because it comes
+nearer the planned cell count. Only the issue cycles depend on the lane
+count, as stated under `Issue timing`_.
 
 Ports
 -----
@@ -280,10 +281,11 @@ another user also waits while an export is running, so exports never overlap.
 Issue timing
 ------------
 
-The slice issues one vector at a time, taking 528/LANES cycles for each (132
-with four lanes), with no gap between vectors. ISSUE_DELAY is 8 cycles. If the
-last beat of a vector transfers at rising edge *t* while the slice is idle, its
-first issue is at edge t + 8 and its last issue at edge t + 8 + 131. When the
+The slice issues one vector at a time, taking 528/LANES cycles for each (264
+with the two lanes built, 132 with four), with no gap between vectors.
+ISSUE_DELAY is 8 cycles. If the last beat of a vector transfers at rising edge
+*t* while the slice is idle, its first issue is at edge t + 8 and its last
+issue at edge t + 8 + 263 (t + 8 + 131 with four lanes). When the
 slice is busy, the first issue is at max(t + 8, L + 1), where L is the last issue
 of the vector ahead.
 

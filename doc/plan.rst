@@ -461,3 +461,165 @@ of vectors, strobes and register writes. It commits and finishes vectors
 separately, so it checks the prediction and hold rules and reports a trigger
 that was not predicted as an error. ``model/make_cases.py`` writes the golden
 case that the testbench replays, and the model's own tests run with pytest.
+
+Protocol models
+---------------
+
+Two Murphi models are checked with Rumur (apt package ``rumur``) before the
+RTL of the units they cover. ``make model`` generates each verifier, compiles
+it with ``-O2 -mcx16``, runs it on four threads and fails on a failed
+assertion or liveness property, on a cover that is never hit, or on a run
+longer than five minutes. ``make -C model/murphi model-counterexamples``
+switches off each rule below in turn and fails if the model still passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Run time
+     - Result
+   * - APB bridge handshake
+     - 2,413,549
+     - 9 s
+     - every property holds
+   * - Lane and bank pipeline
+     - 10,459,360
+     - 100 s
+     - every property holds
+
+APB bridge handshake
+~~~~~~~~~~~~~~~~~~~~
+
+The APB side raises ``req`` with the access held in its address and data
+register. The core side performs the access when it sees ``req`` high and has
+seen ``req`` low since its own reset, loads its read data register and raises
+``ack``. The APB side completes the access with ``apb_pready`` when it sees
+``ack`` and drops ``req``. The core side drops ``ack`` when it sees ``req``
+low. The APB side raises ``req`` for a new access only while its synchronized
+``ack`` is low, and keeps ``apb_pready`` low until then. The core-in-reset
+flag reaches the APB side through a synchronizer. When the APB side sees it,
+it completes the pending access, or a new one, with ``apb_pslverr`` = 1 and
+drops ``req``. A synchronized ``ack`` takes priority over the flag.
+
+The model runs 11 or 12 ``clk`` edges between two ``apb_clk`` edges. Every
+synchronizer is two flops whose first flop may take a changed input one edge
+late. Either reset can be asserted at any point, alone or with the other, and
+is held at least 45 ``clk`` cycles (40 ns). The model starts in reset with
+every synchronizer flop at any value. Each access carries an identity and is
+checked both as a read and as a write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Meaning
+   * - No double execution
+     - the core performs an access at most once
+   * - No stale execution
+     - the core performs no access that the APB side has completed, nor one
+       dropped by ``apb_rst_n`` after that reset has ended
+   * - Qualified data
+     - the core sees the address and data of the access that raised ``req``,
+       and the APB side completes an access only on that access's ``ack``
+   * - Read data
+     - an access completed with ``apb_pslverr`` = 0 was performed and returns
+       its own read data
+   * - Error has no effect
+     - an access completed with ``apb_pslverr`` = 1 leaves no effect behind
+   * - Access under ``rst_n``
+     - an access that starts and ends while ``rst_n`` is low gets
+       ``apb_pslverr`` = 1
+   * - After ``rst_n``
+     - an access whose setup phase is at the fourth ``apb_clk`` rising edge
+       after ``rst_n`` rises, or later, completes with ``apb_pslverr`` = 0
+   * - Completion
+     - ``apb_pready`` rises after at most 8 wait states (6 when neither reset
+       is asserted)
+
+Without the wait for a low ``ack`` the model fails on back-to-back accesses.
+The bridge completes access A and drops ``req``, the master starts B at the
+next edge while the first ``ack`` synchronizer flop resolves one edge late,
+and one edge later the bridge takes A's ``ack`` as B's. If ``rst_n`` falls
+before the core sees B's request, B completes with ``apb_pslverr`` = 0 and A's
+read data and is never performed. The RTL bridge starts a request only while
+its synchronized acknowledge is low.
+
+The model also shows why the other rules are needed. Without the seen-low
+rule, or if the read data register or a synchronizer has a reset, an access
+executes twice or returns wrong data. With ``rst_n`` held for 38 ``clk``
+cycles instead of 45, an access that completed with ``apb_pslverr`` = 1 takes
+effect, so the 40 ns minimum has a margin of six ``clk`` cycles.
+``apb_rst_n`` keeps the handshake correct down to 26 cycles.
+
+The model leaves out the register decode (``apb_pslverr`` for unmapped
+offsets travels with ``ack`` like read data), data widths, scan shift, other
+clock ratios and metastability that lasts longer than one edge.
+
+Lane and bank pipeline
+~~~~~~~~~~~~~~~~~~~~~~
+
+The model follows lane 0 and bank 0 with four lanes, because bank 0 holds
+word 0, which the lane updates last and the export reads first. It has two
+users and two subbands, and each context has three words in this bank. Three
+words is the smallest size at which the next vector's update read of a word
+comes after the write-back of that word. At full size the two come 33 frames
+apart. A stored word is kept as its difference from the number of its
+context's vectors that have had their last issue, so the model checks which
+vectors a word holds and not its arithmetic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle (word read in cycle I)
+     - Event
+   * - I (slot 0)
+     - update read of the word, and the first entry's issue
+   * - I to I+3
+     - the four entries issue
+   * - I+7
+     - the last entry has landed in the word register
+   * - I+10 (slot 2)
+     - write-back
+
+An export read in slot 1 or 3 compares its context and word with the lane's
+words in flight. It takes the word read one frame earlier in slot 3, or the
+word read two frames earlier in slot 1. It waits on a match that has not
+landed and reads the bank otherwise. A read reaches ``cov_tvalid`` four
+cycles later, after the forward capture, two crossing stages and the output
+register. The triggering vector's word 0 lands in cycle T+4, which is slot 3,
+so the first beat is valid in cycle T+8. The next vector is committed in slot
+0 of the issuing vector's last frame and issues from the next frame. Its
+prediction counts the refresh that the vector ahead will make, and its
+context counts as valid if the vector ahead goes to the same context. The
+read pipeline and the output FIFO together hold two export reads, which keeps
+one beat in every cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule switched off
+     - Result
+   * - Hold while an export of the user is pending
+     - the user's next vector enters its export
+   * - Hold while that export has words to read
+     - a vector arriving after the trigger enters the export
+   * - Hold a predicted vector while another export is pending
+     - two users triggering back to back overlap their exports
+   * - Hold a predicted vector while the export unit is busy
+     - a trigger finds the previous export still draining behind a low
+       ``cov_tready``
+   * - Prediction counts the refresh of the vector ahead
+     - a vector that was not predicted triggers, and the vector behind it
+       enters the export
+   * - Valid flag counts the vector ahead
+     - the second of two vectors to a context that has just been reset starts
+       from zero
+   * - Forwarding
+     - waiting for the write-back puts the first beat 12 cycles after the
+       last issue
+
+The model leaves out resets, decay and the repeat bit, hop_first, the input
+stream, register writes, two lanes, the export reads of the other banks (they
+have the same timing) and partial words. Forwarding a word before its last
+entry lands is covered by the testbench's data comparison, not by the model.

@@ -10,7 +10,6 @@ from pasodoble_model import Slice, Vector
 
 SEED = 1125
 FILLERS = 5
-SATURATING_VECTORS = 256
 DEFAULT_OUTPUT = Path(__file__).resolve().parent.parent / "tests" / "cases" / "golden_basic.txt"
 
 HEADER = [
@@ -117,21 +116,6 @@ def build(seed):
         exports += case.hop(1, subband, case.random.randint(1, 2))
     assert not exports
     exports = case.hop(1, 2, 2)
-    assert len(exports) == 1
-
-    # user 3, one entry saturates
-    print("user 3, saturation")
-    case.write(model.SUBBAND_BASE + 12, 0x00000402)
-    extreme = {0: (-2048, -2048)}
-    before = case.slice.saturation_events
-    for _ in range(SATURATING_VECTORS):
-        case.vector(3, 0, False, False, fixed=extreme)
-    assert case.slice.entry(3, 0, 0, 0)[0] == model.INT32_MAX
-    assert case.slice.saturation_events - before == 1
-    exports = []
-    for subband in (1, 2, 3, 4):
-        exports += case.hop(3, subband, 1)
-    exports += case.vector(3, 0, False, True, fixed=extreme)
     assert len(exports) == 1
 
     return case

@@ -1,0 +1,888 @@
+// Pasodoble-SCA testbench runs
+
+  // One vector, then wait until it has issued
+  task automatic send_and_wait(input int user, input int subband, input bit first, input bit last, output int vector);
+    vector = push_vector(user, subband, first, last, pick(4) == 0, 1500);
+    wait_accepted(vector);
+    wait_cycle(vector_issue_last[vector % VECTOR_RING] + 16);
+  endtask
+
+  task automatic refresh(int user, int subband);
+    int vector;
+    send_and_wait(user, subband, 1'b1, 1'b1, vector);
+  endtask
+
+  // Guard on the scenario itself, so that a test cannot pass without exercising its case
+  task automatic expect_trigger(int vector, bit triggers, string scenario);
+    while (vectors_processed <= vector) @(negedge clk);
+    `CHECK(vector_trigger[vector % VECTOR_RING] == triggers,
+           ("bench scenario '%s': vector %0d %s", scenario, vector, triggers ? "did not complete its user" : "completed its user"))
+  endtask
+
+  task automatic expect_certain(int vector, string scenario);
+    while (vectors_processed <= vector) @(negedge clk);
+    `CHECK(vector_certain[vector % VECTOR_RING], ("bench scenario '%s': vector %0d may have waited", scenario, vector))
+  endtask
+
+  task automatic finish_run();
+    quiesce();
+    ready_mode = READY_ALWAYS;
+    check_registers_idle();
+    if (failed) return;
+    $display("summary: %0d checks, %0d vectors, %0d exports, %0d export beats compared, %0d cycles",
+             checks, vectors_accepted, exports_seen, beats_compared, cycle);
+    $display("summary: %0d export latencies measured, worst %0d cycles, %0d bounded after a wait",
+             latency_checked, latency_worst, latency_unchecked);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // Workload: rounds of six users back to back with strobes in mid-traffic
+  task automatic test_workload();
+    int blocks = 9;
+    int first_measured = vectors_pushed + 30;
+    int last_vector;
+    int span;
+    int vector_cycles;
+    note("workload: nine user rounds of two- and three-vector hops, no input gaps");
+    timed_stimulus = 1'b1;
+    ready_mode = READY_ALWAYS;
+    est_gap_percent = 0;
+    for (int s = 0; s < SUBBANDS; s++) write_subband(s, 3 + pick(3), 6);
+    for (int b = 0; b < blocks; b++) push_round(b % USERS, 2, 3, 1400);
+    last_vector = vectors_pushed - 1;
+    while (vectors_accepted <= last_vector) begin
+      wait_cycles(700 + pick(300));
+      send_strobes(1);
+      note($sformatf("workload: %0d of %0d vectors accepted, %0d exports done", vectors_accepted, last_vector + 1, exports_done));
+    end
+    quiesce();
+    span = last_vector - first_measured;
+    vector_cycles = (vector_accept[last_vector % VECTOR_RING] - vector_accept[first_measured % VECTOR_RING] + span / 2) / span;
+    `CHECK(vector_cycles == ISSUE_CYCLES, ("sustained rate %0d cycles a vector, %0d with no gap between vectors", vector_cycles, ISSUE_CYCLES))
+    `CHECK(latency_checked >= blocks - 1, ("only %0d export latencies could be measured", latency_checked))
+    $display("FIGURE vector_cycles %0d", vector_cycles);
+    $display("FIGURE export_latency %0d", latency_worst);
+  endtask
+
+  // Random traffic against the model
+  task automatic test_random();
+    int rounds = 12;
+    note("random: interleaved rounds of a few users, input gaps, cov_tready patterns, idle-time strobes and writes");
+    for (int round = 0; round < rounds; round++) begin
+      int hop_user [$];
+      int hop_subband [$];
+      int user_count = 1 + pick(3);
+      int pushed = 0;
+      bit mid_write = pick(3) == 0;
+      quiesce();
+      if (pick(3) == 0) send_strobes(1 + pick(3), pick(2));
+      if (pick(4) == 0) write_subband(pick(SUBBANDS), pick(16), random_window());
+      if (pick(5) == 0) check_status_and_clear();
+
+      // Hops of each user over all five subbands and a few more, merged in random order
+      for (int k = 0; k < user_count; k++) begin
+        int user = pick(USERS);
+        int extra = pick(3);
+        int order [SUBBANDS];
+        for (int s = 0; s < SUBBANDS; s++) order[s] = s;
+        for (int s = SUBBANDS - 1; s > 0; s--) begin
+          int other = pick(s + 1);
+          int keep = order[s];
+          order[s] = order[other];
+          order[other] = keep;
+        end
+        for (int h = 0; h < SUBBANDS + extra; h++) begin
+          int position = hop_user.size() == 0 ? 0 : pick(hop_user.size() + 1);
+          hop_user.insert(position, user);
+          hop_subband.insert(position, h < SUBBANDS ? order[h] : pick(SUBBANDS));
+        end
+      end
+
+      est_gap_percent = pick(2) == 0 ? 0 : 10 + pick(40);
+      ready_mode = pick(3);
+      ready_percent = 40 + pick(60);
+      foreach (hop_user[h]) begin
+        int length = 1 + pick(3);
+        if (pushed > 0 && pick(10) == 0) push_malformed(pick(8), hop_user[h], hop_subband[h]);
+        for (int k = 0; k < length; k++) begin
+          int vector = push_vector(hop_user[h], hop_subband[h], k == 0, k == length - 1, pick(4) == 0, 900);
+          // Change the factor and windows while the first vector issues
+          if (pushed == 0 && mid_write) begin
+            wait_accepted(vector);
+            wait_cycle(vector_issue_first[vector % VECTOR_RING] + 2);
+            write_subband(hop_subband[h], pick(16), random_window());
+          end
+          pushed++;
+        end
+      end
+
+      // Hold the export stream for a while if one is running
+      if (pick(4) == 0) begin
+        wait_cycles(100 + pick(1500));
+        if (export_presenting) begin
+          ready_mode = READY_HOLD;
+          wait_cycles(100 + pick(600));
+          ready_mode = READY_BURSTY;
+        end
+      end
+      note($sformatf("random: round %0d, %0d vectors from %0d users, %0d exports so far", round, pushed, user_count, exports_created));
+    end
+  endtask
+
+  // Core reset alone at the minimum length
+  task automatic test_reset_core();
+    int vector;
+    int beats_before;
+    ready_mode = READY_ALWAYS;
+    note("reset_core: three users completed, non-default factor and window");
+    for (int u = 0; u < 3; u++) push_round(u, 1, 2, 1500);
+    quiesce();
+    write_subband(2, 7, 9);
+
+    note("reset_core: core reset in mid-input");
+    est_gap_percent = 60;
+    beats_before = beats_accepted;
+    vector = push_vector(3, 1, 1'b1, 1'b1, 1'b0, 1500);
+    while (beats_accepted < beats_before + 2) @(negedge clk);
+    core_reset_pulse(RESET_MINIMUM_NS, 1'b1, 3, 2);
+    est_gap_percent = 0;
+    quiesce();
+    check_registers_idle();
+    push_round(0, 1, 2, 1500);
+    push_round(3, 1, 1, 1500);
+    quiesce();
+
+    note("reset_core: core reset in mid-vector");
+    push_round(1, 1, 1, 1500);
+    quiesce();
+    vector = push_vector(1, 2, 1'b0, 1'b1, 1'b0, 1500);
+    wait_accepted(vector);
+    wait_cycle(vector_issue_first[vector % VECTOR_RING] + 20 + pick(90));
+    core_reset_pulse(RESET_MINIMUM_NS, 1'b1, 1, 2);
+    quiesce();
+    push_round(1, 1, 2, 1500);
+    quiesce();
+
+    note("reset_core: core reset in mid-export with cov_tready low at beat 68");
+    push_round(2, 1, 1, 1500);
+    wait_export_beat(68);
+    ready_mode = READY_HOLD;
+    wait_cycles(3 + pick(8));
+    core_reset_pulse(RESET_MINIMUM_NS, 1'b1, 2, 0);
+    ready_mode = READY_ALWAYS;
+    quiesce();
+    push_round(2, 1, 2, 1500);
+    quiesce();
+
+    note("reset_core: core reset in the second context of an export");
+    push_round(4, 1, 1, 1500);
+    wait_export_beat(WORDS + 30 + pick(80));
+    core_reset_pulse(RESET_MINIMUM_NS, 1'b1, 4, 3);
+    quiesce();
+    push_round(4, 1, 2, 1500);
+    push_round(5, 1, 2, 1500);
+  endtask
+
+  // APB reset alone: in traffic, and swept over a transfer
+  task automatic test_reset_apb();
+    int outcome_count [3];
+    logic [31:0] data;
+    logic [31:0] again;
+    bit error;
+    bit completed;
+    realtime setup_time;
+    note("reset_apb: APB resets during traffic and exports");
+    for (int s = 0; s < SUBBANDS; s++) write_subband(s, 2 + pick(6), 5 + pick(4));
+    ready_mode = READY_BURSTY;
+    for (int u = 0; u < USERS; u++) push_round(u, 1, 2, 1200);
+    for (int k = 0; k < 4; k++) begin
+      wait_cycles(300 + pick(900));
+      fork
+        begin
+          logic [31:0] value;
+          bit abandoned_error;
+          bit abandoned_done;
+          realtime abandoned_setup;
+          apb_transfer(1'b0, ADDR_ID, 32'h0, 1'b0, value, abandoned_error, abandoned_done, abandoned_setup);
+          if (abandoned_done) `CHECK(!abandoned_error && value == ID_VALUE, ("ID read around an APB reset gave %h", value))
+        end
+      join_none
+      #(pick(3000) / 100.0);
+      apb_reset_pulse(RESET_MINIMUM_NS);
+      apb_transfer(1'b0, ADDR_ID, 32'h0, 1'b1, data, error, completed, setup_time);
+      `CHECK(completed && !error && data == ID_VALUE,
+             ("ID read in the first cycle after the APB reset: done %b, apb_pslverr %b, data %h", completed, error, data))
+    end
+    quiesce();
+    check_registers_idle();
+    ready_mode = READY_ALWAYS;
+
+    // Steps shorter than a core clock period, so that the reset lands in every cycle of the crossing
+    note("reset_apb: reset start swept over a register write and the crossing");
+    outcome_count = '{0, 0, 0};
+    for (int step = 0; step < 110; step++) begin
+      int subband = step % SUBBANDS;
+      logic [11:0] address = ADDR_SUBBAND + 12'(4 * subband);
+      logic [31:0] previous = model_register(address);
+      logic [31:0] value = {16'h0, 8'(pick(256)), 4'h0, 4'(pick(16))};
+      bit is_read = step % 7 == 3;
+      bit write_error;
+      bit write_done;
+      logic [31:0] ignored;
+      if (value == previous) value = value ^ 32'h0000_0100;
+      @(posedge apb_clk);
+      #1;
+      fork
+        apb_transfer(!is_read, is_read ? ADDR_VECTOR_COUNT : address, value, 1'b1, ignored, write_error, write_done, setup_time);
+        begin
+          #(step * 0.61);
+          apb_reset_pulse(RESET_MINIMUM_NS);
+        end
+      join
+      apb_transfer(1'b0, address, 32'h0, 1'b1, data, error, completed, setup_time);
+      `CHECK(completed && !error, ("read in the first cycle after the APB reset (step %0d): done %b, apb_pslverr %b", step, completed, error))
+      if (!is_read && write_done) begin
+        `CHECK(!write_error && data == value, ("write completed before the APB reset (step %0d) reads back %h, written %h", step, data, value))
+        outcome_count[0]++;
+      end else if (!is_read) begin
+        `CHECK(data == previous || data == value, ("abandoned write (step %0d): reads %h, previous %h, written %h", step, data, previous, value))
+        outcome_count[data == value ? 1 : 2]++;
+      end else begin
+        `CHECK(data == previous, ("read abandoned by the APB reset (step %0d) changed 0x%03h to %h", step, address, data))
+      end
+      repeat (8) @(posedge apb_clk);
+      apb_transfer(1'b0, address, 32'h0, 1'b0, again, error, completed, setup_time);
+      `CHECK(completed && !error && again == data, ("register 0x%03h changed from %h to %h after the APB reset (step %0d)", address, data, again, step))
+      model_write(address, data);
+      if (step % 10 == 9) begin
+        reg_check(ADDR_CTRL);
+        note($sformatf("reset_apb: sweep step %0d, reset %0.2f ns into the transfer", step, step * 0.61));
+      end
+    end
+    note($sformatf("reset_apb: %0d writes completed before the reset, %0d abandoned and applied, %0d abandoned and lost",
+                   outcome_count[0], outcome_count[1], outcome_count[2]));
+    check_registers_idle();
+    push_round(0, 1, 2, 1200);
+    push_round(1, 1, 2, 1200);
+  endtask
+
+  // Both resets together from a random state
+  bit apb_background = 1'b0;
+
+  task automatic background_reads();
+    while (apb_background) begin
+      logic [31:0] value;
+      bit error;
+      bit completed;
+      realtime setup_time;
+      apb_transfer(1'b0, ADDR_ID, 32'h0, 1'b0, value, error, completed, setup_time);
+      if (completed) begin
+        if (access_class(setup_time) == ACCESS_NORMAL) begin
+          `CHECK(!error && value == ID_VALUE, ("ID read gave %h with apb_pslverr %b", value, error))
+        end else begin
+          `CHECK(error ? value == 32'h0 : value == ID_VALUE, ("ID read across a reset gave %h with apb_pslverr %b", value, error))
+        end
+      end
+      repeat (pick(4)) @(posedge apb_clk);
+    end
+  endtask
+
+  task automatic test_reset_both();
+    logic [31:0] data;
+    bit error;
+    bit completed;
+    realtime setup_time;
+    for (int round = 0; round < 3; round++) begin
+      real skew = pick(400) / 100.0;
+      note($sformatf("reset_both: round %0d, traffic before both resets", round));
+      for (int s = 0; s < SUBBANDS; s++) write_subband(s, pick(16), 3 + pick(6));
+      ready_mode = pick(3);
+      est_gap_percent = pick(30);
+      for (int k = 0; k < 3; k++) push_round(pick(USERS), 1, 3, 1200);
+      push_malformed(pick(8), 0, 0);
+      apb_background = 1'b1;
+      fork
+        background_reads();
+      join_none
+      wait_cycles(200 + pick(2500));
+      @(negedge clk);
+      #(pick(800) / 1000.0);
+      fork
+        begin
+          rst_n = 1'b0;
+          core_fall_time = $realtime;
+          #(RESET_MINIMUM_NS + pick(300) / 100.0);
+          rst_n = 1'b1;
+          core_rise_time = $realtime;
+        end
+        begin
+          #(skew);
+          apb_background = 1'b0;
+          apb_rst_n = 1'b0;
+          #(RESET_MINIMUM_NS);
+          apb_rst_n = 1'b1;
+          apb_rise_time = $realtime;
+        end
+      join
+      note("reset_both: both resets released");
+      apb_transfer(1'b0, ADDR_ID, 32'h0, 1'b1, data, error, completed, setup_time);
+      `CHECK(completed && (error ? data == 32'h0 : data == ID_VALUE),
+             ("ID read in the first cycle after both resets: done %b, apb_pslverr %b, data %h", completed, error, data))
+      ensure_enabled();
+      quiesce();
+      check_registers_idle();
+      ready_mode = READY_ALWAYS;
+      est_gap_percent = 0;
+      push_round(round, 1, 2, 1200);
+      push_round(round + 3, 1, 2, 1200);
+      quiesce();
+    end
+  endtask
+
+  // Malformed input
+  task automatic test_malformed();
+    ready_mode = READY_ALWAYS;
+    for (int kind = 0; kind < 8; kind++) begin
+      note($sformatf("malformed: kind %0d between good vectors", kind));
+      est_gap_percent = pick(2) * 30;
+      push_hop(0, kind % SUBBANDS, 1, 1500);
+      push_malformed(kind, 0, (kind + 1) % SUBBANDS);
+      push_hop(0, (kind + 2) % SUBBANDS, 1 + pick(2), 1500);
+      quiesce();
+      check_status_and_clear();
+      reg_write(ADDR_STATUS, 32'h7);
+      reg_check(ADDR_STATUS, 32'h0000_00FF);
+    end
+
+    note("malformed: dropped vectors carry the markers of users being built");
+    for (int u = 1; u < 3; u++) begin
+      for (int s = 0; s < SUBBANDS; s++) begin
+        push_malformed(pick(8), u, s);
+        push_hop(u, s, 1 + pick(2), 1500);
+      end
+    end
+    quiesce();
+    reg_check(ADDR_DROP_COUNT);
+    reg_check(ADDR_VECTOR_COUNT);
+
+    note("malformed: both status bits, cleared one at a time");
+    push_malformed(pick(3), 3, 0);
+    push_malformed(4, 3, 1);
+    quiesce();
+    reg_check(ADDR_STATUS, 32'h0000_00FF);
+    reg_write(ADDR_STATUS, 32'h0);
+    reg_check(ADDR_STATUS, 32'h0000_00FF);
+    reg_write(ADDR_STATUS, STATUS_FORMAT);
+    reg_check(ADDR_STATUS, 32'h0000_00FF);
+    reg_write(ADDR_STATUS, STATUS_MARKER);
+    reg_check(ADDR_STATUS, 32'h0000_00FF);
+    push_round(3, 1, 2, 1500);
+  endtask
+
+  // Arithmetic corners
+  task automatic test_arith();
+    logic [767:0] extreme;
+    int vector;
+    ready_mode = READY_ALWAYS;
+    note("arith: every context filled at full scale");
+    for (int u = 0; u < USERS; u++) push_round(u, 1, 1, 2048);
+    quiesce();
+
+    note("arith: core reset leaves stale words in the banks");
+    core_reset_pulse(RESET_MINIMUM_NS, 1'b0, 0, 0);
+    quiesce();
+    note("arith: first vectors after the reset start from zero, all with hop_first");
+    for (int u = 0; u < USERS; u++) begin
+      for (int s = 0; s < SUBBANDS; s++) void'(push_vector(u, (s + u) % SUBBANDS, 1'b1, 1'b1, pick(2), 2048));
+    end
+    quiesce();
+
+    note("arith: factors 0, 15, 1, 8 and 2");
+    write_subband(0, 0, 4);
+    write_subband(1, 15, 4);
+    write_subband(2, 1, 4);
+    write_subband(3, 8, 4);
+    write_subband(4, 2, 4);
+    for (int r = 0; r < 2; r++) begin
+      for (int u = 0; u < 3; u++) push_round(u, 1, 3, 2048);
+    end
+    quiesce();
+
+    note("arith: decay only on hop_first, repeat bit set on decaying vectors");
+    for (int u = 3; u < 5; u++) begin
+      for (int s = 0; s < SUBBANDS; s++) begin
+        void'(push_vector(u, s, 1'b0, 1'b0, 1'b1, 2048));
+        void'(push_vector(u, s, 1'b1, 1'b0, 1'b1, 2048));
+        void'(push_vector(u, s, 1'b0, 1'b1, 1'b0, 2048));
+      end
+    end
+    quiesce();
+
+    note("arith: 260 full-scale vectors saturate I and Q both ways");
+    for (int a = 0; a < ANTENNAS; a++) begin
+      case (a % 4)
+        0: extreme[24 * a +: 24] = {12'h800, 12'h800};
+        1: extreme[24 * a +: 24] = {12'h800, 12'h7FF};
+        2: extreme[24 * a +: 24] = {12'h7FF, 12'h800};
+        default: extreme[24 * a +: 24] = {12'h7FF, 12'h7FF};
+      endcase
+    end
+    for (int k = 0; k < 260; k++) begin
+      vector = push_vector_data(5, 0, 1'b0, 1'b0, 1'b0, extreme);
+      if (k % 40 == 39) begin
+        wait_accepted(vector);
+        note($sformatf("arith: %0d saturating vectors accepted", k + 1));
+      end
+    end
+    for (int s = 1; s < SUBBANDS; s++) push_hop(5, s, 1, 2048);
+    void'(push_vector_data(5, 0, 1'b0, 1'b1, 1'b0, extreme));
+    quiesce();
+    `CHECK(saturation_events[0] != 0 && saturation_events[1] != 0 && saturation_events[2] != 0 && saturation_events[3] != 0,
+           ("bench scenario: saturation events %0d %0d %0d %0d", saturation_events[0], saturation_events[1],
+            saturation_events[2], saturation_events[3]))
+    reg_check(ADDR_STATUS, 32'h0000_00FF);
+  endtask
+
+  // Windows and slot ages
+  task automatic test_window();
+    int vector;
+    timed_stimulus = 1'b1;
+    ready_mode = READY_ALWAYS;
+
+    note("window: a context older than its window blocks the trigger, refreshing it allows it");
+    for (int s = 0; s < SUBBANDS; s++) write_subband(s, 4, 2);
+    refresh(0, 0);
+    send_strobes(2);
+    refresh(0, 1);
+    refresh(0, 2);
+    refresh(0, 3);
+    send_strobes(1);
+    send_and_wait(0, 4, 1'b1, 1'b1, vector);
+    expect_trigger(vector, 1'b0, "subband 0 three slots old against a window of 2");
+    send_and_wait(0, 0, 1'b1, 1'b1, vector);
+    expect_trigger(vector, 1'b1, "subband 0 refreshed");
+
+    note("window: a window of 0 slots");
+    write_subband(1, 4, 0);
+    refresh(1, 1);
+    send_strobes(1, 1'b1);
+    refresh(1, 0);
+    refresh(1, 2);
+    refresh(1, 3);
+    send_and_wait(1, 4, 1'b1, 1'b1, vector);
+    expect_trigger(vector, 1'b0, "one slot against a window of 0");
+    send_and_wait(1, 1, 1'b1, 1'b1, vector);
+    expect_trigger(vector, 1'b1, "subband 1 refreshed with no slot since");
+
+    note("window: ages saturate at 255");
+    for (int s = 0; s < SUBBANDS; s++) write_subband(s, 4, s == 2 ? 254 : 255);
+    for (int s = 0; s < 4; s++) refresh(2, s);
+    send_strobes(300, 1'b1);
+    send_and_wait(2, 4, 1'b1, 1'b1, vector);
+    expect_trigger(vector, 1'b0, "300 slots against a window of 254");
+    write_subband(2, 4, 255);
+    send_and_wait(2, 4, 1'b1, 1'b1, vector);
+    expect_trigger(vector, 1'b1, "300 slots against a window of 255");
+
+    note("window: windows captured at commit, widened in mid-vector");
+    for (int s = 0; s < SUBBANDS; s++) write_subband(s, 4, 2);
+    refresh(3, 0);
+    send_strobes(3);
+    for (int s = 1; s < 4; s++) refresh(3, s);
+    vector = push_vector(3, 4, 1'b1, 1'b1, 1'b0, 1500);
+    wait_accepted(vector);
+    wait_cycle(vector_issue_first[vector % VECTOR_RING] + 2);
+    write_subband(0, 4, 10);
+    expect_trigger(vector, 1'b0, "window widened after commit");
+    send_and_wait(3, 4, 1'b1, 1'b1, vector);
+    expect_trigger(vector, 1'b1, "window widened before commit");
+
+    note("window: windows captured at commit, narrowed in mid-vector");
+    refresh(4, 0);
+    send_strobes(3);
+    for (int s = 1; s < 4; s++) refresh(4, s);
+    vector = push_vector(4, 4, 1'b1, 1'b1, 1'b0, 1500);
+    wait_accepted(vector);
+    wait_cycle(vector_issue_first[vector % VECTOR_RING] + 2);
+    write_subband(0, 4, 1);
+    expect_trigger(vector, 1'b1, "window narrowed after commit");
+    wait_cycle(vector_issue_last[vector % VECTOR_RING] + 16);
+
+    note("window: a strobe between commit and last issue ends a prediction");
+    write_subband(0, 4, 2);
+    refresh(5, 0);
+    send_strobes(2);
+    for (int s = 1; s < 4; s++) refresh(5, s);
+    vector = push_vector(5, 4, 1'b1, 1'b1, 1'b0, 1500);
+    wait_accepted(vector);
+    wait_cycle(vector_issue_first[vector % VECTOR_RING] + 30 + pick(60));
+    send_strobes(1);
+    expect_trigger(vector, 1'b0, "subband 0 expired while the trigger issued");
+    wait_cycle(vector_issue_last[vector % VECTOR_RING] + 16);
+    send_and_wait(5, 0, 1'b1, 1'b1, vector);
+    expect_trigger(vector, 1'b1, "subband 0 refreshed after the expiry");
+
+    note("window: strobes one cycle before, at and after a last issue");
+    for (int s = 0; s < SUBBANDS; s++) write_subband(s, 4, 1);
+    for (int u = 0; u < 3; u++) begin
+      int offset = u - 1;
+      for (int s = 0; s < 4; s++) refresh(u, s);
+      send_strobes(1);
+      vector = push_vector(u, 4, 1'b1, 1'b1, 1'b0, 1500);
+      wait_accepted(vector);
+      strobe_at(vector_issue_last[vector % VECTOR_RING] + offset);
+      expect_trigger(vector, offset >= 0, "strobe beside the last issue");
+      wait_cycle(vector_issue_last[vector % VECTOR_RING] + 16);
+    end
+
+    note("window: the context refreshed in the strobe's cycle keeps age 0");
+    for (int s = 0; s < SUBBANDS; s++) write_subband(s, 4, 0);
+    vector = push_vector(3, 0, 1'b1, 1'b1, 1'b0, 1500);
+    wait_accepted(vector);
+    strobe_at(vector_issue_last[vector % VECTOR_RING]);
+    wait_cycle(vector_issue_last[vector % VECTOR_RING] + 16);
+    for (int s = 1; s < 4; s++) refresh(3, s);
+    send_and_wait(3, 4, 1'b1, 1'b1, vector);
+    expect_trigger(vector, 1'b1, "age 0 after a strobe in the refresh cycle");
+  endtask
+
+  // Scheduling cases of the design reviews
+  task automatic test_schedule();
+    int vector;
+    int first;
+    int last;
+    int trigger;
+    int held [3];
+    ready_mode = READY_ALWAYS;
+
+    note("schedule: user 0 completes with P, V and W back to back");
+    for (int s = 0; s < 3; s++) void'(push_vector(0, s, 1'b1, 1'b1, 1'b0, 1500));
+    quiesce();
+    first = push_vector(0, 3, 1'b1, 1'b1, 1'b0, 1500);
+    trigger = push_vector(0, 4, 1'b1, 1'b1, 1'b0, 1500);
+    last = push_vector(0, 0, 1'b1, 1'b1, 1'b0, 1500);
+    expect_trigger(first, 1'b0, "P refreshes subband 3");
+    expect_trigger(trigger, 1'b1, "V completes user 0");
+    expect_certain(trigger, "V issues right behind P");
+    expect_trigger(last, 1'b0, "W follows the trigger");
+    quiesce();
+
+    note("schedule: twelve vectors back to back, the last completes user 1");
+    push_hop(1, 0, 3, 1500);
+    push_hop(1, 2, 3, 1500);
+    push_hop(1, 1, 3, 1500);
+    push_hop(1, 3, 2, 1500);
+    trigger = push_vector(1, 4, 1'b1, 1'b1, 1'b0, 1500);
+    expect_trigger(trigger, 1'b1, "twelfth vector completes user 1");
+    expect_certain(trigger, "no bubble before the twelfth vector");
+    quiesce();
+
+    for (int pass = 0; pass < 2; pass++) begin
+      int a = 2 + 2 * pass;
+      int b = 3 + 2 * pass;
+      note($sformatf("schedule: users %0d and %0d complete back to back%s", a, b, pass ? " under backpressure" : ""));
+      for (int s = 0; s < 4; s++) begin
+        void'(push_vector(a, s, 1'b1, 1'b1, 1'b0, 1500));
+        void'(push_vector(b, s, 1'b1, 1'b1, 1'b0, 1500));
+      end
+      quiesce();
+      ready_mode = pass ? READY_RANDOM : READY_ALWAYS;
+      ready_percent = 50;
+      first = push_vector(a, 4, 1'b1, 1'b1, 1'b0, 1500);
+      last = push_vector(b, 4, 1'b1, 1'b1, 1'b0, 1500);
+      expect_trigger(first, 1'b1, "first user completes");
+      expect_trigger(last, 1'b1, "second user completes right behind");
+      quiesce();
+    end
+
+    note("schedule: a user's next hop arrives during its export");
+    ready_mode = READY_BURSTY;
+    for (int s = 0; s < 4; s++) void'(push_vector(1, s, 1'b1, 1'b1, 1'b0, 1500));
+    quiesce();
+    trigger = push_vector(1, 4, 1'b1, 1'b1, 1'b0, 1500);
+    held[0] = push_vector(1, 4, 1'b1, 1'b0, 1'b0, 1500);
+    held[1] = push_vector(1, 4, 1'b0, 1'b1, 1'b0, 1500);
+    held[2] = push_vector(1, 0, 1'b1, 1'b1, 1'b0, 1500);
+    expect_trigger(trigger, 1'b1, "user 1 completes");
+    quiesce();
+    for (int s = 1; s < 4; s++) void'(push_vector(1, s, 1'b0, 1'b1, 1'b0, 1500));
+    quiesce();
+    `CHECK(export_count == 8, ("bench scenario: %0d exports instead of 8", export_count))
+
+    note("schedule: the buffer holds 21 vectors while an export stalls");
+    for (int s = 0; s < 4; s++) void'(push_vector(2, s, 1'b1, 1'b1, 1'b0, 1500));
+    quiesce();
+    ready_mode = READY_HOLD;
+    void'(push_vector(2, 4, 1'b1, 1'b1, 1'b0, 1500));
+    while (!export_presenting) @(negedge clk);
+    first = vectors_accepted;
+    held[0] = beats_accepted;
+    for (int k = 0; k < 24; k++) void'(push_vector(2, k % SUBBANDS, k % 3 == 0, 1'b0, 1'b0, 1500));
+    wait_cycles(1500);
+    `CHECK(vectors_accepted - first == BUFFER_SLOTS && beats_accepted - held[0] == 4 * BUFFER_SLOTS,
+           ("%0d vectors and %0d beats accepted while 24 vectors of the exporting user wait; the buffer holds %0d",
+            vectors_accepted - first, beats_accepted - held[0], BUFFER_SLOTS))
+    ready_mode = READY_ALWAYS;
+    quiesce();
+
+    note("schedule: other users keep issuing during an export");
+    ready_mode = READY_ALWAYS;
+    for (int s = 0; s < 4; s++) void'(push_vector(5, s, 1'b1, 1'b1, 1'b0, 1500));
+    quiesce();
+    void'(push_vector(5, 4, 1'b1, 1'b1, 1'b0, 1500));
+    for (int s = 1; s < 4; s++) push_hop(0, s, 2, 1500);
+    trigger = push_vector(0, 4, 1'b1, 1'b1, 1'b0, 1500);
+    expect_trigger(trigger, 1'b1, "user 0 completes behind user 5's export");
+    expect_certain(trigger, "vectors of other users do not wait");
+  endtask
+
+  // Golden case from the reference model
+  typedef struct {
+    byte kind;
+    int user;
+    int subband;
+    bit first;
+    bit last;
+    bit repeat_bit;
+    logic [11:0] address;
+    logic [31:0] value;
+    logic [767:0] data;
+  } golden_command_t;
+
+  function automatic logic [767:0] hex_value(string text, output bit ok);
+    logic [767:0] value = '0;
+    ok = text.len() > 0 && text.len() <= 192;
+    for (int k = 0; k < text.len(); k++) begin
+      byte character = text.getc(k);
+      int digit = 0;
+      if (character >= "0" && character <= "9") digit = character - "0";
+      else if (character >= "a" && character <= "f") digit = character - "a" + 10;
+      else if (character >= "A" && character <= "F") digit = character - "A" + 10;
+      else ok = 1'b0;
+      value = (value << 4) | 768'(digit);
+    end
+    return value;
+  endfunction
+
+  task automatic test_golden();
+    golden_command_t commands [$];
+    golden_command_t command;
+    golden_beat_t beat;
+    int file;
+    int line_number = 0;
+    int x_lines = 0;
+    string line;
+    string field [7];
+    int count;
+    bit ok;
+    bit all_ok;
+    file = $fopen(golden_path, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot open golden case file %s", golden_path));
+      return;
+    end
+    while ($fgets(line, file) != 0) begin
+      line_number++;
+      for (int k = 0; k < 7; k++) field[k] = "";
+      // Fields are counted here, since the conversion count is not reliable on short lines
+      void'($sscanf(line, "%s %s %s %s %s %s %s", field[0], field[1], field[2], field[3], field[4], field[5], field[6]));
+      count = 0;
+      for (int k = 0; k < 7; k++) if (field[k].len() != 0) count++;
+      if (count == 0 || field[0].getc(0) == "#") continue;
+      all_ok = 1'b1;
+      command.kind = field[0].getc(0);
+      case (field[0])
+        "W": begin
+          command.address = 12'(hex_value(field[1], ok));
+          all_ok &= ok;
+          command.value = 32'(hex_value(field[2], ok));
+          all_ok &= ok && count == 3;
+          commands.push_back(command);
+        end
+        "V": begin
+          command.user = field[1].atoi();
+          command.subband = field[2].atoi();
+          command.first = field[3].atoi() != 0;
+          command.last = field[4].atoi() != 0;
+          command.repeat_bit = field[5].atoi() != 0;
+          command.data = hex_value(field[6], ok);
+          all_ok &= ok && count == 7 && command.user < USERS && command.subband < SUBBANDS;
+          commands.push_back(command);
+        end
+        "S": begin
+          all_ok &= count == 1;
+          commands.push_back(command);
+        end
+        "X": begin
+          beat.user = 3'(field[1].atoi());
+          beat.subband = 3'(field[2].atoi());
+          beat.word = 8'(field[3].atoi());
+          beat.data = 256'(hex_value(field[4], ok));
+          all_ok &= ok && count == 5 && field[4].len() <= 64;
+          golden_beats.push_back(beat);
+          x_lines++;
+        end
+        default: all_ok = 1'b0;
+      endcase
+      if (!all_ok) begin
+        fail($sformatf("%s line %0d cannot be read: %s", golden_path, line_number, line));
+        return;
+      end
+    end
+    $fclose(file);
+    note($sformatf("golden: %0d commands and %0d X lines from %s", commands.size(), x_lines, golden_path));
+    `CHECK(x_lines % EXPORT_BEATS == 0 && x_lines != 0, ("%0d X lines do not make whole exports", x_lines))
+    golden_mode = 1'b1;
+    ready_mode = READY_BURSTY;
+    foreach (commands[k]) begin
+      command = commands[k];
+      case (command.kind)
+        "W": begin
+          quiesce();
+          reg_write(command.address, command.value);
+        end
+        "S": begin
+          quiesce();
+          send_strobes(1);
+        end
+        default: begin
+          int vector = push_vector_data(command.user, command.subband, command.first, command.last, command.repeat_bit, command.data);
+          wait_accepted(vector);
+          wait_cycles(300);
+        end
+      endcase
+      if (k % 10 == 9) note($sformatf("golden: %0d of %0d commands applied, %0d exports done", k + 1, commands.size(), exports_done));
+    end
+    quiesce();
+    `CHECK(golden_beats.size() == 0, ("%0d X lines of the golden case never appeared on cov_", golden_beats.size()))
+  endtask
+
+  // Register file and APB behaviour
+  task automatic test_registers();
+    logic [11:0] unmapped [12] = '{12'h00C, 12'h01C, 12'h034, 12'h038, 12'h03C, 12'h040, 12'h080, 12'h100, 12'h400, 12'h7FC,
+                                   12'hFFC, 12'h0FC};
+    logic [31:0] data;
+    bit completed;
+    bit applied;
+    int vector;
+    int beats_before;
+    ready_mode = READY_ALWAYS;
+
+    note("registers: identity and reset values");
+    check_registers_idle();
+
+    note("registers: read-write fields and unused bits");
+    reg_write(ADDR_CTRL, 32'hFFFF_FFFF);
+    reg_check(ADDR_CTRL);
+    reg_write(ADDR_CTRL, 32'h0);
+    reg_check(ADDR_CTRL);
+    reg_write(ADDR_CTRL, 32'h1);
+    for (int s = 0; s < SUBBANDS; s++) begin
+      reg_write(ADDR_SUBBAND + 12'(4 * s), 32'hFFFF_FFFF);
+      reg_check(ADDR_SUBBAND + 12'(4 * s));
+      reg_write(ADDR_SUBBAND + 12'(4 * s), next_random(sequence_state));
+      reg_check(ADDR_SUBBAND + 12'(4 * s));
+    end
+
+    note("registers: writes to read-only registers are ignored");
+    reg_write(ADDR_ID, next_random(sequence_state));
+    reg_write(ADDR_VECTOR_COUNT, next_random(sequence_state));
+    reg_write(ADDR_EXPORT_COUNT, next_random(sequence_state));
+    reg_write(ADDR_DROP_COUNT, next_random(sequence_state));
+    reg_write(ADDR_STATUS, STATUS_BUSY | STATUS_EMPTY);
+    check_registers_idle();
+
+    note("registers: unmapped offsets");
+    for (int k = 0; k < 16; k++) begin
+      logic [11:0] address = k < 12 ? unmapped[k] : 12'h040 + 12'(4 * pick(1000));
+      reg_check(address);
+      reg_write(address, 32'hFFFF_FFFF);
+    end
+    check_registers_idle();
+
+    note("registers: address bits 1 and 0 are ignored");
+    reg_check(12'h001);
+    reg_check(12'h006);
+    reg_write(12'h027, {16'h0, 8'(pick(256)), 4'h0, 4'(pick(16))});
+    reg_check(ADDR_SUBBAND + 12'h004);
+    reg_check(12'h025);
+
+    note("registers: sticky status bits and write-one-to-clear");
+    push_malformed(pick(4), 0, 0);
+    quiesce();
+    reg_check(ADDR_STATUS, 32'h0000_00FF);
+    push_malformed(5 + pick(2), 0, 0);
+    quiesce();
+    reg_check(ADDR_STATUS, 32'h0000_00FF);
+    reg_write(ADDR_STATUS, 32'h0);
+    reg_check(ADDR_STATUS, 32'h0000_00FF);
+    reg_write(ADDR_STATUS, STATUS_MARKER);
+    reg_check(ADDR_STATUS, 32'h0000_00FF);
+    reg_write(ADDR_STATUS, 32'hFFFF_FFFF);
+    reg_check(ADDR_STATUS, 32'h0000_00FF);
+
+    note("registers: counters after traffic");
+    for (int s = 0; s < SUBBANDS; s++) write_subband(s, 4, 4);
+    push_round(0, 1, 2, 1500);
+    push_malformed(pick(8), 1, 1);
+    push_round(1, 1, 2, 1500);
+    quiesce();
+    check_registers_idle();
+
+    note("registers: EXPORT_BUSY and BUFFER_EMPTY follow the live state");
+    ready_mode = READY_HOLD;
+    push_round(2, 1, 1, 1500);
+    vector = vectors_pushed - 1;
+    wait_accepted(vector);
+    while (!export_presenting) @(negedge clk);
+    push_hop(2, 0, 2, 1500);
+    wait_accepted(vectors_pushed - 1);
+    wait_cycles(50);
+    register_read(ADDR_STATUS, 32'h0000_00FF, 1'b0, data, completed);
+    `CHECK(completed && data[8] && !data[9], ("STATUS %h with an export stalled and two vectors waiting", data))
+    ready_mode = READY_ALWAYS;
+    quiesce();
+    check_registers_idle();
+
+    note("registers: CTRL.ENABLE cleared in mid-vector keeps the partial vector");
+    push_hop(3, 0, 1, 1500);
+    push_hop(3, 1, 1, 1500);
+    quiesce();
+    est_gap_percent = 100;
+    beats_before = beats_accepted;
+    vector = push_vector(3, 2, 1'b1, 1'b1, 1'b0, 1500);
+    while (beats_accepted < beats_before + 2) @(negedge clk);
+    est_paused = 1'b1;
+    reg_write(ADDR_CTRL, 32'h0);
+    est_paused = 1'b0;
+    wait_cycles(200);
+    `CHECK(vectors_accepted == vector && beats_accepted == beats_before + 2,
+           ("beats accepted with CTRL.ENABLE clear (%0d of 4)", beats_accepted - beats_before))
+    register_read(ADDR_STATUS, 32'h0000_00FF, 1'b0, data, completed);
+    `CHECK(completed && !data[9], ("STATUS.BUFFER_EMPTY set with a partial vector held (STATUS %h)", data))
+    reg_write(ADDR_CTRL, 32'h1);
+    est_gap_percent = 0;
+    push_hop(3, 3, 1, 1500);
+    push_hop(3, 4, 1, 1500);
+    quiesce();
+    check_registers_idle();
+
+    note("registers: accesses during a core reset");
+    write_subband(1, 9, 77);
+    @(negedge clk);
+    rst_n = 1'b0;
+    core_fall_time = $realtime;
+    #(25.0);
+    for (int k = 0; k < 4; k++) begin
+      register_write(ADDR_SUBBAND + 12'(4 * k), 32'h0000_3303, 1'b0, applied);
+      reg_check(ADDR_SUBBAND + 12'(4 * k));
+      reg_check(ADDR_ID);
+    end
+    register_write(ADDR_CTRL, 32'h1, 1'b0, applied);
+    rst_n = 1'b1;
+    core_rise_time = $realtime;
+    ensure_enabled();
+    check_registers_idle();
+    push_round(4, 1, 2, 1500);
+  endtask
