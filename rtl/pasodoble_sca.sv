@@ -1,7 +1,7 @@
 // Pasodoble-SCA slice
 
 module pasodoble_sca #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -54,7 +54,7 @@ module pasodoble_sca #(
   // Registers and their APB bridge
   logic        register_access;
   logic        register_write;
-  logic [11:0] register_address;
+  logic [11:2] register_address;
   logic [31:0] register_write_data;
   logic [31:0] register_read_data;
   logic        register_error;
@@ -214,7 +214,6 @@ module pasodoble_sca #(
   logic [3:0]   lane_read;
   logic [3:0]   lane_write;
   logic [9:0]   lane_address;
-  logic         lane_port_busy;
   logic         export_slot_now;
   logic         export_slot_after;
 
@@ -266,8 +265,7 @@ module pasodoble_sca #(
     .issue_factor       (issue_factor),
     .lane_read          (lane_read),
     .lane_write         (lane_write),
-    .lane_address       (lane_address),
-    .lane_port_busy     (lane_port_busy)
+    .lane_address       (lane_address)
   );
 
   // Coverage tracker
@@ -371,30 +369,29 @@ module pasodoble_sca #(
 
   // Export
   sca_export u_export (
-    .clk             (clk),
-    .rst_n           (core_rst_n),
-    .port_rst_n      (core_port_rst_n),
-    .scan_en         (scan_en),
-    .trigger         (trigger),
-    .trigger_user    (trigger_user),
-    .trigger_subband (trigger_subband),
-    .lane_port_busy  (lane_port_busy),
+    .clk               (clk),
+    .rst_n             (core_rst_n),
+    .port_rst_n        (core_port_rst_n),
+    .scan_en           (scan_en),
+    .trigger           (trigger),
+    .trigger_user      (trigger_user),
+    .trigger_subband   (trigger_subband),
     .export_slot_now   (export_slot_now),
     .export_slot_after (export_slot_after),
-    .export_read     (export_read),
-    .export_forward  (export_forward),
-    .export_address  (export_address),
-    .export_data     ({bank_export_data[3], bank_export_data[2],
-                       bank_export_data[1], bank_export_data[0]}),
-    .cov_tvalid      (cov_tvalid),
-    .cov_tready      (cov_tready),
-    .cov_tdata       (cov_tdata),
-    .cov_tuser       (cov_tuser),
-    .cov_tlast       (cov_tlast),
-    .export_reading  (export_reading),
-    .export_user     (export_user),
-    .export_busy     (export_busy),
-    .event_export    (event_export)
+    .export_read       (export_read),
+    .export_forward    (export_forward),
+    .export_address    (export_address),
+    .export_data       ({bank_export_data[3], bank_export_data[2],
+                         bank_export_data[1], bank_export_data[0]}),
+    .cov_tvalid        (cov_tvalid),
+    .cov_tready        (cov_tready),
+    .cov_tdata         (cov_tdata),
+    .cov_tuser         (cov_tuser),
+    .cov_tlast         (cov_tlast),
+    .export_reading    (export_reading),
+    .export_user       (export_user),
+    .export_busy       (export_busy),
+    .event_export      (event_export)
   );
 
   // Scan chains are stitched in layout

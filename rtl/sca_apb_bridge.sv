@@ -9,7 +9,9 @@ module sca_apb_bridge (
   input  logic        apb_psel,
   input  logic        apb_penable,
   input  logic        apb_pwrite,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [11:0] apb_paddr,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [31:0] apb_pwdata,
   output logic [31:0] apb_prdata,
   output logic        apb_pready,
@@ -17,7 +19,7 @@ module sca_apb_bridge (
 
   output logic        register_access,
   output logic        register_write,
-  output logic [11:0] register_address,
+  output logic [11:2] register_address,
   output logic [31:0] register_write_data,
   input  logic [31:0] register_read_data,
   input  logic        register_error
@@ -40,7 +42,7 @@ module sca_apb_bridge (
   logic        ready_q;
 
   // Held request, APB domain
-  logic [11:0] address_q;
+  logic [11:2] address_q;
   logic        write_q;
   logic [31:0] write_data_q;
 
@@ -119,14 +121,20 @@ module sca_apb_bridge (
   // Hold the request fields while the request is high
   always_ff @(posedge apb_clk) begin
     if (start) begin
-      address_q    <= apb_paddr;
+      address_q    <= apb_paddr[11:2];
       write_q      <= apb_pwrite;
       write_data_q <= apb_pwdata;
     end
   end
 
-  assign apb_pready  = pready_q & apb_port_n;
-  assign apb_pslverr = pslverr_q;
+  // Gate the response with the reset pin as well, because the synchronized
+  // reset reaches the port two edges after the pin falls and a response
+  // must never show while the pin is low.
+  logic response_open;
+
+  assign response_open = apb_port_n & apb_rst_n;
+  assign apb_pready    = pready_q & response_open;
+  assign apb_pslverr   = pslverr_q & pready_q & response_open;
   assign apb_prdata  = prdata_q;
 
   // Core side
@@ -134,7 +142,7 @@ module sca_apb_bridge (
   logic        taken_q;
   logic        pending_q;
   logic        accept;
-  logic [11:0] core_address_q;
+  logic [11:2] core_address_q;
   logic        core_write_q;
   logic [31:0] core_write_data_q;
 

@@ -135,8 +135,19 @@ module sca_bank (
 
   assign export_data = export_data_q;
 
+  // Arm the checks at the first reset. The flop starts at 0 in simulation
+  // because the state before that reset is arbitrary, and synthesis drops
+  // it with the assertions.
+  logic checks_armed_q = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed_q <= 1'b1;
+    end
+  end
+
   // Checks
-  port_shared : assert property (@(posedge clk) disable iff (!rst_n)
+  port_shared : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed_q)
     !(export_read && lane_access));
 
   // A load without a macro read must find the word in the lane
@@ -153,7 +164,7 @@ module sca_bank (
     end
   end
 
-  forward_found : assert property (@(posedge clk) disable iff (!rst_n)
+  forward_found : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed_q)
     !export_forward_d1_q || forward_hit);
 
 endmodule

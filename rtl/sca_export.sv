@@ -14,7 +14,6 @@ module sca_export #(
   input  logic [2:0]    trigger_subband,
 
   // Bank ports
-  input  logic          lane_port_busy,
   output logic          export_slot_now,
   output logic          export_slot_after,
   output logic          export_read,
@@ -84,21 +83,33 @@ module sca_export #(
   // Output credits
   logic [3:0] credit_q;
 
-  // Decide the next group: the first one is forwarded from the lanes
-  // without a read, the rest use free read slots
-  logic pipe_busy;
-  logic gather_drains;
-  logic issue_read;
+  // Decide each read one cycle ahead, so that the lanes can clear the bank
+  // ports for it. The read goes ahead once the beats left in the gather
+  // registers have credits, because they must all be sent before the new
+  // group lands there four cycles later. The first group is forwarded from
+  // the lanes without a read.
+  logic read_q;
   logic issue_group;
+  logic pipe_busy;
+  logic read_next;
 
-  assign pipe_busy     = stage1_valid_q || stage2_valid_q;
-  assign gather_drains = gather_count_q <= 3'd3 && credit_q >= 4'(gather_count_q);
-  assign issue_read    = active_q && !first_q && !pipe_busy && gather_drains && !lane_port_busy;
-  assign issue_group   = first_q || issue_read;
+  assign issue_group = first_q || read_q;
+  assign pipe_busy   = issue_group || stage1_valid_q || stage2_valid_q;
+  assign read_next   = active_q && !pipe_busy && credit_q >= 4'(gather_count_q);
 
-  assign export_read    = issue_read;
-  assign export_forward = first_q;
-  assign export_address = base_q + 10'(group_q);
+  assign export_read       = read_q;
+  assign export_forward    = first_q;
+  assign export_address    = base_q + 10'(group_q);
+  assign export_slot_after = read_next;
+  assign export_slot_now   = read_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_q <= 1'b0;
+    end else begin
+      read_q <= read_next;
+    end
+  end
 
   // Step through the groups and contexts
   logic       last_group;
@@ -143,21 +154,6 @@ module sca_export #(
       end
     end
   end
-
-  // Claim the slot four cycles after each group, so that lane reads and
-  // writes move out of the way and the groups follow without a gap
-  logic [3:0] group_history_q;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      group_history_q <= '0;
-    end else begin
-      group_history_q <= {group_history_q[2:0], issue_group};
-    end
-  end
-
-  assign export_slot_now   = active_q && group_history_q[3];
-  assign export_slot_after = active_q && group_history_q[2];
 
   // Follow each group to the bank capture registers
   always_ff @(posedge clk) begin
@@ -346,16 +342,12 @@ module sca_export #(
   assign cov_tuser  = out_side_q[6:0];
   assign cov_tlast  = out_side_q[7];
 
-  // Return a credit for every beat taken
-  logic accept_q;
-
+  // Return a credit with every beat taken
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      accept_q <= 1'b0;
       credit_q <= 4'(DEPTH);
     end else begin
-      accept_q <= accept;
-      credit_q <= credit_q - 4'(send) + 4'(accept_q);
+      credit_q <= credit_q - 4'(send) + 4'(accept);
     end
   end
 
@@ -366,11 +358,22 @@ module sca_export #(
                        || credit_q != 4'(DEPTH);
   assign event_export   = trigger;
 
+  // Arm the checks at the first reset. The flop starts at 0 in simulation
+  // because the state before that reset is arbitrary, and synthesis drops
+  // it with the assertions.
+  logic checks_armed_q = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed_q <= 1'b1;
+    end
+  end
+
   // Checks
-  start_idle : assert property (@(posedge clk) disable iff (!rst_n)
+  start_idle : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed_q)
     !trigger || (!active_q && !pipe_busy && gather_count_q == 3'd0 && credit_q == 4'(DEPTH)));
 
-  gather_free : assert property (@(posedge clk) disable iff (!rst_n)
+  gather_free : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed_q)
     !stage2_valid_q || gather_count_q == 3'd0 || (gather_count_q == 3'd1 && send));
 
   // Beat 0 of the triggering context must be on the port when the edge T+9
@@ -398,7 +401,7 @@ module sca_export #(
     end
   end
 
-  export_latency : assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n)
+  export_latency : assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n || !checks_armed_q)
     !latency_active_q || first_beat_out || latency_count_q < 4'(LATENCY_LIMIT - 3));
 
 endmodule

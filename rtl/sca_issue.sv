@@ -64,8 +64,7 @@ module sca_issue #(
   // Lane use of the bank ports in the next cycle
   output logic [3:0]   lane_read,
   output logic [3:0]   lane_write,
-  output logic [9:0]   lane_address,
-  output logic         lane_port_busy
+  output logic [9:0]   lane_address
 );
 
   function automatic logic [9:0] context_base(logic [2:0] user, logic [2:0] subband);
@@ -419,20 +418,30 @@ module sca_issue #(
     end
   end
 
-  assign lane_address   = read_next ? read_address : write_address;
-  assign lane_port_busy = read_next || write_next;
+  assign lane_address = read_next ? read_address : write_address;
+
+  // Arm the checks at the first reset. The flop starts at 0 in simulation
+  // because the state before that reset is arbitrary, and synthesis drops
+  // it with the assertions.
+  logic checks_armed_q = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed_q <= 1'b1;
+    end
+  end
 
   // Checks
-  single_write : assert property (@(posedge clk) disable iff (!rst_n)
+  single_write : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed_q)
     !(write_valid_q[3] && write_pending_q));
 
-  start_free : assert property (@(posedge clk) disable iff (!rst_n)
+  start_free : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed_q)
     !start || !p_valid_q || p_last_q);
 
-  write_in_time : assert property (@(posedge clk) disable iff (!rst_n)
+  write_in_time : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed_q)
     !write_pending_q || write_wait_q != 2'd3 || write_next);
 
-  read_in_time : assert property (@(posedge clk) disable iff (!rst_n)
+  read_in_time : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed_q)
     !(read_due && export_slot_now));
 
 endmodule

@@ -8,7 +8,7 @@ module sca_registers #(
 
   input  logic             register_access,
   input  logic             register_write,
-  input  logic [11:0]      register_address,
+  input  logic [11:2]      register_address,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0]      register_write_data,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -48,8 +48,7 @@ module sca_registers #(
   /* verilator lint_on UNUSEDSIGNAL */
   (* keep *) logic status_sat_q;
 
-  // Decode the word offset
-  logic       aligned;
+  // Decode the word offset. Byte address bits 1 and 0 are not carried.
   logic [9:0] word;
   logic       hit_id;
   logic       hit_ctrl;
@@ -60,18 +59,17 @@ module sca_registers #(
   logic [4:0] hit_subband;
   logic       mapped;
 
-  assign aligned          = register_address[1:0] == 2'b00;
-  assign word             = register_address[11:2];
-  assign hit_id           = aligned && word == 10'h000;
-  assign hit_ctrl         = aligned && word == 10'h001;
-  assign hit_status       = aligned && word == 10'h002;
-  assign hit_vector_count = aligned && word == 10'h004;
-  assign hit_export_count = aligned && word == 10'h005;
-  assign hit_drop_count   = aligned && word == 10'h006;
+  assign word             = register_address;
+  assign hit_id           = word == 10'h000;
+  assign hit_ctrl         = word == 10'h001;
+  assign hit_status       = word == 10'h002;
+  assign hit_vector_count = word == 10'h004;
+  assign hit_export_count = word == 10'h005;
+  assign hit_drop_count   = word == 10'h006;
 
   always_comb begin
     for (int s = 0; s < 5; s++) begin
-      hit_subband[s] = aligned && word == 10'h008 + 10'(s);
+      hit_subband[s] = word == 10'h008 + 10'(s);
     end
   end
 

@@ -43,11 +43,10 @@ module sca_tracker (
   logic [CONTEXTS-1:0]      refreshed_q;
   logic [CONTEXTS-1:0][7:0] age_q;
 
-  // Register the strobe at the pin. Its slot is counted one cycle late, so
-  // freshness adds it back and the refresh of the cycle before skips it.
-  logic       strobe_q;
-  logic       recent_valid_q;
-  logic [4:0] recent_context_q;
+  // Register the strobe at the pin. A strobe that arrives with a last issue
+  // is counted after that issue's trigger check, so the check reads the ages
+  // before the strobe is added.
+  logic strobe_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -61,7 +60,7 @@ module sca_tracker (
 
   always_comb begin
     for (int c = 0; c < CONTEXTS; c++) begin
-      if (strobe_q && !(recent_valid_q && int'(recent_context_q) == c) && age_q[c] != 8'hff) begin
+      if (strobe_q && age_q[c] != 8'hff) begin
         age_now[c] = age_q[c] + 8'd1;
       end else begin
         age_now[c] = age_q[c];
@@ -98,7 +97,7 @@ module sca_tracker (
       int c;
       c = context_number(done_user, 3'(s));
       done_fresh[s] = s == int'(done_subband)
-                   || (refreshed_q[c] && age_now[c] <= done_window[8*s +: 8]);
+                   || (refreshed_q[c] && age_q[c] <= done_window[8*s +: 8]);
     end
   end
 
@@ -112,13 +111,11 @@ module sca_tracker (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      valid_q        <= '0;
-      refreshed_q    <= '0;
-      age_q          <= '0;
-      recent_valid_q <= 1'b0;
+      valid_q     <= '0;
+      refreshed_q <= '0;
+      age_q       <= '0;
     end else begin
-      age_q          <= age_now;
-      recent_valid_q <= vector_done && done_hop_last;
+      age_q <= age_now;
       if (vector_done) begin
         valid_q[done_context] <= 1'b1;
       end
@@ -132,10 +129,6 @@ module sca_tracker (
         end
       end
     end
-  end
-
-  always_ff @(posedge clk) begin
-    recent_context_q <= 5'(done_context);
   end
 
   // Trigger the export
@@ -162,8 +155,19 @@ module sca_tracker (
   assign trigger_user    = trigger_user_q;
   assign trigger_subband = trigger_subband_q;
 
+  // Arm the checks at the first reset. The flop starts at 0 in simulation
+  // because the state before that reset is arbitrary, and synthesis drops
+  // it with the assertions.
+  logic checks_armed_q = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed_q <= 1'b1;
+    end
+  end
+
   // Checks
-  trigger_predicted : assert property (@(posedge clk) disable iff (!rst_n)
+  trigger_predicted : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed_q)
     !all_fresh || done_predicted);
 
 endmodule
