@@ -19,13 +19,42 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.8889, "target_ns": 0.8889},
-    {"port": "apb_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    },
+    {
+      "port": "apb_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "apb_rst_n", "active": "low", "sync": false}],
-  "bench": {"top": "pasodoble_sca_tb", "files": ["tb/pasodoble_sca_tb.sv"], "inc": ["tb"],
-    "data": ["tests/cases/golden_basic.txt"], "seconds": 4, "timescale": "1ns/1ps",
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "apb_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "pasodoble_sca_tb",
+    "files": [
+      "tb/pasodoble_sca_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases/golden_basic.txt"
+    ],
+    "seconds": 4,
+    "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",
@@ -39,12 +68,27 @@
       "+test=schedule +seed=10",
       "+test=golden +seed=11",
       "+test=registers +seed=12"
-    ]},
+    ]
+  },
   "spec": "doc/interface.rst",
   "model": "model/pasodoble_model.py",
-  "macros": ["fakeram7_256x256", "fakeram7_64x256"],
+  "macros": [
+    "fakeram7_256x256",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["flow/constraints/func.sdc"]},
-  "goal": {"figure": "bench_vector_cycles", "claimed": 132},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_vector_cycles",
+    "claimed": 264
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -5,7 +5,8 @@ The plan was reviewed before design work by working concrete cases through it.
 Each row below is a fault that was shown with a failing case, together with the
 change now in the specification and the test or run that covers it. Rows R1 to
 R11 come from the first review of the plan and S1 and S2 from the second.
-Bench runs are named by their ``+test`` argument.
+Bench runs are named by their ``+test`` argument. ``make model`` runs the two
+Murphi models, and the flow checks are scripts in ``flow/checks``.
 
 .. list-table::
    :header-rows: 1
@@ -20,42 +21,42 @@ Bench runs are named by their ``+test`` argument.
      - The banks are never initialized. After power-up the first hop_first vector of a context keeps 15/16 of whatever the macro row held, and a core reset in mid-vector leaves a torn context in the same way.
      - high
      - 30 context-valid flags, cleared by the core reset. The first vector into an invalid context starts from zero.
-     - ``+test=golden``, ``+test=reset_core``, and the bench on netlists from random memory contents
+     - ``+test=golden``, ``+test=reset_core`` and ``+test=arith``, which starts from random memory contents (``+verilator+rand+reset+2``). The sign-off repeats every run on the synthesized and final netlists with memories filled at random.
    * - R2
      - The hold rules are applied after the next vector has been committed. A user completing right behind another triggers during the first export and misses the latency by about 537 cycles, and a hop_first vector of the exporting user overwrites a context before it is read.
      - high
      - Hold rules are applied at commit, and an export is pending from the commit of a predicted vector to its last issue.
-     - ``+test=schedule``, and the lane and bank pipeline model (``make model``)
+     - ``+test=schedule`` and the lane and bank pipeline model (``make model``)
    * - R3
      - The repeat-bit flops and the lane saturation flops drive nothing in revision A, so synthesis removes them back to the ports and revision B needs far more than 30 gates.
      - high
      - Keep attributes in RTL and synthesis, and the spare status bit as a real register bit on the read path.
-     - ``check_hooks`` on the revision A netlist
+     - ``flow/checks/check_hooks.py`` on the revision A netlist (``make check-hooks``). It was seen to fail on a netlist synthesized without the keep attributes.
    * - R4
      - Read as cell density outside the macros, 46% gives a 330 x 206 um outline whose lane channels are about 6 um wide against a bank's 1,300 nets. The cell area estimate was also low.
      - high
-     - Utilization counts cells and macros over the core, as the flow does, with 9,000 um² of cells until the first synthesis.
-     - ``check_floorplan`` reports utilization by that definition
+     - Utilization counts cells and macros over the core, as the flow does. The outline is derived from the first synthesis (7,774 um² of cells).
+     - ``flow/checks/check_floorplan.py`` (``make check-floorplan``) reports utilization by the flow's definition.
    * - R5
      - The revision B decay gate, with a spare 20 um away, costs about 70 ps at the slow corner (74 ps with OCV), more than the 60 ps reserved.
      - high
      - Designated spares beside each insertion point, and at least 100 ps of setup slack there in revision A.
-     - Revision A timing at both insertion points, and the revision B sign-off
+     - Open. No check of the setup slack at the two insertion points is written yet. The revision B sign-off will cover the change itself.
    * - R6
      - A factor write in mid-vector decays part of a context by one factor and the rest by another, so the matrix is no longer positive semidefinite. A window write can let a vector trigger that was not predicted.
      - medium
      - Factor and windows captured at commit, the factor carried with the vector, and saturating ages.
-     - ``+test=registers``
+     - ``+test=random`` (factor and window writes while a vector issues) and ``+test=window`` (windows widened and narrowed in mid-vector)
    * - R7
      - With one vector register a lane, the next vector loads only after the last issue, so a vector takes 136 cycles at four lanes.
      - medium
-     - The next vector loads while the current one issues.
-     - ``+test=workload`` (``vector_cycles`` 132)
+     - Each buffer word of the next vector is loaded into the part of the one vector register that the ending vector no longer reads.
+     - ``+test=workload`` (``vector_cycles`` at most 264 with two lanes)
    * - R8
      - With three lanes one lane owns two banks and a vector takes 264 cycles, as with two lanes.
      - medium
-     - LANES must divide 4, so it is 4 or 2.
-     - Sizing record of the first synthesis
+     - LANES must divide 4, so it is 4 or 2. ``LANES = 2`` was chosen at the first synthesis (68,491 cells against 100,077 at four lanes).
+     - First synthesis, recorded in *Pasodoble-SCA plan*, Lane count
    * - R9
      - A core reset in mid-export drops ``cov_tvalid`` without ``cov_tlast``, and the next export joins the open packet at the receiver.
      - medium
@@ -65,19 +66,19 @@ Bench runs are named by their ``+test`` argument.
      - A macro clock pin (25 fF) added to a balanced leaf that drives 20 flops moves that leaf 34 ps later at the slow corner, more than the setup uncertainty.
      - medium
      - A leaf buffer for each macro, balanced with the lane flops in the same tree.
-     - ``check_clock_skew`` after clock tree synthesis
+     - Open. The macro clock skew check is not written yet. The clock-tree stage (``make cts``) is the run that will cover it.
    * - R11
      - The midpoint of the south edge is where banks 1 and 2 abut, so a ``clk`` pin there would cross 84 um of macro.
      - low
      - ``clk`` is placed at the south mouth of a central lane channel.
-     - ``check_floorplan`` pin sides
+     - ``flow/checks/check_floorplan.py`` pin sides
    * - S1
      - User 0 has subbands 0 to 2 fresh. P (subband 3, hop_last), V (subband 4, hop_last) and W (subband 0) arrive back to back. V is committed before P's last issue, so it is not predicted, and W is therefore not held. V triggers at its last issue and W updates subband 0 before the export reads it.
      - high
      - Prediction counts the refreshes of vectors committed ahead that are still issuing. The context-valid rule counts such vectors in the same way.
-     - ``+test=schedule``, and the model test of this case
+     - ``+test=schedule`` (P, V and W back to back), the model test ``test_refresh_behind_refresh_is_predicted`` (``make model-test``) and the lane and bank pipeline model (``make model``)
    * - S2
      - An asynchronously asserted reset feeds synchronous-reset flops, so the handshake flops can go metastable. A registered ``est_tready`` stays high into the reset edge, so a beat is accepted and lost.
      - high
      - Both resets are synchronized for assertion and release. ``est_tready`` and ``cov_tvalid`` drop one cycle before the logic behind them is reset, and the minimum reset length includes these cycles.
-     - ``+test=reset_core``, ``+test=reset_apb``, ``+test=reset_both``
+     - ``+test=reset_core``, ``+test=reset_apb``, ``+test=reset_both`` and the APB bridge handshake model (``make model``)

@@ -186,12 +186,16 @@ in [24a+23:24a+12]. Beat *b* (0 to 3) carries vector bits [192b+191:192b], and
 ``est_tready`` is high only while ``CTRL.ENABLE`` is 1, the core is out of
 reset and the vector buffer has a free slot. The buffer holds 21 vectors, and
 a slot is taken at a vector's first beat, so a full buffer never stalls a vector
-that has started. ``est_tready`` can still drop between any two beats while the
-issue unit reads the buffer, so your source must follow it on every
-beat. If you clear ``CTRL.ENABLE`` in the middle of a vector, the input stalls
-at the next beat and the partial vector is kept until you set the bit again.
-Vectors already in the buffer are issued, exports go on and slot strobes still
-count while the bit is 0.
+that has started. ``est_tready`` drops for one cycle after each beat that
+completes a buffer word (beats 1, 2 and 3), and for longer while a buffer read
+blocks the write, so the slice takes at most one vector every 7 cycles. Your
+source must therefore follow ``est_tready`` on every beat.
+
+``est_tready`` follows ``CTRL.ENABLE`` in the same ``clk`` cycle, so no beat
+transfers in a cycle in which the bit is 0. If you clear ``CTRL.ENABLE`` in the
+middle of a vector, the input stalls at the next beat and the partial vector is
+kept until you set the bit again. Vectors already in the buffer are issued,
+exports go on and slot strobes still count while the bit is 0.
 
 Accumulation
 ------------
@@ -354,8 +358,9 @@ holds no vector, complete or partial. Both follow the live state.
 
 An access to an unmapped offset completes with ``apb_pslverr`` = 1 and reads 0,
 and a write there is ignored. A write to a read-only register is ignored
-without an error. Every access completes within 8 ``apb_clk`` cycles of its
-setup phase.
+without an error. Every access that ``apb_rst_n`` does not abandon has at most
+8 wait states (access-phase cycles with ``apb_pready`` low), and at most 6 when
+no reset meets it.
 
 Requests that meet
 ------------------
@@ -405,11 +410,11 @@ low.
 The minimum lengths include the cycles that drop the stream handshakes and the
 synchronizers on both sides of the APB bridge. Both resets may be low together.
 
-An access whose setup phase begins 40 ns or more after ``rst_n`` rises completes
-normally. One that begins earlier completes either normally or with
-``apb_pslverr`` = 1 and no effect. An access that begins in the first
-``apb_clk`` cycle after ``apb_rst_n`` rises completes normally, with
-``apb_pready`` held low for up to 3 extra cycles.
+An access whose setup phase is sampled at the fourth ``apb_clk`` rising edge
+after ``rst_n`` rises, or at a later edge, completes normally. An earlier one
+completes either normally or with ``apb_pslverr`` = 1 and no effect. An access
+that begins in the first ``apb_clk`` cycle after ``apb_rst_n`` rises completes
+normally, within the 8 wait states given under `Registers`_.
 
 Malformed input
 ---------------

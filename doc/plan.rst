@@ -35,19 +35,19 @@ pipeline, and sends them out on the east edge.
      - One fakeram7_64x256 (63 words for 21 vectors) and a 21-entry marker FIFO in flops
    * - Issue
      - ``sca_issue``
-     - Commit, hold rules, capture of factor and windows, word-serial broadcast, entry counter
+     - Commit, hold rules, capture of factor and windows, word-serial broadcast, entry counter, placement of lane reads and writes
    * - Lane (x LANES)
      - ``sca_lane``
-     - Vector registers, operand select, complex multiply, decay, saturating add, word register, forward port
+     - One vector register, operand select, complex multiply, decay, saturating add, word register, completed-word register
    * - Bank (x 4)
      - ``sca_bank``
-     - Four fakeram7_256x256 behind ``sca_sram_256x256`` and the slot arbitration
+     - Four fakeram7_256x256 behind ``sca_sram_256x256``, the lane's read capture and the export's capture with forwarding
    * - Coverage tracker
      - ``sca_tracker``
      - Context-valid flags, refresh flags, slot ages, trigger and trigger prediction
    * - Export
      - ``sca_export``
-     - Export sequencer, bank reads with forwarding, two crossing stages, output FIFO, ``cov_`` stream master
+     - Export sequencer, group reads planned a cycle ahead, two crossing stages, six-entry output FIFO, ``cov_`` stream master
    * - Registers
      - ``sca_registers``
      - Register file in the core clock domain
@@ -58,12 +58,41 @@ pipeline, and sends them out on the east edge.
      - ``sca_sram_256x256``, ``sca_sram_64x256``, ``sca_clock_gate``, ``sca_sync``, ``sca_reset_sync``
      - Macros, ICGx1, two-flop synchronizer, reset synchronizer
 
-LANES sets the size and is 4, or 2 if the first synthesis calls for it. A lane
-owns whole banks, so LANES must divide 4. With two lanes, lane l serves banks l
-and l+2. All 17 macros are present at either count. A vector takes 528/LANES
-issue cycles, so 132 with four lanes, and vectors issue back to back without a
-bubble because the next vector's words load into each lane while the current one
-issues.
+Lane count
+----------
+
+The slice is built with ``LANES = 2``. A lane owns whole banks, so LANES must
+divide 4, and with two lanes lane l serves banks l and l+2. All 17 macros are
+present at either count. The count was chosen at the first synthesis (the
+flow's yosys with ``-noabc``, hierarchical, LVT at the slow corner).
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - Cells
+     - Standard cells
+     - With macros
+     - Issue cycles a vector
+   * - 4
+     - 100,077
+     - 11,955 um²
+     - 58,199 um²
+     - 132
+   * - 2
+     - 68,491
+     - 7,774 um²
+     - 54,018 um²
+     - 264
+
+Two lanes come nearer the planned 50,000 placed cells. At 264 cycles a vector
+the slice still carries about twice the worst-case sounding load, since four
+lanes carry about four times. The first placement of the two-lane netlist holds
+79,567 cells and 10,248 flops in 10,375 um² of cell area.
+
+Each lane has one 768-bit vector register. The next vector's buffer words
+arrive highest first, and each is loaded into the part of the register that the
+ending vector no longer reads, so vectors issue back to back without a bubble.
 
 Arithmetic and memory layout
 ----------------------------
@@ -92,50 +121,65 @@ as valid.
 Bank slots
 ----------
 
-Every macro is single-port. Each bank runs a four-cycle frame that is aligned
-across the banks.
+Every macro is single-port. A lane updates one entry a cycle, so it needs one
+read and one write-back every four cycles, alternating between its two banks.
+The issue unit places these accesses around the export's reads.
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 85
+   :widths: 25 75
 
-   * - Slot
-     - Use
-   * - 0
-     - Lane read of the next word
-   * - 1
-     - Export read, one word from every bank at once
-   * - 2
-     - Lane write-back of the completed word
-   * - 3
-     - Export read, one word from every bank at once
+   * - Access
+     - Cycle
+   * - Lane read
+     - Slot 0 of a four-cycle frame whose phase follows each vector's first issue. The frame does not run free. The read moves one cycle early when the export has claimed slot 0, because the bank holds the read data until the lane decays it.
+   * - Lane write-back
+     - The cycle in which the word completes, or up to three cycles later. The lane holds the completed word for four cycles.
+   * - Export read
+     - Any cycle that no lane access takes, one word from every bank at once
 
-A lane needs one read and one write every four cycles, since it updates one
-entry a cycle. The export reads eight words every four cycles and sends four,
-so it has twice the read bandwidth it needs. Export and update never compete
-for a port. A word is in flight from its read in slot 0 to its write-back. Each
-export read compares its context and word with the words in flight in that lane
-and takes the pipeline's copy on a match, once the last entry has landed.
-Because the lanes walk downward and the export reads upward, the first words
-an export needs are the last ones the triggering vector updates.
+The export decides each group read a cycle ahead and claims that exact cycle,
+and the lanes move their accesses out of it. An export read is therefore never
+refused, and ``cov_tvalid`` never drops between the first beat of an export and
+the 660th. Each export capture compares its address with the lane's completed
+word for that bank and takes the lane's copy on a match, which covers a
+write-back that is still waiting. The first group of the triggering context
+(words 0 to 3) comes from the lanes without a macro read. Because the lanes
+walk downward and the export reads upward, these are the last words that the
+triggering vector updates.
+
+The RTL asserts that a lane access and an export read never share a cycle at a
+bank, that no write-back waits more than three cycles and that the first group
+is found in the lanes. The lane and bank pipeline model under `Protocol
+models`_ has the fixed frame of the first plan, with export reads in slots 1
+and 3, so it does not cover this placement. The assertions and the testbench do.
 
 Scheduling
 ----------
 
-The issue unit commits a vector (reads it from the buffer and captures its
-settings) a few cycles before its first issue, and the hold rules are applied
-at commit. A vector is predicted to trigger when it is hop_last and the other
-four contexts of its user are fresh against the captured windows. A context
-also counts as fresh when a hop_last vector committed ahead of this one, and
-still issuing, will refresh it. From the commit of a predicted vector of user u
-until its last issue, an export of u is pending.
+The unpacker drops ``est_tready`` for one cycle after each beat that completes a
+buffer word, so a vector takes at least seven cycles to enter. When the slice is
+idle and the last beat of a vector transfers at edge t, the vector is available
+at t+1, where it is committed and launched. Its buffer words are read at t+3,
+t+5 and t+7, word 2 first, and its first issue is at t+8, so ISSUE_DELAY is 8.
+Commit captures the settings, and the hold rules are applied there. When the
+slice is busy, a vector is launched seven cycles before its first issue, which
+is max(t+8, L+1) for a vector ahead whose last issue is at L. A held vector
+issues 8 cycles after the last beat of the export has transferred.
+
+A vector is predicted to trigger when it is hop_last and the other four contexts
+of its user are fresh against the captured windows. A context also counts as
+fresh when a hop_last vector committed ahead of this one, and still issuing,
+will refresh it. From the commit of a predicted vector of user u until its last
+issue, an export of u is pending.
 
 A vector is held at commit while an export of its user is pending or still has
 words to read. A predicted vector is also held while another export is pending
 or the export unit is busy. Ages only grow between refreshes and the windows
 are captured, so a vector that was not predicted can never trigger. Exports
 therefore never overlap, and no vector changes a word before its export has
-read it.
+read it. ``slot_strobe`` is registered at the pin, and the trigger check at a
+last issue reads the ages from before the strobe of that edge.
 
 Clocks, resets and modes
 ------------------------
@@ -162,13 +206,20 @@ clocks run at 10 ns. Capture is not a timed mode. Uncertainty is 27 ps for setup
 and 8 ps for hold in both modes, with a 5% OCV derate on cells and nets and 10%
 on the macros, whose Liberty has only a typical view.
 
-Each domain has its own reset. ``sca_reset_sync`` synchronizes both assertion
-and release to the domain's clock, and every other flop has a synchronous reset,
-because no ASAP7 scan flop has an asynchronous one. The core domain drops
-``est_tready`` and ``cov_tvalid`` one cycle before the logic behind them is
-reset. The minimum reset length of 40 ns covers four ``apb_clk`` cycles, which is
-enough for both synchronizers, that early cycle and the bridge handshake in
-either direction.
+Each domain has its own reset and its own ``sca_reset_sync``, which passes the
+reset through two flops and then a third, so both assertion and release are
+synchronous to the domain's clock. The ports close at the second flop
+(``port_rst_n``), one cycle before the third flop resets the logic, and reopen
+with the release. In the core domain this drops ``est_tready`` and
+``cov_tvalid`` before the logic behind them is reset. In the APB domain
+``apb_pready`` and ``apb_pslverr`` are also gated by ``apb_rst_n`` itself, so
+they are low for the whole reset. Every other flop has a synchronous reset,
+because no ASAP7 scan flop has an asynchronous one.
+
+Both resets must be low for at least 40 ns with both clocks running, which is
+four ``apb_clk`` cycles and 45 ``clk`` cycles. The APB bridge handshake model
+needs ``rst_n`` low for 39 ``clk`` cycles and ``apb_rst_n`` for 26, so the
+minimum leaves six ``clk`` cycles of margin on ``rst_n``.
 
 Timing budgets
 --------------
@@ -219,7 +270,7 @@ registers, so insertion delay does not enter them.
 
 The bank read is the tightest internal stage. It carries the four-way macro
 select, the shift by k and a 32-bit subtract in 554 ps, which leaves room for
-the wire along the lane channel. The broadcast runs about 310 um from the buffer
+the wire along the lane channel. The broadcast runs about 330 um from the buffer
 to the farthest lane in one flop-to-flop stage, and each of the two crossing
 stages runs about 150 um toward the east region. ``cov_tready`` goes
 straight into the output FIFO's first flop, and each ``cov_`` output leaves from
@@ -235,27 +286,40 @@ The export latency is counted from the trigger's last issue at edge T.
    * - Edge
      - Step
    * - T
-     - Last issue of the triggering vector. The tracker's fresh flags are registered, so the trigger is known in this cycle.
-   * - T+1 to T+4
-     - Operand select, two multiply stages, add and saturate. Word 0 of the triggering context completes in lane 0.
+     - Last issue of the triggering vector
+   * - T+1
+     - Trigger pulse from the tracker
+   * - T+2
+     - The export starts the first group, words 0 to 3 of the triggering context, without a macro read.
+   * - T+3, T+4
+     - The group follows the bank read timing while the lanes complete the triggering vector's last words.
    * - T+5
-     - Forward capture. The export read of word 0 was issued in the first export slot and waited for the match.
+     - Each bank captures its word from the lane's completed word, and the gather register is loaded.
    * - T+6, T+7
      - Two crossing stages along the central channel to the east region
    * - T+8
      - Output register, ``cov_tvalid`` high
 
-That is 8 cycles against the specification's 9, so one cycle is spare. The RTL
-checks the bound with an assertion on every export.
+The output register is loaded at edge T+8, so T+9 is the first edge to sample
+``cov_tvalid`` high. That meets the limit in *Pasodoble-SCA interface* (high
+at edge T+9 at the latest) with no cycle to spare. The workload run's
+``export_latency`` figure counts to that sampling edge, and the RTL checks the
+limit with an assertion on every export. Note that a stage added anywhere on
+this path must be taken out elsewhere.
+
+The output FIFO has six entries, which with the output register give the
+sequencer seven credits. A group is read only when every beat still waiting in
+the gather register has a credit, because all of them must leave before the
+next group lands there four cycles later. A low ``cov_tready`` therefore stops
+the reads and never drops a beat.
 
 Floorplan
 ---------
 
 Utilization counts standard cells and macros over the core area, as the flow's
-``CORE_UTILIZATION`` does, and starts at 46% on the synthesized netlist. The
-outline is a rectangle of 1.6:1 with its long side east-west. Until the first
-synthesis the cell area is the estimate below, and the outline is recomputed
-from the synthesized area when it is known.
+``CORE_UTILIZATION`` does, and is 46% on the synthesized netlist. The outline is
+a rectangle of 1.6:1 with its long side east-west. It is derived from the first
+synthesis at ``LANES = 2`` as follows.
 
 .. list-table::
    :header-rows: 1
@@ -270,31 +334,31 @@ from the synthesized area when it is known.
    * - Buffer macro
      - 33.25 x 46.8 um
      - 1,556 um²
-   * - Standard cells, estimate
-     - about 50,000 cells
-     - 9,000 um²
-   * - Standard cells, first synthesis (placeholder)
-     - synthesized netlist
-     - to be entered
+   * - Standard cells
+     - first synthesis
+     - 7,774 um²
    * - Core area
-     - (44,688 + 1,556 + 9,000) / 0.46
-     - 120,096 um²
+     - 54,018 / 0.46
+     - 117,430 um²
    * - Core width
-     - √(120,096 x 1.6)
-     - 438.4 um
+     - √(117,430 x 1.6)
+     - 433.5 um
    * - Core height
-     - √(120,096 / 1.6)
-     - 274.0 um
+     - √(117,430 / 1.6)
+     - 270.9 um
 
-The macros cover 38.5% of the core. Width and height are rounded to whole
-placement sites (0.054 um) and rows (0.27 um).
+The macros cover 39.4% of the core. The flow applies 46% to the netlist that it
+synthesizes and rounds to whole placement sites (0.054 um) and rows (0.27 um),
+so the floorplan report of each run gives the exact outline.
 
 The 16 bank macros stand in two rows of eight, flush with the north and south
 core edges, with their 84 um side running north-south. Each bank is a 2 x 2
 group whose two columns face each other across a lane channel, where the lane
 sits. Every macro pin is on one long edge (M4), so the west column is mirrored
 and both columns present their pins to the channel. Banks 0 to 3 run west to
-east with their backs abutting. The widths add up as follows.
+east with their backs abutting. The banks leave 87.5 um of the width, which is
+split so that the west region is wider than the east one by the buffer macro's
+33.25 um.
 
 .. list-table::
    :header-rows: 1
@@ -305,13 +369,13 @@ east with their backs abutting. The widths add up as follows.
    * - Four banks, each 33.25 + 20 + 33.25 um
      - 346.0 um
    * - West region (buffer macro, unpacker, ``est_`` pins)
-     - 46.2 um
+     - 60.4 um
    * - East region (export output stage, ``cov_`` pins)
-     - 46.2 um
+     - 27.1 um
    * - Two macro rows
      - 168.0 um
    * - Central channel between the rows
-     - 106.0 um
+     - 102.9 um
 
 A lane channel of 20 um gives about 1,280 vertical tracks on M3, M5 and M7
 (36, 48 and 64 nm pitch), or about 1,150 after the power straps. At most about
@@ -320,11 +384,11 @@ the shared write data, address and enables), which is about 70% of the tracks
 and leaves room for the lane's own wiring. At the 6 um that a reading of 46% as
 cell density would leave, the same nets would meet about 385 tracks.
 
-The central channel, 106 um high, carries the broadcast bus eastward, the export
-gather bus to the east edge, the tracker and the export sequencer. The vector
-buffer macro sits in the west region at the height of the central channel, with
-its pins facing east. The export output stage sits in the east region beside the
-``cov_`` pins.
+The central channel, about 103 um high, carries the broadcast bus eastward, the
+export gather bus to the east edge, the tracker and the export sequencer. The
+vector buffer macro sits in the west region at the height of the central
+channel, with its pins facing east. The export output stage sits in the east
+region beside the ``cov_`` pins.
 
 .. list-table::
    :header-rows: 1
@@ -343,9 +407,10 @@ its pins facing east. The export output stage sits in the east region beside the
      - APB (81), clocks and resets (4), scan (17)
      - M5, in the gaps of the south macro row
 
-The ``clk`` pin sits at the south mouth of bank 1's lane channel, about 176 um
-from the west core edge. The midpoint of the south edge is where banks 1 and 2
-abut, so a pin there would have to cross 84 um of macro. Signals route on M2 to
+The ``clk`` pin sits at the south mouth of bank 1's lane channel, about 190 um
+from the west core edge. The midpoint of the south edge, about 217 um from that
+edge, falls on a bank 1 macro, so a pin there would have to cross 84 um of
+macro. Signals route on M2 to
 M7.
 
 Power
@@ -438,7 +503,7 @@ Revision B design-in
 Revision A carries ``est_tuser[8]`` through the marker FIFO and down each lane's
 pipeline to ``u_lane*/repeat_q``, which is registered beside
 ``u_lane*/decay_enable_q``. Revision B gates the D input of the decay-enable flop
-with the repeat bit (an INVx1 and a NOR2x1 a lane, eight gates at four lanes), so
+with the repeat bit (an INVx1 and a NOR2x1 a lane, four gates at two lanes), so
 the added gate stays off the accumulate stage's critical path.
 
 Each lane registers its saturation event in ``u_lane*/saturation_q``, and
