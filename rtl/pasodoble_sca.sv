@@ -188,16 +188,21 @@ module pasodoble_sca #(
   // Issue
   logic         head_predicted;
   logic         head_context_valid;
+  logic [39:0]  commit_window;
   logic         inflight_valid;
   logic [2:0]   inflight_user;
   logic [2:0]   inflight_subband;
   logic         inflight_hop_last;
+  logic [39:0]  inflight_window;
+  logic         finishing_valid;
+  logic [2:0]   finishing_user;
+  logic [2:0]   finishing_subband;
+  logic         finishing_hop_last;
   logic         vector_done;
   logic [2:0]   done_user;
   logic [2:0]   done_subband;
   logic         done_hop_last;
   logic         done_predicted;
-  logic [39:0]  done_window;
   logic         export_reading;
   logic [2:0]   export_user;
   logic         broadcast_valid;
@@ -234,19 +239,23 @@ module pasodoble_sca #(
     .word_data          (word_data),
     .vector_release     (vector_release),
     .cfg_factor         (cfg_factor),
-    .cfg_window         (cfg_window),
     .head_predicted     (head_predicted),
     .head_context_valid (head_context_valid),
+    .commit_window      (commit_window),
     .inflight_valid     (inflight_valid),
     .inflight_user      (inflight_user),
     .inflight_subband   (inflight_subband),
     .inflight_hop_last  (inflight_hop_last),
+    .inflight_window    (inflight_window),
+    .finishing_valid    (finishing_valid),
+    .finishing_user     (finishing_user),
+    .finishing_subband  (finishing_subband),
+    .finishing_hop_last (finishing_hop_last),
     .vector_done        (vector_done),
     .done_user          (done_user),
     .done_subband       (done_subband),
     .done_hop_last      (done_hop_last),
     .done_predicted     (done_predicted),
-    .done_window        (done_window),
     .export_reading     (export_reading),
     .export_user        (export_user),
     .export_busy        (export_busy),
@@ -283,16 +292,21 @@ module pasodoble_sca #(
     .cfg_window         (cfg_window),
     .head_predicted     (head_predicted),
     .head_context_valid (head_context_valid),
+    .commit_window      (commit_window),
     .inflight_valid     (inflight_valid),
     .inflight_user      (inflight_user),
     .inflight_subband   (inflight_subband),
     .inflight_hop_last  (inflight_hop_last),
+    .inflight_window    (inflight_window),
+    .finishing_valid    (finishing_valid),
+    .finishing_user     (finishing_user),
+    .finishing_subband  (finishing_subband),
+    .finishing_hop_last (finishing_hop_last),
     .vector_done        (vector_done),
     .done_user          (done_user),
     .done_subband       (done_subband),
     .done_hop_last      (done_hop_last),
     .done_predicted     (done_predicted),
-    .done_window        (done_window),
     .trigger            (trigger),
     .trigger_user       (trigger_user),
     .trigger_subband    (trigger_subband)

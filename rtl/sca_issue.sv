@@ -23,21 +23,25 @@ module sca_issue #(
 
   // Configuration
   input  logic [19:0]  cfg_factor,
-  input  logic [39:0]  cfg_window,
 
   // Tracker
   input  logic         head_predicted,
   input  logic         head_context_valid,
+  input  logic [39:0]  commit_window,
   output logic         inflight_valid,
   output logic [2:0]   inflight_user,
   output logic [2:0]   inflight_subband,
   output logic         inflight_hop_last,
+  output logic [39:0]  inflight_window,
+  output logic         finishing_valid,
+  output logic [2:0]   finishing_user,
+  output logic [2:0]   finishing_subband,
+  output logic         finishing_hop_last,
   output logic         vector_done,
   output logic [2:0]   done_user,
   output logic [2:0]   done_subband,
   output logic         done_hop_last,
   output logic         done_predicted,
-  output logic [39:0]  done_window,
 
   // Export state
   input  logic         export_reading,
@@ -113,30 +117,44 @@ module sca_issue #(
   logic        s0_predicted_q;
   logic [39:0] s0_window_q;
 
-  // Apply the hold rules at commit
+  // Vector between its last entry in the issue stage and its last issue
+  logic        done_valid_q;
+  logic [2:0]  d_user_q;
+  logic [2:0]  d_subband_q;
+  logic        d_hop_last_q;
+  logic        d_predicted_q;
+
+  // Apply the hold rules at commit. An export is pending from the commit of
+  // a predicted vector until its last issue.
   logic unstarted;
+  logic finishing;
+  logic pending_any;
   logic pending_own;
   logic reading_own;
   logic predicted_blocked;
   logic commit;
 
   assign unstarted         = next_valid_q || launch_phase_q != 3'd0;
-  assign pending_own       = s0_valid_q && s0_predicted_q && s0_user_q == head_user;
+  assign finishing         = done_valid_q;
+  assign pending_any       = (s0_valid_q && s0_predicted_q) || (finishing && d_predicted_q);
+  assign pending_own       = (s0_valid_q && s0_predicted_q && s0_user_q == head_user)
+                          || (finishing && d_predicted_q && d_user_q == head_user);
   assign reading_own       = export_reading && export_user == head_user;
-  assign predicted_blocked = head_predicted && ((s0_valid_q && s0_predicted_q) || export_busy);
+  assign predicted_blocked = head_predicted && (pending_any || export_busy);
   assign commit            = vector_available && !unstarted && !pending_own && !reading_own
                            && !predicted_blocked;
 
-  // Capture the markers, factor and windows
+  // Capture the markers, factor and windows of the head while no vector is
+  // committed. The copy taken in the cycle of the commit is kept.
   always_ff @(posedge clk) begin
-    if (commit) begin
+    if (!unstarted) begin
       next_user_q      <= head_user;
       next_subband_q   <= head_subband;
       next_hop_first_q <= head_hop_first;
       next_hop_last_q  <= head_hop_last;
       next_repeat_q    <= head_repeat;
       next_factor_q    <= cfg_factor[4*int'(head_subband) +: 4];
-      next_window_q    <= cfg_window;
+      next_window_q    <= commit_window;
       next_predicted_q <= head_predicted;
       next_clear_q     <= !head_context_valid;
       next_base_q      <= context_base(head_user, head_subband);
@@ -320,32 +338,58 @@ module sca_issue #(
   assign inflight_user     = s0_user_q;
   assign inflight_subband  = s0_subband_q;
   assign inflight_hop_last = s0_hop_last_q;
+  assign inflight_window   = s0_window_q;
 
-  assign vector_done    = s0_valid_q && s0_last_q;
-  assign done_user      = s0_user_q;
-  assign done_subband   = s0_subband_q;
-  assign done_hop_last  = s0_hop_last_q;
-  assign done_predicted = s0_predicted_q;
-  assign done_window    = s0_window_q;
+  // Follow the last entry through the lane stage that comes before its
+  // issue
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done_valid_q <= 1'b0;
+    end else begin
+      done_valid_q <= s0_valid_q && s0_last_q;
+    end
+  end
 
-  // Schedule write-backs: a word completes five cycles after its last
-  // entry leaves the pre-issue stage
-  logic [3:0] write_valid_q;
-  logic [9:0] write_address_q [4];
-  logic [3:0] write_bank_q;
+  always_ff @(posedge clk) begin
+    if (s0_valid_q && s0_last_q) begin
+      d_user_q      <= s0_user_q;
+      d_subband_q   <= s0_subband_q;
+      d_hop_last_q  <= s0_hop_last_q;
+      d_predicted_q <= s0_predicted_q;
+    end
+  end
+
+  assign finishing_valid    = finishing;
+  assign finishing_user     = d_user_q;
+  assign finishing_subband  = d_subband_q;
+  assign finishing_hop_last = d_hop_last_q;
+
+  assign vector_done    = done_valid_q;
+  assign done_user      = d_user_q;
+  assign done_subband   = d_subband_q;
+  assign done_hop_last  = d_hop_last_q;
+  assign done_predicted = d_predicted_q;
+
+  // Schedule write-backs: a word completes six cycles after its last entry
+  // leaves the pre-issue stage
+  localparam int WRITE_DELAY = 5;
+
+  logic [WRITE_DELAY-1:0] write_valid_q;
+  logic [9:0]             write_address_q [WRITE_DELAY];
+  logic [WRITE_DELAY-1:0] write_bank_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_valid_q <= '0;
     end else begin
-      write_valid_q <= {write_valid_q[2:0], p_valid_q && p_entry_q == 2'd3};
+      write_valid_q <= {write_valid_q[WRITE_DELAY-2:0], p_valid_q && p_entry_q == 2'd3};
     end
   end
 
   always_ff @(posedge clk) begin
     write_address_q[0] <= p_address_q;
     write_bank_q[0]    <= (BANKS_PER_LANE > 1) ? p_word_q[0] : 1'b0;
-    for (int k = 1; k < 4; k++) begin
+    for (int k = 1; k < WRITE_DELAY; k++) begin
       write_address_q[k] <= write_address_q[k-1];
       write_bank_q[k]    <= write_bank_q[k-1];
     end
@@ -387,10 +431,10 @@ module sca_issue #(
     end
   end
 
-  assign write_candidate = write_valid_q[3] || write_pending_q;
+  assign write_candidate = write_valid_q[WRITE_DELAY-1] || write_pending_q;
   assign write_next      = write_candidate && !read_next && !export_slot_now;
-  assign write_bank      = write_pending_q ? pending_bank_q : write_bank_q[3];
-  assign write_address   = write_pending_q ? pending_address_q : write_address_q[3];
+  assign write_bank      = write_pending_q ? pending_bank_q : write_bank_q[WRITE_DELAY-1];
+  assign write_address   = write_pending_q ? pending_address_q : write_address_q[WRITE_DELAY-1];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -406,8 +450,8 @@ module sca_issue #(
 
   always_ff @(posedge clk) begin
     if (!write_pending_q) begin
-      pending_address_q <= write_address_q[3];
-      pending_bank_q    <= write_bank_q[3];
+      pending_address_q <= write_address_q[WRITE_DELAY-1];
+      pending_bank_q    <= write_bank_q[WRITE_DELAY-1];
     end
   end
 
@@ -433,7 +477,7 @@ module sca_issue #(
 
   // Checks
   single_write : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed_q)
-    !(write_valid_q[3] && write_pending_q));
+    !(write_valid_q[WRITE_DELAY-1] && write_pending_q));
 
   start_free : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed_q)
     !start || !p_valid_q || p_last_q);

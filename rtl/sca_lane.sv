@@ -129,13 +129,24 @@ module sca_lane #(
     factor_q       <= issue_factor;
   end
 
-  // Select the operands
-  logic        a_valid_q;
-  logic [1:0]  a_entry_q;
-  logic [9:0]  a_address_q;
-  logic        a_bank_q;
-  logic [23:0] operand_row_q;
-  logic [23:0] operand_column_q;
+  // Select the operands and negate the row operand, for the partial
+  // products of the column's sign bit
+  logic               a_valid_q;
+  logic [1:0]         a_entry_q;
+  logic [9:0]         a_address_q;
+  logic               a_bank_q;
+  logic signed [12:0] row_real_q;
+  logic signed [12:0] row_imag_q;
+  logic signed [12:0] row_real_negated_q;
+  logic signed [12:0] row_imag_negated_q;
+  logic [11:0]        column_real_q;
+  logic [11:0]        column_imag_q;
+
+  logic [23:0] row_operand;
+  logic [23:0] column_operand;
+
+  assign row_operand    = current_q[24*int'(s0_row_q) +: 24];
+  assign column_operand = current_q[24*int'(s0_column_q) +: 24];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -146,42 +157,99 @@ module sca_lane #(
   end
 
   always_ff @(posedge clk) begin
-    a_entry_q        <= s0_entry_q;
-    a_address_q      <= s0_address_q;
-    a_bank_q         <= s0_bank_q;
-    operand_row_q    <= current_q[24*int'(s0_row_q) +: 24];
-    operand_column_q <= current_q[24*int'(s0_column_q) +: 24];
+    a_entry_q          <= s0_entry_q;
+    a_address_q        <= s0_address_q;
+    a_bank_q           <= s0_bank_q;
+    row_real_q         <= 13'(signed'(row_operand[11:0]));
+    row_imag_q         <= 13'(signed'(row_operand[23:12]));
+    row_real_negated_q <= -13'(signed'(row_operand[11:0]));
+    row_imag_negated_q <= -13'(signed'(row_operand[23:12]));
+    column_real_q      <= column_operand[11:0];
+    column_imag_q      <= column_operand[23:12];
   end
 
-  // Multiply, first stage: split the column operand into its two halves
-  logic signed [11:0] row_real;
-  logic signed [11:0] row_imag;
+  // Multiply in carry-save form: pI = Ii*Ij + Qi*Qj and pQ = Qi*Ij + (-Ii)*Qj,
+  // 24 partial products each, reduced by full adders over seven levels, six
+  // before the register and one after
+  localparam int WIDTH  = 25;
+  localparam int LEVELS = 7;
+  localparam int SPLIT  = 6;
+  localparam int ROWS [LEVELS+1] = '{24, 16, 11, 8, 6, 4, 3, 2};
 
-  assign row_real = signed'(operand_row_q[11:0]);
-  assign row_imag = signed'(operand_row_q[23:12]);
+  logic signed [12:0] multiplicand [2][2];
+  logic signed [12:0] multiplicand_negated [2][2];
+  logic [11:0]        multiplier [2][2];
 
-  logic signed [5:0] column_real_high;
-  logic signed [6:0] column_real_low;
-  logic signed [5:0] column_imag_high;
-  logic signed [6:0] column_imag_low;
+  assign multiplicand[0][0]         = row_real_q;
+  assign multiplicand_negated[0][0] = row_real_negated_q;
+  assign multiplier[0][0]           = column_real_q;
+  assign multiplicand[0][1]         = row_imag_q;
+  assign multiplicand_negated[0][1] = row_imag_negated_q;
+  assign multiplier[0][1]           = column_imag_q;
+  assign multiplicand[1][0]         = row_imag_q;
+  assign multiplicand_negated[1][0] = row_imag_negated_q;
+  assign multiplier[1][0]           = column_real_q;
+  assign multiplicand[1][1]         = row_real_negated_q;
+  assign multiplicand_negated[1][1] = row_real_q;
+  assign multiplier[1][1]           = column_imag_q;
 
-  assign column_real_high = signed'(operand_column_q[11:6]);
-  assign column_real_low  = signed'({1'b0, operand_column_q[5:0]});
-  assign column_imag_high = signed'(operand_column_q[23:18]);
-  assign column_imag_low  = signed'({1'b0, operand_column_q[17:12]});
+  logic             m1_valid_q;
+  logic [1:0]       m1_entry_q;
+  logic [9:0]       m1_address_q;
+  logic             m1_bank_q;
+  logic [WIDTH-1:0] reduced_q [2][ROWS[SPLIT]];
+  logic [WIDTH-1:0] tree [2][LEVELS+1][24] /* verilator split_var */;
+  logic [WIDTH-1:0] product [2];
 
-  logic               m1_valid_q;
-  logic [1:0]         m1_entry_q;
-  logic [9:0]         m1_address_q;
-  logic               m1_bank_q;
-  logic signed [17:0] real_real_high_q;
-  logic signed [17:0] real_real_low_q;
-  logic signed [17:0] imag_imag_high_q;
-  logic signed [17:0] imag_imag_low_q;
-  logic signed [17:0] imag_real_high_q;
-  logic signed [17:0] imag_real_low_q;
-  logic signed [17:0] real_imag_high_q;
-  logic signed [17:0] real_imag_low_q;
+  for (genvar t = 0; t < 2; t++) begin : g_tree
+    // Form the partial products, the sign bit's with the negated operand
+    for (genvar m = 0; m < 2; m++) begin : g_term
+      for (genvar k = 0; k < 12; k++) begin : g_row
+        logic signed [12:0] operand;
+        assign operand = (k == 11) ? multiplicand_negated[t][m] : multiplicand[t][m];
+        assign tree[t][0][12*m + k] = multiplier[t][m][k] ? WIDTH'(WIDTH'(operand) <<< k) : '0;
+      end
+    end
+
+    // Reduce three rows to two on each level, passing the rest down
+    for (genvar level = 0; level < LEVELS; level++) begin : g_level
+      localparam int GROUPS = ROWS[level] / 3;
+      logic [WIDTH-1:0] source [ROWS[level]];
+
+      for (genvar r = 0; r < ROWS[level]; r++) begin : g_source
+        if (level == SPLIT) begin : g_registered
+          assign source[r] = reduced_q[t][r];
+        end else begin : g_combined
+          assign source[r] = tree[t][level][r];
+        end
+      end
+
+      for (genvar g = 0; g < GROUPS; g++) begin : g_adder
+        logic [WIDTH-1:0] first;
+        logic [WIDTH-1:0] second;
+        logic [WIDTH-1:0] third;
+        assign first  = source[3*g];
+        assign second = source[3*g+1];
+        assign third  = source[3*g+2];
+        assign tree[t][level+1][2*g]   = first ^ second ^ third;
+        assign tree[t][level+1][2*g+1] = ((first & second) | (first & third) | (second & third)) << 1;
+      end
+
+      for (genvar r = 3 * GROUPS; r < ROWS[level]; r++) begin : g_pass
+        assign tree[t][level+1][r-GROUPS] = source[r];
+      end
+    end
+
+    // Register the rows left after the first levels
+    for (genvar r = 0; r < ROWS[SPLIT]; r++) begin : g_reduced
+      always_ff @(posedge clk) begin
+        reduced_q[t][r] <= tree[t][SPLIT][r];
+      end
+    end
+
+    // Resolve the last two rows
+    assign product[t] = tree[t][LEVELS][0] + tree[t][LEVELS][1];
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -192,27 +260,10 @@ module sca_lane #(
   end
 
   always_ff @(posedge clk) begin
-    m1_entry_q       <= a_entry_q;
-    m1_address_q     <= a_address_q;
-    m1_bank_q        <= a_bank_q;
-    real_real_high_q <= 18'(row_real) * 18'(column_real_high);
-    real_real_low_q  <= 18'(row_real) * 18'(column_real_low);
-    imag_imag_high_q <= 18'(row_imag) * 18'(column_imag_high);
-    imag_imag_low_q  <= 18'(row_imag) * 18'(column_imag_low);
-    imag_real_high_q <= 18'(row_imag) * 18'(column_real_high);
-    imag_real_low_q  <= 18'(row_imag) * 18'(column_real_low);
-    real_imag_high_q <= 18'(row_real) * 18'(column_imag_high);
-    real_imag_low_q  <= 18'(row_real) * 18'(column_imag_low);
+    m1_entry_q   <= a_entry_q;
+    m1_address_q <= a_address_q;
+    m1_bank_q    <= a_bank_q;
   end
-
-  // Multiply, second stage: pI = Ii*Ij + Qi*Qj, pQ = Qi*Ij - Ii*Qj
-  logic signed [24:0] product_real;
-  logic signed [24:0] product_imag;
-
-  assign product_real = (25'(real_real_high_q) <<< 6) + 25'(real_real_low_q)
-                      + (25'(imag_imag_high_q) <<< 6) + 25'(imag_imag_low_q);
-  assign product_imag = (25'(imag_real_high_q) <<< 6) + 25'(imag_real_low_q)
-                      - (25'(real_imag_high_q) <<< 6) - 25'(real_imag_low_q);
 
   logic               m2_valid_q;
   logic [1:0]         m2_entry_q;
@@ -233,11 +284,11 @@ module sca_lane #(
     m2_entry_q     <= m1_entry_q;
     m2_address_q   <= m1_address_q;
     m2_bank_q      <= m1_bank_q;
-    product_real_q <= product_real;
-    product_imag_q <= product_imag;
+    product_real_q <= signed'(product[0]);
+    product_imag_q <= signed'(product[1]);
   end
 
-  // Track the word read two cycles after its first entry is issued
+  // Follow the word read two cycles after its first entry is issued
   logic read_d1_q;
   logic read_d2_q;
   logic read_bank_d1_q;
@@ -258,9 +309,10 @@ module sca_lane #(
     read_bank_d2_q <= read_bank_d1_q;
   end
 
-  // Decay the word as it is read, or start from zero in an invalid context
+  // Load the stored word with each component shifted by the factor. The
+  // decay is subtracted with the product, and an invalid context loads zero.
   logic [255:0] read_word;
-  logic [255:0] decayed_word;
+  logic [255:0] shifted_word;
 
   assign read_word = read_data[256*int'(read_bank_d2_q) +: 256];
 
@@ -268,17 +320,97 @@ module sca_lane #(
     for (int k = 0; k < 8; k++) begin
       logic signed [31:0] stored;
       stored = signed'(read_word[32*k +: 32]);
-      if (clear_q) begin
-        decayed_word[32*k +: 32] = 32'd0;
-      end else if (decay_enable_q) begin
-        decayed_word[32*k +: 32] = stored - (stored >>> factor_q);
+      if (decay_enable_q) begin
+        shifted_word[32*k +: 32] = stored >>> factor_q;
       end else begin
-        decayed_word[32*k +: 32] = stored;
+        shifted_word[32*k +: 32] = 32'd0;
       end
     end
   end
 
-  // Accumulate one entry and saturate
+  // Base entries, shifted down one entry for each product, so that the entry
+  // being updated is always entry 0
+  logic        base_clk;
+  logic [63:0] base_stored_q [4];
+  logic [63:0] base_shifted_q [4];
+
+  sca_clock_gate u_base_gate (
+    .clk         (clk),
+    .enable      (read_d2_q || m2_valid_q),
+    .test_enable (scan_en),
+    .gated_clk   (base_clk)
+  );
+
+  always_ff @(posedge base_clk) begin
+    for (int e = 0; e < 4; e++) begin
+      if (read_d2_q) begin
+        base_stored_q[e]  <= clear_q ? 64'd0 : read_word[64*e +: 64];
+        base_shifted_q[e] <= clear_q ? 64'd0 : shifted_word[64*e +: 64];
+      end else if (e < 3) begin
+        base_stored_q[e]  <= base_stored_q[e+1];
+        base_shifted_q[e] <= base_shifted_q[e+1];
+      end
+    end
+  end
+
+  // Add the product to the decayed base: stored - shifted + product, as
+  // stored + ~shifted + product + 1 through one row of full adders. The
+  // upper 17 bits are added for both carries from the lower 16 and chosen
+  // in the next stage, which keeps the carry chain out of one cycle.
+  logic [32:0] accumulate_sum [2];
+  logic [32:0] accumulate_carry [2];
+
+  always_comb begin
+    logic [31:0] stored [2];
+    logic [31:0] shifted [2];
+    logic [24:0] product_value [2];
+    stored[0]        = base_stored_q[0][31:0];
+    stored[1]        = base_stored_q[0][63:32];
+    shifted[0]       = base_shifted_q[0][31:0];
+    shifted[1]       = base_shifted_q[0][63:32];
+    product_value[0] = product_real_q;
+    product_value[1] = product_imag_q;
+    for (int c = 0; c < 2; c++) begin
+      logic [32:0] first;
+      logic [32:0] second;
+      logic [32:0] third;
+      first                  = 33'(signed'(stored[c]));
+      second                 = ~33'(signed'(shifted[c]));
+      third                  = 33'(signed'(product_value[c]));
+      accumulate_sum[c]      = first ^ second ^ third;
+      accumulate_carry[c]    = {((first[31:0] & second[31:0]) | (first[31:0] & third[31:0])
+                                 | (second[31:0] & third[31:0])), 1'b1};
+    end
+  end
+
+  logic        s1_valid_q;
+  logic [1:0]  s1_entry_q;
+  logic [9:0]  s1_address_q;
+  logic        s1_bank_q;
+  logic [16:0] sum_low_q [2];
+  logic [16:0] sum_high_q [2];
+  logic [16:0] sum_high_carry_q [2];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s1_valid_q <= 1'b0;
+    end else begin
+      s1_valid_q <= m2_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s1_entry_q   <= m2_entry_q;
+    s1_address_q <= m2_address_q;
+    s1_bank_q    <= m2_bank_q;
+    for (int c = 0; c < 2; c++) begin
+      sum_low_q[c]        <= 17'(accumulate_sum[c][15:0]) + 17'(accumulate_carry[c][15:0]);
+      sum_high_q[c]       <= accumulate_sum[c][32:16] + accumulate_carry[c][32:16];
+      sum_high_carry_q[c] <= accumulate_sum[c][32:16] + accumulate_carry[c][32:16] + 17'd1;
+    end
+  end
+
+  // Join the halves and saturate
   function automatic logic [31:0] saturate(logic signed [32:0] value);
     if (value[32] != value[31]) begin
       return value[32] ? 32'h8000_0000 : 32'h7fff_ffff;
@@ -286,43 +418,38 @@ module sca_lane #(
     return value[31:0];
   endfunction
 
-  logic [63:0]        word_entry [4];
-  logic [63:0]        selected_entry;
-  logic signed [32:0] sum_real;
-  logic signed [32:0] sum_imag;
+  logic signed [32:0] sum_value [2];
   logic [63:0]        updated_entry;
   logic               overflow;
 
-  assign selected_entry = word_entry[m2_entry_q];
-  assign sum_real       = 33'(signed'(selected_entry[31:0])) + 33'(product_real_q);
-  assign sum_imag       = 33'(signed'(selected_entry[63:32])) + 33'(product_imag_q);
-  assign updated_entry  = {saturate(sum_imag), saturate(sum_real)};
-  assign overflow       = (sum_real[32] != sum_real[31]) || (sum_imag[32] != sum_imag[31]);
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      sum_value[c] = signed'({sum_low_q[c][16] ? sum_high_carry_q[c] : sum_high_q[c], sum_low_q[c][15:0]});
+    end
+  end
 
-  // Word register, loaded when read and updated one entry a cycle
-  logic word_load;
+  assign updated_entry = {saturate(sum_value[1]), saturate(sum_value[0])};
+  assign overflow      = (sum_value[0][32] != sum_value[0][31]) || (sum_value[1][32] != sum_value[1][31]);
 
-  assign word_load = read_d2_q;
+  // Hold the first three updated entries of the word
+  logic [63:0] result_entry [3];
 
-  for (genvar e = 0; e < 4; e++) begin : g_entry
-    logic        entry_clk;
-    logic        entry_update;
-    logic [63:0] entry_q;
-
-    assign entry_update = (e != 3) && m2_valid_q && m2_entry_q == 2'(e);
+  for (genvar e = 0; e < 3; e++) begin : g_result
+    logic        result_clk;
+    logic [63:0] result_q;
 
     sca_clock_gate u_gate (
       .clk         (clk),
-      .enable      (word_load || entry_update),
+      .enable      (s1_valid_q && s1_entry_q == 2'(e)),
       .test_enable (scan_en),
-      .gated_clk   (entry_clk)
+      .gated_clk   (result_clk)
     );
 
-    always_ff @(posedge entry_clk) begin
-      entry_q <= word_load ? decayed_word[64*e +: 64] : updated_entry;
+    always_ff @(posedge result_clk) begin
+      result_q <= updated_entry;
     end
 
-    assign word_entry[e] = entry_q;
+    assign result_entry[e] = result_q;
   end
 
   // Completed word for each served bank, held until the lane's next word
@@ -334,7 +461,7 @@ module sca_lane #(
     logic [9:0]   completed_address_q;
     logic         completed_valid_q;
 
-    assign complete = m2_valid_q && m2_entry_q == 2'd3 && m2_bank_q == 1'(b);
+    assign complete = s1_valid_q && s1_entry_q == 2'd3 && s1_bank_q == 1'(b);
 
     sca_clock_gate u_gate (
       .clk         (clk),
@@ -344,8 +471,8 @@ module sca_lane #(
     );
 
     always_ff @(posedge completed_clk) begin
-      completed_q         <= {updated_entry, word_entry[2], word_entry[1], word_entry[0]};
-      completed_address_q <= m2_address_q;
+      completed_q         <= {updated_entry, result_entry[2], result_entry[1], result_entry[0]};
+      completed_address_q <= s1_address_q;
     end
 
     always_ff @(posedge clk) begin
@@ -356,9 +483,9 @@ module sca_lane #(
       end
     end
 
-    assign completed_data[256*b +: 256]   = completed_q;
-    assign completed_address[10*b +: 10]  = completed_address_q;
-    assign completed_valid[b]             = completed_valid_q;
+    assign completed_data[256*b +: 256]  = completed_q;
+    assign completed_address[10*b +: 10] = completed_address_q;
+    assign completed_valid[b]            = completed_valid_q;
   end
 
   // Saturation event, unloaded in revision A
@@ -368,7 +495,7 @@ module sca_lane #(
     if (!rst_n) begin
       saturation_q <= 1'b0;
     end else begin
-      saturation_q <= m2_valid_q && overflow;
+      saturation_q <= s1_valid_q && overflow;
     end
   end
 

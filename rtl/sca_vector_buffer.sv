@@ -82,16 +82,31 @@ module sca_vector_buffer (
     end
   end
 
-  // Present the head
-  logic [8:0] head_marker;
+  // Present the head from a register, loaded with the marker that is at the
+  // head after each edge, so that the issue unit's commit decision starts at
+  // flops
+  logic [4:0] head_slot_next;
+  logic [8:0] head_marker_q;
 
-  assign head_marker      = marker_q[head_slot_q];
+  assign head_slot_next = !pop ? head_slot_q
+                        : (head_slot_q == 5'(SLOTS - 1)) ? 5'd0 : head_slot_q + 5'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_marker_q <= '0;
+    end else if (push && tail_slot_q == head_slot_next) begin
+      head_marker_q <= write_marker;
+    end else begin
+      head_marker_q <= marker_q[head_slot_next];
+    end
+  end
+
   assign vector_available = count_q != 5'd0;
-  assign head_user        = head_marker[2:0];
-  assign head_subband     = head_marker[5:3];
-  assign head_hop_first   = head_marker[6];
-  assign head_hop_last    = head_marker[7];
-  assign head_repeat      = head_marker[8];
+  assign head_user        = head_marker_q[2:0];
+  assign head_subband     = head_marker_q[5:3];
+  assign head_hop_first   = head_marker_q[6];
+  assign head_hop_last    = head_marker_q[7];
+  assign head_repeat      = head_marker_q[8];
 
   // Count the reserved slot as taken
   assign slot_free    = (count_q + 5'(slot_reserved)) < 5'(SLOTS);

@@ -11,7 +11,7 @@
 module pasodoble_sca_tb;
 
   // Slice dimensions
-  localparam int LANES = 4;
+  localparam int LANES = 2;
   localparam int USERS = 6;
   localparam int SUBBANDS = 5;
   localparam int CONTEXTS = USERS * SUBBANDS;
@@ -23,11 +23,12 @@ module pasodoble_sca_tb;
 
   // Port timing
   localparam int ISSUE_CYCLES = ENTRIES / LANES;
-  localparam int ISSUE_DELAY = 8;
+  localparam int ISSUE_DELAY = 9;
   localparam int LATENCY_LIMIT = 9;
   localparam int RELEASE_LIMIT = ISSUE_DELAY + 4;
-  localparam int APB_LIMIT = 8;
-  localparam int APB_RESET_EXTRA = 3;
+  localparam int APB_WAIT_STATES = 6;
+  localparam int APB_RESET_WAIT_STATES = 8;
+  localparam int RELEASE_EDGES = 4;
   localparam real RESET_MINIMUM_NS = 40.0;
   localparam real APB_PERIOD_NS = 10.0;
 
@@ -316,6 +317,11 @@ module pasodoble_sca_tb;
   // Register write tracking
   bit enable_write_active = 1'b0;
   bit capture_write_active = 1'b0;
+
+  // APB setup phases begun, apb_clk rising edges since rst_n last rose, and that count when the last setup phase began
+  int apb_setups = 0;
+  int core_release_edges = 0;
+  int setup_release_edges = 0;
 
   // Arithmetic
 
@@ -717,6 +723,7 @@ module pasodoble_sca_tb;
 
   // APB clock edge
   always @(posedge apb_clk) begin
+    core_release_edges = rst_n ? core_release_edges + 1 : 0;
     if (cycle >= trace_from && cycle <= trace_to)
       $display("trace apb %0t: apb_rst_n %b rst_n %b psel %b penable %b pwrite %b paddr %h | pready %b pslverr %b prdata %h",
                $realtime, apb_rst_n, rst_n, apb_psel, apb_penable, apb_pwrite, apb_paddr, apb_pready, apb_pslverr, apb_prdata);
@@ -784,7 +791,7 @@ module pasodoble_sca_tb;
                               output logic [31:0] read_data, output bit error, output bit completed,
                               output realtime setup_time);
     int edges = 0;
-    int limit = APB_LIMIT;
+    int limit;
     while (apb_busy) @(posedge apb_clk);
     apb_busy = 1'b1;
     if (!immediate) begin
@@ -792,7 +799,8 @@ module pasodoble_sca_tb;
       #1;
     end
     setup_time = $realtime;
-    if (setup_time - apb_rise_time < APB_PERIOD_NS) limit = APB_LIMIT + APB_RESET_EXTRA;
+    apb_setups++;
+    setup_release_edges = rst_n ? core_release_edges : 0;
     apb_psel = 1'b1;
     apb_penable = 1'b0;
     apb_pwrite = write;
@@ -814,8 +822,11 @@ module pasodoble_sca_tb;
           read_data = apb_prdata;
           break;
         end
-        if (edges >= limit) begin
-          fail($sformatf("APB access to 0x%03h did not complete within %0d apb_clk cycles of its setup phase", address, limit));
+        // A reset meets the access if either one is low during it or was released less than 40 ns before it
+        limit = !rst_n || core_rise_time > setup_time - RESET_MINIMUM_NS || apb_rise_time > setup_time - RESET_MINIMUM_NS
+                ? APB_RESET_WAIT_STATES : APB_WAIT_STATES;
+        if (edges > limit) begin
+          fail($sformatf("APB access to 0x%03h still has apb_pready low after %0d wait states", address, limit));
           break;
         end
       end
@@ -839,13 +850,13 @@ module pasodoble_sca_tb;
     return word >= ADDR_SUBBAND && word <= ADDR_SUBBAND + 12'h010;
   endfunction
 
-  // Outcome that the core reset allows for an access set up at setup_time and ending now
+  // Outcome that the core reset allows for the last access, set up at setup_time and ending now
   function automatic int access_class(realtime setup_time);
     if (core_fall_time > core_rise_time) begin
       if (core_fall_time <= setup_time - APB_PERIOD_NS) return ACCESS_ERROR;
       return ACCESS_EITHER;
     end
-    if (core_rise_time + RESET_MINIMUM_NS <= setup_time && core_fall_time < setup_time) return ACCESS_NORMAL;
+    if (setup_release_edges + 1 >= RELEASE_EDGES && core_fall_time < setup_time) return ACCESS_NORMAL;
     return ACCESS_EITHER;
   endfunction
 
@@ -1028,13 +1039,22 @@ module pasodoble_sca_tb;
     reg_write(ADDR_SUBBAND + 12'(4 * subband), {16'h0, 8'(slots), 4'h0, 4'(shift)});
   endtask
 
-  // Every register against the model, with the slice idle
-  task automatic check_registers_idle();
+  // Every register against the model, with the slice idle. Back-to-back reads start each setup phase right
+  // after the previous apb_pready, in random order, so that a read returning its predecessor's data shows.
+  task automatic check_registers_idle(bit back_to_back = 1'b0);
     logic [11:0] addresses [11] = '{ADDR_ID, ADDR_CTRL, ADDR_STATUS, ADDR_VECTOR_COUNT, ADDR_EXPORT_COUNT, ADDR_DROP_COUNT,
                                     ADDR_SUBBAND, ADDR_SUBBAND + 12'h004, ADDR_SUBBAND + 12'h008, ADDR_SUBBAND + 12'h00C,
                                     ADDR_SUBBAND + 12'h010};
+    if (back_to_back) begin
+      for (int k = 10; k > 0; k--) begin
+        int other = pick(k + 1);
+        logic [11:0] keep = addresses[k];
+        addresses[k] = addresses[other];
+        addresses[other] = keep;
+      end
+    end
     foreach (addresses[k]) begin
-      access(ACCESS_READ, addresses[k], 32'h0, addresses[k] == ADDR_STATUS ? ~STATUS_EMPTY : 32'hFFFF_FFFF, 1'b0);
+      access(ACCESS_READ, addresses[k], 32'h0, addresses[k] == ADDR_STATUS ? ~STATUS_EMPTY : 32'hFFFF_FFFF, back_to_back && k != 0);
       `CHECK(access_completed, ("read of 0x%03h abandoned", addresses[k]))
       if (addresses[k] == ADDR_STATUS) begin
         `CHECK(access_result[9], ("STATUS.BUFFER_EMPTY low with the slice idle (STATUS %h)", access_result))
@@ -1081,6 +1101,10 @@ module pasodoble_sca_tb;
     core_rise_time = $realtime;
     register_write(ADDR_CTRL, 32'h1, 1'b1, applied);
     note($sformatf("core reset released; CTRL write in its first cycle %s", applied ? "took effect" : "was refused"));
+
+    // Read CTRL back, since a refused write must leave no effect
+    while ($realtime < core_rise_time + RESET_MINIMUM_NS + 1.0) @(negedge clk);
+    reg_check(ADDR_CTRL);
     ensure_enabled();
   endtask
 

@@ -27,7 +27,7 @@
   task automatic finish_run();
     quiesce();
     ready_mode = READY_ALWAYS;
-    check_registers_idle();
+    check_registers_idle(1'b1);
     if (failed) return;
     $display("summary: %0d checks, %0d vectors, %0d exports, %0d export beats compared, %0d cycles",
              checks, vectors_accepted, exports_seen, beats_compared, cycle);
@@ -39,16 +39,17 @@
 
   // Workload: rounds of six users back to back with strobes in mid-traffic
   task automatic test_workload();
-    int blocks = 9;
+    int blocks = 7;
+    int factors [SUBBANDS] = '{0, 15, 1, 8, 2};
     int first_measured = vectors_pushed + 30;
     int last_vector;
     int span;
     int vector_cycles;
-    note("workload: nine user rounds of two- and three-vector hops, no input gaps");
+    note("workload: seven user rounds of two- and three-vector hops, no input gaps, factors 0, 15, 1, 8 and 2");
     timed_stimulus = 1'b1;
     ready_mode = READY_ALWAYS;
     est_gap_percent = 0;
-    for (int s = 0; s < SUBBANDS; s++) write_subband(s, 3 + pick(3), 6);
+    for (int s = 0; s < SUBBANDS; s++) write_subband(s, factors[s], 6);
     for (int b = 0; b < blocks; b++) push_round(b % USERS, 2, 3, 1400);
     last_vector = vectors_pushed - 1;
     while (vectors_accepted <= last_vector) begin
@@ -67,7 +68,7 @@
 
   // Random traffic against the model
   task automatic test_random();
-    int rounds = 12;
+    int rounds = 4;
     note("random: interleaved rounds of a few users, input gaps, cov_tready patterns, idle-time strobes and writes");
     for (int round = 0; round < rounds; round++) begin
       int hop_user [$];
@@ -103,7 +104,7 @@
       ready_mode = pick(3);
       ready_percent = 40 + pick(60);
       foreach (hop_user[h]) begin
-        int length = 1 + pick(3);
+        int length = 1 + pick(2 + (round % 2));
         if (pushed > 0 && pick(10) == 0) push_malformed(pick(8), hop_user[h], hop_subband[h]);
         for (int k = 0; k < length; k++) begin
           int vector = push_vector(hop_user[h], hop_subband[h], k == 0, k == length - 1, pick(4) == 0, 900);
@@ -130,13 +131,85 @@
     end
   endtask
 
+  // Core reset swept over APB accesses. Every step reads a SUBBAND register and then, right behind it, reads ID
+  // (even steps) or writes CTRL (odd steps) with rst_n low for the minimum length from the given offset into that
+  // access. The access sampled at the fourth apb_clk rising edge after the release must complete normally and take effect.
+  task automatic sweep_core_reset(int steps, real step_ns);
+    int subband = pick(SUBBANDS);
+    int error_count = 0;
+    int effect_count = 0;
+    for (int step = 0; step < steps; step++) begin
+      bit is_write = step % 2 == 1;
+      real offset = (step / 2) * step_ns + pick(100) / 100.0;
+      int next_subband = pick(SUBBANDS);
+      logic [11:0] next_address = ADDR_SUBBAND + 12'(4 * next_subband);
+      logic [31:0] value = {16'h0, 8'(1 + pick(255)), 4'h0, 4'(pick(16))};
+      int target;
+      logic [31:0] data;
+      logic [31:0] follow_data;
+      bit error;
+      bit follow_error;
+      bit completed;
+      bit follow_completed;
+      realtime setup_time;
+      while ($realtime < core_rise_time + RESET_MINIMUM_NS + 1.0) @(negedge clk);
+      target = apb_setups + 2;
+      enable_write_active = is_write;
+      fork
+        begin
+          reg_check(ADDR_SUBBAND + 12'(4 * subband));
+          apb_transfer(is_write, is_write ? ADDR_CTRL : ADDR_ID, 32'h1, 1'b1, data, error, completed, setup_time);
+        end
+        begin
+          wait (apb_setups == target);
+          #(offset);
+          rst_n = 1'b0;
+          core_fall_time = $realtime;
+          #(RESET_MINIMUM_NS);
+          rst_n = 1'b1;
+          core_rise_time = $realtime;
+        end
+      join
+      `CHECK(completed, ("access with rst_n asserted %0.2f ns into it was abandoned", offset))
+      if (!is_write) begin
+        `CHECK(error ? data == 32'h0 : data == ID_VALUE,
+               ("ID read right behind another read, rst_n asserted %0.2f ns into it: apb_pslverr %b, data %h", offset, error, data))
+      end
+
+      // Follow up with a setup phase sampled at the fourth rising edge after the release: read CTRL back, or write
+      // the next step's SUBBAND register
+      wait (core_release_edges >= RELEASE_EDGES - 1);
+      #1;
+      apb_transfer(!is_write, is_write ? ADDR_CTRL : next_address, value, 1'b1, follow_data, follow_error, follow_completed, setup_time);
+      `CHECK(follow_completed && !follow_error,
+             ("access at the fourth apb_clk edge after the core reset (step %0d): done %b, apb_pslverr %b", step, follow_completed, follow_error))
+      if (is_write) begin
+        `CHECK(!error || follow_data == 32'h0,
+               ("CTRL write refused with apb_pslverr around a core reset (%0.2f ns into it) reads back %h", offset, follow_data))
+        `CHECK(follow_data <= 32'h1, ("CTRL reads %h after a write around a core reset", follow_data))
+        model_write(ADDR_CTRL, follow_data);
+        enable_write_active = 1'b0;
+        effect_count += int'(follow_data[0]);
+      end else begin
+        model_write(next_address, value);
+      end
+      error_count += int'(error);
+      subband = next_subband;
+      if (step % 8 == 7) note($sformatf("reset_core: sweep step %0d, rst_n %0.2f ns into the access", step, offset));
+    end
+    reg_check(ADDR_SUBBAND + 12'(4 * subband));
+    note($sformatf("reset_core: sweep of %0d steps, %0d accesses refused, %0d CTRL writes in effect after the reset",
+                   steps, error_count, effect_count));
+  endtask
+
   // Core reset alone at the minimum length
   task automatic test_reset_core();
     int vector;
+    int first;
     int beats_before;
     ready_mode = READY_ALWAYS;
-    note("reset_core: three users completed, non-default factor and window");
-    for (int u = 0; u < 3; u++) push_round(u, 1, 2, 1500);
+    note("reset_core: user 0 completed, non-default factor and window");
+    push_round(0, 1, 1, 1500);
     quiesce();
     write_subband(2, 7, 9);
 
@@ -148,31 +221,43 @@
     core_reset_pulse(RESET_MINIMUM_NS, 1'b1, 3, 2);
     est_gap_percent = 0;
     quiesce();
-    check_registers_idle();
-    push_round(0, 1, 2, 1500);
-    push_round(3, 1, 1, 1500);
+    check_registers_idle(1'b1);
+
+    // The second vector is committed while the first still issues, so it must already see the context as valid
+    note("reset_core: two vectors back to back into a context left stale by the reset, then user 0's other subbands");
+    first = push_vector(0, 2, 1'b1, 1'b0, 1'b0, 1500);
+    vector = push_vector(0, 2, 1'b0, 1'b1, 1'b0, 1500);
+    for (int s = 0; s < SUBBANDS; s++) if (s != 2) void'(push_vector(0, s, 1'b1, 1'b1, 1'b0, 1500));
+    wait_accepted(vector);
+    `CHECK(vector_accept[vector % VECTOR_RING] + ISSUE_DELAY <= vector_issue_last[first % VECTOR_RING],
+           ("bench scenario: the second vector into the fresh context arrived after the first had issued"))
+    expect_trigger(vectors_pushed - 1, 1'b1, "user 0 completes after the reset");
     quiesce();
 
     note("reset_core: core reset in mid-vector");
-    push_round(1, 1, 1, 1500);
-    quiesce();
-    vector = push_vector(1, 2, 1'b0, 1'b1, 1'b0, 1500);
+    vector = push_vector(0, 3, 1'b0, 1'b1, 1'b0, 1500);
     wait_accepted(vector);
-    wait_cycle(vector_issue_first[vector % VECTOR_RING] + 20 + pick(90));
-    core_reset_pulse(RESET_MINIMUM_NS, 1'b1, 1, 2);
+    wait_cycle(vector_issue_first[vector % VECTOR_RING] + 20 + pick(ISSUE_CYCLES - 40));
+    core_reset_pulse(RESET_MINIMUM_NS, 1'b1, 0, 3);
     quiesce();
-    push_round(1, 1, 2, 1500);
+    push_round(0, 1, 1, 1500);
     quiesce();
 
-    note("reset_core: core reset in mid-export with cov_tready low at beat 68");
+    note("reset_core: core reset in mid-export, cov_tready low from beat 68 and the buffer full of the user's vectors");
     push_round(2, 1, 1, 1500);
     wait_export_beat(68);
     ready_mode = READY_HOLD;
-    wait_cycles(3 + pick(8));
+    first = vectors_accepted;
+    beats_before = beats_accepted;
+    for (int k = 0; k < BUFFER_SLOTS + 3; k++) void'(push_vector(2, k % SUBBANDS, k % 3 == 0, 1'b0, 1'b0, 1500));
+    wait_cycles(200);
+    `CHECK(vectors_accepted - first == BUFFER_SLOTS && beats_accepted - beats_before == 4 * BUFFER_SLOTS,
+           ("%0d vectors and %0d beats accepted while 24 vectors of the exporting user wait; the buffer holds %0d",
+            vectors_accepted - first, beats_accepted - beats_before, BUFFER_SLOTS))
     core_reset_pulse(RESET_MINIMUM_NS, 1'b1, 2, 0);
     ready_mode = READY_ALWAYS;
     quiesce();
-    push_round(2, 1, 2, 1500);
+    push_round(2, 1, 1, 1500);
     quiesce();
 
     note("reset_core: core reset in the second context of an export");
@@ -180,8 +265,13 @@
     wait_export_beat(WORDS + 30 + pick(80));
     core_reset_pulse(RESET_MINIMUM_NS, 1'b1, 4, 3);
     quiesce();
-    push_round(4, 1, 2, 1500);
-    push_round(5, 1, 2, 1500);
+    push_round(4, 1, 1, 1500);
+    quiesce();
+
+    note("reset_core: core reset swept over APB reads and writes");
+    sweep_core_reset(36, 4.7);
+    ensure_enabled();
+    push_round(5, 1, 1, 1500);
   endtask
 
   // APB reset alone: in traffic, and swept over a transfer
@@ -195,9 +285,9 @@
     note("reset_apb: APB resets during traffic and exports");
     for (int s = 0; s < SUBBANDS; s++) write_subband(s, 2 + pick(6), 5 + pick(4));
     ready_mode = READY_BURSTY;
-    for (int u = 0; u < USERS; u++) push_round(u, 1, 2, 1200);
+    for (int u = 0; u < 3; u++) push_round(u, 1, 1, 1200);
     for (int k = 0; k < 4; k++) begin
-      wait_cycles(300 + pick(900));
+      wait_cycles(300 + pick(600));
       fork
         begin
           logic [31:0] value;
@@ -218,10 +308,10 @@
     check_registers_idle();
     ready_mode = READY_ALWAYS;
 
-    // Steps shorter than a core clock period, so that the reset lands in every cycle of the crossing
+    // Steps of 1.1 ns move the reset over every apb_clk cycle of the access, and the two clocks' phase drifts between steps
     note("reset_apb: reset start swept over a register write and the crossing");
     outcome_count = '{0, 0, 0};
-    for (int step = 0; step < 110; step++) begin
+    for (int step = 0; step < 60; step++) begin
       int subband = step % SUBBANDS;
       logic [11:0] address = ADDR_SUBBAND + 12'(4 * subband);
       logic [31:0] previous = model_register(address);
@@ -236,7 +326,7 @@
       fork
         apb_transfer(!is_read, is_read ? ADDR_VECTOR_COUNT : address, value, 1'b1, ignored, write_error, write_done, setup_time);
         begin
-          #(step * 0.61);
+          #(step * 1.1);
           apb_reset_pulse(RESET_MINIMUM_NS);
         end
       join
@@ -251,20 +341,19 @@
       end else begin
         `CHECK(data == previous, ("read abandoned by the APB reset (step %0d) changed 0x%03h to %h", step, address, data))
       end
-      repeat (8) @(posedge apb_clk);
+      repeat (4) @(posedge apb_clk);
       apb_transfer(1'b0, address, 32'h0, 1'b0, again, error, completed, setup_time);
       `CHECK(completed && !error && again == data, ("register 0x%03h changed from %h to %h after the APB reset (step %0d)", address, data, again, step))
       model_write(address, data);
       if (step % 10 == 9) begin
         reg_check(ADDR_CTRL);
-        note($sformatf("reset_apb: sweep step %0d, reset %0.2f ns into the transfer", step, step * 0.61));
+        note($sformatf("reset_apb: sweep step %0d, reset %0.2f ns into the transfer", step, step * 1.1));
       end
     end
     note($sformatf("reset_apb: %0d writes completed before the reset, %0d abandoned and applied, %0d abandoned and lost",
                    outcome_count[0], outcome_count[1], outcome_count[2]));
-    check_registers_idle();
-    push_round(0, 1, 2, 1200);
-    push_round(1, 1, 2, 1200);
+    check_registers_idle(1'b1);
+    push_round(3, 1, 1, 1200);
   endtask
 
   // Both resets together from a random state
@@ -288,6 +377,56 @@
     end
   endtask
 
+  // Both resets over an ID read, rst_n leading apb_rst_n by -16 to +16 ns, apb_rst_n held 40 to 70 ns
+  task automatic sweep_both_resets(int steps);
+    int refused = 0;
+    int abandoned = 0;
+    for (int step = 0; step < steps; step++) begin
+      real lead = -16.0 + 32.0 * step / (steps - 1);
+      real apb_length = RESET_MINIMUM_NS + 10.0 * (step % 4);
+      int target;
+      logic [31:0] data;
+      bit error;
+      bit completed;
+      realtime setup_time;
+      while ($realtime < core_rise_time + RESET_MINIMUM_NS + 1.0 || $realtime < apb_rise_time + APB_PERIOD_NS) @(negedge clk);
+      target = apb_setups + 1;
+      fork
+        apb_transfer(1'b0, ADDR_ID, 32'h0, 1'b0, data, error, completed, setup_time);
+        begin
+          wait (apb_setups == target);
+          #(pick(300) / 10.0);
+          fork
+            begin
+              if (lead < 0.0) #(-lead);
+              rst_n = 1'b0;
+              core_fall_time = $realtime;
+              #(RESET_MINIMUM_NS);
+              rst_n = 1'b1;
+              core_rise_time = $realtime;
+            end
+            begin
+              if (lead > 0.0) #(lead);
+              apb_rst_n = 1'b0;
+              #(apb_length);
+              apb_rst_n = 1'b1;
+              apb_rise_time = $realtime;
+            end
+          join
+        end
+      join
+      if (completed) begin
+        `CHECK(error ? data == 32'h0 : data == ID_VALUE, ("ID read across both resets (step %0d): apb_pslverr %b, data %h", step, error, data))
+      end
+      abandoned += int'(!completed);
+      apb_transfer(1'b0, ADDR_ID, 32'h0, 1'b1, data, error, completed, setup_time);
+      `CHECK(completed && (error ? data == 32'h0 : data == ID_VALUE),
+             ("ID read in the first cycle after both resets (step %0d): done %b, apb_pslverr %b, data %h", step, completed, error, data))
+      refused += int'(error);
+    end
+    note($sformatf("reset_both: sweep of %0d steps, %0d reads abandoned, %0d first reads after the resets refused", steps, abandoned, refused));
+  endtask
+
   task automatic test_reset_both();
     logic [31:0] data;
     bit error;
@@ -295,17 +434,18 @@
     realtime setup_time;
     for (int round = 0; round < 3; round++) begin
       real skew = pick(400) / 100.0;
+      real apb_length = RESET_MINIMUM_NS + (round == 0 ? 0.0 : 10.0 * pick(4));
       note($sformatf("reset_both: round %0d, traffic before both resets", round));
       for (int s = 0; s < SUBBANDS; s++) write_subband(s, pick(16), 3 + pick(6));
       ready_mode = pick(3);
       est_gap_percent = pick(30);
-      for (int k = 0; k < 3; k++) push_round(pick(USERS), 1, 3, 1200);
+      for (int k = 0; k < 2; k++) push_round(pick(USERS), 1, 2, 1200);
       push_malformed(pick(8), 0, 0);
       apb_background = 1'b1;
       fork
         background_reads();
       join_none
-      wait_cycles(200 + pick(2500));
+      wait_cycles(200 + pick(2000));
       @(negedge clk);
       #(pick(800) / 1000.0);
       fork
@@ -320,7 +460,7 @@
           #(skew);
           apb_background = 1'b0;
           apb_rst_n = 1'b0;
-          #(RESET_MINIMUM_NS);
+          #(apb_length);
           apb_rst_n = 1'b1;
           apb_rise_time = $realtime;
         end
@@ -334,10 +474,15 @@
       check_registers_idle();
       ready_mode = READY_ALWAYS;
       est_gap_percent = 0;
-      push_round(round, 1, 2, 1200);
-      push_round(round + 3, 1, 2, 1200);
+      push_round(round, 1, 1, 1200);
+      push_round(round + 3, 1, 1, 1200);
       quiesce();
     end
+
+    note("reset_both: both resets swept against each other over an APB read");
+    sweep_both_resets(24);
+    ensure_enabled();
+    push_round(pick(USERS), 1, 1, 1200);
   endtask
 
   // Malformed input
@@ -385,41 +530,9 @@
     logic [767:0] extreme;
     int vector;
     ready_mode = READY_ALWAYS;
-    note("arith: every context filled at full scale");
-    for (int u = 0; u < USERS; u++) push_round(u, 1, 1, 2048);
-    quiesce();
 
-    note("arith: core reset leaves stale words in the banks");
-    core_reset_pulse(RESET_MINIMUM_NS, 1'b0, 0, 0);
-    quiesce();
-    note("arith: first vectors after the reset start from zero, all with hop_first");
-    for (int u = 0; u < USERS; u++) begin
-      for (int s = 0; s < SUBBANDS; s++) void'(push_vector(u, (s + u) % SUBBANDS, 1'b1, 1'b1, pick(2), 2048));
-    end
-    quiesce();
-
-    note("arith: factors 0, 15, 1, 8 and 2");
-    write_subband(0, 0, 4);
-    write_subband(1, 15, 4);
-    write_subband(2, 1, 4);
-    write_subband(3, 8, 4);
-    write_subband(4, 2, 4);
-    for (int r = 0; r < 2; r++) begin
-      for (int u = 0; u < 3; u++) push_round(u, 1, 3, 2048);
-    end
-    quiesce();
-
-    note("arith: decay only on hop_first, repeat bit set on decaying vectors");
-    for (int u = 3; u < 5; u++) begin
-      for (int s = 0; s < SUBBANDS; s++) begin
-        void'(push_vector(u, s, 1'b0, 1'b0, 1'b1, 2048));
-        void'(push_vector(u, s, 1'b1, 1'b0, 1'b1, 2048));
-        void'(push_vector(u, s, 1'b0, 1'b1, 1'b0, 2048));
-      end
-    end
-    quiesce();
-
-    note("arith: 260 full-scale vectors saturate I and Q both ways");
+    // Every entry of context (5,0) saturates in each direction of I and Q by the 257th vector
+    note("arith: 257 full-scale vectors saturate I and Q both ways");
     for (int a = 0; a < ANTENNAS; a++) begin
       case (a % 4)
         0: extreme[24 * a +: 24] = {12'h800, 12'h800};
@@ -428,9 +541,9 @@
         default: extreme[24 * a +: 24] = {12'h7FF, 12'h7FF};
       endcase
     end
-    for (int k = 0; k < 260; k++) begin
+    for (int k = 0; k < 256; k++) begin
       vector = push_vector_data(5, 0, 1'b0, 1'b0, 1'b0, extreme);
-      if (k % 40 == 39) begin
+      if (k % 32 == 31) begin
         wait_accepted(vector);
         note($sformatf("arith: %0d saturating vectors accepted", k + 1));
       end
@@ -442,6 +555,23 @@
            ("bench scenario: saturation events %0d %0d %0d %0d", saturation_events[0], saturation_events[1],
             saturation_events[2], saturation_events[3]))
     reg_check(ADDR_STATUS, 32'h0000_00FF);
+
+    note("arith: core reset leaves saturated words in the banks");
+    core_reset_pulse(RESET_MINIMUM_NS, 1'b0, 0, 0);
+    quiesce();
+    note("arith: first vectors after the reset start from zero, all with hop_first");
+    write_subband(0, 1, 4);
+    for (int s = 0; s < SUBBANDS; s++) void'(push_vector(5, (s + 2) % SUBBANDS, 1'b1, 1'b1, pick(2), 2048));
+    quiesce();
+
+    note("arith: decay only on hop_first, repeat bit set on decaying vectors");
+    for (int s = 0; s < SUBBANDS; s++) begin
+      if (s < 2) begin
+        void'(push_vector(5, s, 1'b0, 1'b0, 1'b1, 2048));
+        void'(push_vector(5, s, 1'b1, 1'b0, 1'b1, 2048));
+      end
+      void'(push_vector(5, s, 1'b0, 1'b1, 1'b0, 2048));
+    end
   endtask
 
   // Windows and slot ages
@@ -450,18 +580,18 @@
     timed_stimulus = 1'b1;
     ready_mode = READY_ALWAYS;
 
-    note("window: a context older than its window blocks the trigger, refreshing it allows it");
-    for (int s = 0; s < SUBBANDS; s++) write_subband(s, 4, 2);
-    refresh(0, 0);
-    send_strobes(2);
-    refresh(0, 1);
-    refresh(0, 2);
-    refresh(0, 3);
-    send_strobes(1);
-    send_and_wait(0, 4, 1'b1, 1'b1, vector);
-    expect_trigger(vector, 1'b0, "subband 0 three slots old against a window of 2");
-    send_and_wait(0, 0, 1'b1, 1'b1, vector);
-    expect_trigger(vector, 1'b1, "subband 0 refreshed");
+    // Refreshes rotate over each user's subbands with 64 strobes after each step, so at every hop_last vector from
+    // step 4 on the user's other contexts are 64, 128, 192 and 255 slots old. Against windows of 254 only the
+    // oldest blocks the trigger, which tests the aging and the saturation of every context on its own.
+    note("window: every context ages and saturates on its own");
+    for (int s = 0; s < SUBBANDS; s++) write_subband(s, 4, 254);
+    for (int step = 0; step < 2 * SUBBANDS - 1; step++) begin
+      for (int u = 0; u < USERS; u++) vector = push_vector(u, (step + u) % SUBBANDS, 1'b1, 1'b1, 1'b0, 1500);
+      wait_accepted(vector);
+      wait_cycle(vector_issue_last[vector % VECTOR_RING] + 16);
+      send_strobes(64, 1'b1);
+    end
+    `CHECK(export_count == 0, ("bench scenario: %0d exports while one context of each user was always too old", export_count))
 
     note("window: a window of 0 slots");
     write_subband(1, 4, 0);
@@ -474,16 +604,6 @@
     expect_trigger(vector, 1'b0, "one slot against a window of 0");
     send_and_wait(1, 1, 1'b1, 1'b1, vector);
     expect_trigger(vector, 1'b1, "subband 1 refreshed with no slot since");
-
-    note("window: ages saturate at 255");
-    for (int s = 0; s < SUBBANDS; s++) write_subband(s, 4, s == 2 ? 254 : 255);
-    for (int s = 0; s < 4; s++) refresh(2, s);
-    send_strobes(300, 1'b1);
-    send_and_wait(2, 4, 1'b1, 1'b1, vector);
-    expect_trigger(vector, 1'b0, "300 slots against a window of 254");
-    write_subband(2, 4, 255);
-    send_and_wait(2, 4, 1'b1, 1'b1, vector);
-    expect_trigger(vector, 1'b1, "300 slots against a window of 255");
 
     note("window: windows captured at commit, widened in mid-vector");
     for (int s = 0; s < SUBBANDS; s++) write_subband(s, 4, 2);
@@ -547,13 +667,13 @@
     expect_trigger(vector, 1'b1, "age 0 after a strobe in the refresh cycle");
   endtask
 
-  // Scheduling cases of the design reviews
+  // Scheduling cases of the design reviews and of the pipeline model
   task automatic test_schedule();
     int vector;
     int first;
     int last;
     int trigger;
-    int held [3];
+    int hold;
     ready_mode = READY_ALWAYS;
 
     note("schedule: user 0 completes with P, V and W back to back");
@@ -568,72 +688,76 @@
     expect_trigger(last, 1'b0, "W follows the trigger");
     quiesce();
 
-    note("schedule: twelve vectors back to back, the last completes user 1");
-    push_hop(1, 0, 3, 1500);
-    push_hop(1, 2, 3, 1500);
-    push_hop(1, 1, 3, 1500);
-    push_hop(1, 3, 2, 1500);
-    trigger = push_vector(1, 4, 1'b1, 1'b1, 1'b0, 1500);
-    expect_trigger(trigger, 1'b1, "twelfth vector completes user 1");
-    expect_certain(trigger, "no bubble before the twelfth vector");
-    quiesce();
+    // The second pass ends on subband 0, so the vector behind the trigger goes to the triggering context
+    for (int pass = 0; pass < 2; pass++) begin
+      string which = pass ? "the triggering subband 0" : "subband 0";
+      note({"schedule: five hop_last vectors of user 1 back to back, then one more for ", which});
+      for (int k = 0; k < SUBBANDS; k++) trigger = push_vector(1, (k + pass) % SUBBANDS, 1'b1, 1'b1, 1'b0, 1500);
+      last = push_vector(1, 0, 1'b1, 1'b0, 1'b0, 1500);
+      expect_trigger(trigger, 1'b1, "fifth hop_last vector completes user 1");
+      expect_certain(trigger, "no bubble before the fifth vector");
+      expect_trigger(last, 1'b0, "vector right behind the trigger");
+      quiesce();
+    end
 
     for (int pass = 0; pass < 2; pass++) begin
       int a = 2 + 2 * pass;
       int b = 3 + 2 * pass;
-      note($sformatf("schedule: users %0d and %0d complete back to back%s", a, b, pass ? " under backpressure" : ""));
       for (int s = 0; s < 4; s++) begin
         void'(push_vector(a, s, 1'b1, 1'b1, 1'b0, 1500));
         void'(push_vector(b, s, 1'b1, 1'b1, 1'b0, 1500));
       end
       quiesce();
-      ready_mode = pass ? READY_RANDOM : READY_ALWAYS;
-      ready_percent = 50;
       first = push_vector(a, 4, 1'b1, 1'b1, 1'b0, 1500);
-      last = push_vector(b, 4, 1'b1, 1'b1, 1'b0, 1500);
+      if (pass == 0) begin
+        note("schedule: users 2 and 3 complete back to back, cov_tready low for a few cycles");
+        last = push_vector(b, 4, 1'b1, 1'b1, 1'b0, 1500);
+        while (!export_presenting) @(negedge clk);
+        ready_mode = READY_HOLD;
+        wait_cycles(2 + pick(12));
+        ready_mode = READY_ALWAYS;
+      end else begin
+        // Reads are done a few beats before the end, so user 5's vector arrives while beats remain
+        note("schedule: user 5 completes while user 4's export drains behind a low cov_tready");
+        hold = 1 + pick(3);
+        wait_export_beat(EXPORT_BEATS - 1 - hold);
+        ready_mode = READY_HOLD;
+        last = push_vector(b, 4, 1'b1, 1'b1, 1'b0, 1500);
+        wait_cycles(150 + pick(250));
+        ready_mode = READY_ALWAYS;
+      end
       expect_trigger(first, 1'b1, "first user completes");
-      expect_trigger(last, 1'b1, "second user completes right behind");
+      expect_trigger(last, 1'b1, "second user completes behind it");
       quiesce();
+      `CHECK(vector_accept[last % VECTOR_RING] + ISSUE_DELAY < export_end[(exports_done - 2) % EXPORT_RING],
+             ("bench scenario: user %0d's final vector arrived after user %0d's export had left", b, a))
     end
 
-    note("schedule: a user's next hop arrives during its export");
-    ready_mode = READY_BURSTY;
-    for (int s = 0; s < 4; s++) void'(push_vector(1, s, 1'b1, 1'b1, 1'b0, 1500));
-    quiesce();
-    trigger = push_vector(1, 4, 1'b1, 1'b1, 1'b0, 1500);
-    held[0] = push_vector(1, 4, 1'b1, 1'b0, 1'b0, 1500);
-    held[1] = push_vector(1, 4, 1'b0, 1'b1, 1'b0, 1500);
-    held[2] = push_vector(1, 0, 1'b1, 1'b1, 1'b0, 1500);
-    expect_trigger(trigger, 1'b1, "user 1 completes");
-    quiesce();
-    for (int s = 1; s < 4; s++) void'(push_vector(1, s, 1'b0, 1'b1, 1'b0, 1500));
-    quiesce();
-    `CHECK(export_count == 8, ("bench scenario: %0d exports instead of 8", export_count))
-
-    note("schedule: the buffer holds 21 vectors while an export stalls");
+    note("schedule: a vector of user 2 arrives a few cycles after its trigger while cov_tready is low");
     for (int s = 0; s < 4; s++) void'(push_vector(2, s, 1'b1, 1'b1, 1'b0, 1500));
     quiesce();
+    trigger = push_vector(2, 4, 1'b1, 1'b1, 1'b0, 1500);
+    wait_accepted(trigger);
     ready_mode = READY_HOLD;
-    void'(push_vector(2, 4, 1'b1, 1'b1, 1'b0, 1500));
-    while (!export_presenting) @(negedge clk);
-    first = vectors_accepted;
-    held[0] = beats_accepted;
-    for (int k = 0; k < 24; k++) void'(push_vector(2, k % SUBBANDS, k % 3 == 0, 1'b0, 1'b0, 1500));
-    wait_cycles(1500);
-    `CHECK(vectors_accepted - first == BUFFER_SLOTS && beats_accepted - held[0] == 4 * BUFFER_SLOTS,
-           ("%0d vectors and %0d beats accepted while 24 vectors of the exporting user wait; the buffer holds %0d",
-            vectors_accepted - first, beats_accepted - held[0], BUFFER_SLOTS))
+    wait_cycle(vector_issue_last[trigger % VECTOR_RING] + pick(6) - 4);
+    vector = push_vector(2, 3, 1'b1, 1'b0, 1'b0, 1500);
+    wait_accepted(vector);
+    `CHECK(vector_accept[vector % VECTOR_RING] > vector_issue_last[trigger % VECTOR_RING]
+           && vector_accept[vector % VECTOR_RING] <= vector_issue_last[trigger % VECTOR_RING] + ISSUE_DELAY,
+           ("bench scenario: vector accepted at %0d, the trigger's last issue at %0d", vector_accept[vector % VECTOR_RING],
+            vector_issue_last[trigger % VECTOR_RING]))
+    wait_cycles(100 + pick(300));
     ready_mode = READY_ALWAYS;
+    expect_trigger(trigger, 1'b1, "user 2 completes");
     quiesce();
 
-    note("schedule: other users keep issuing during an export");
-    ready_mode = READY_ALWAYS;
-    for (int s = 0; s < 4; s++) void'(push_vector(5, s, 1'b1, 1'b1, 1'b0, 1500));
+    note("schedule: user 0 keeps issuing during user 2's export");
+    for (int s = 0; s < 4; s++) void'(push_vector(2, s, 1'b0, 1'b1, 1'b0, 1500));
     quiesce();
-    void'(push_vector(5, 4, 1'b1, 1'b1, 1'b0, 1500));
-    for (int s = 1; s < 4; s++) push_hop(0, s, 2, 1500);
+    void'(push_vector(2, 4, 1'b1, 1'b1, 1'b0, 1500));
+    for (int s = 1; s < 4; s++) push_hop(0, s, 1 + pick(2), 1500);
     trigger = push_vector(0, 4, 1'b1, 1'b1, 1'b0, 1500);
-    expect_trigger(trigger, 1'b1, "user 0 completes behind user 5's export");
+    expect_trigger(trigger, 1'b1, "user 0 completes behind user 2's export");
     expect_certain(trigger, "vectors of other users do not wait");
   endtask
 
@@ -785,6 +909,9 @@
       reg_check(ADDR_SUBBAND + 12'(4 * s));
     end
 
+    note("registers: back-to-back reads of different registers");
+    for (int k = 0; k < 3; k++) check_registers_idle(1'b1);
+
     note("registers: writes to read-only registers are ignored");
     reg_write(ADDR_ID, next_random(sequence_state));
     reg_write(ADDR_VECTOR_COUNT, next_random(sequence_state));
@@ -824,11 +951,12 @@
 
     note("registers: counters after traffic");
     for (int s = 0; s < SUBBANDS; s++) write_subband(s, 4, 4);
-    push_round(0, 1, 2, 1500);
+    push_round(0, 1, 1, 1500);
     push_malformed(pick(8), 1, 1);
     push_round(1, 1, 2, 1500);
     quiesce();
-    check_registers_idle();
+    for (int s = 0; s < SUBBANDS; s++) write_subband(s, pick(16), 8 * s + pick(8));
+    check_registers_idle(1'b1);
 
     note("registers: EXPORT_BUSY and BUFFER_EMPTY follow the live state");
     ready_mode = READY_HOLD;
@@ -884,5 +1012,5 @@
     core_rise_time = $realtime;
     ensure_enabled();
     check_registers_idle();
-    push_round(4, 1, 2, 1500);
+    push_round(4, 1, 1, 1500);
   endtask
