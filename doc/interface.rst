@@ -287,10 +287,10 @@ Issue timing
 
 The slice issues one vector at a time, taking 528/LANES cycles for each (264
 with the two lanes built, 132 with four), with no gap between vectors.
-ISSUE_DELAY is 8 cycles. If the last beat of a vector transfers at rising edge
-*t* while the slice is idle, its first issue is at edge t + 8 and its last
-issue at edge t + 8 + 263 (t + 8 + 131 with four lanes). When the
-slice is busy, the first issue is at max(t + 8, L + 1), where L is the last issue
+ISSUE_DELAY is 9 cycles. If the last beat of a vector transfers at rising edge
+*t* while the slice is idle, its first issue is at edge t + 9 and its last
+issue at edge t + 9 + 263 (t + 9 + 131 with four lanes). When the
+slice is busy, the first issue is at max(t + 9, L + 1), where L is the last issue
 of the vector ahead.
 
 A vector that waits for an export has no fixed issue time. Its first issue

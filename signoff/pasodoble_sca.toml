@@ -8,14 +8,14 @@ synth = "build/flow/results/asap7/pasodoble_sca/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/pasodoble_sca/base/6_final.odb"
 gds = "build/flow/results/asap7/pasodoble_sca/base/6_final.gds"
 
-# functional and scan shift modes
+# functional and scan shift modes; the SDC picks its mode from SIGNOFF_MODE
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["flow/constraints/shift.sdc"]
+sdc = ["flow/constraints/func.sdc"]
 
 # macros
 [[macro]]
