@@ -1,0 +1,30 @@
+# Flow targets, run from the project's root
+
+FLOW_LOGS = build/flow/logs/asap7/pasodoble_sca/base
+FLOW_REPORTS = build/flow/reports/asap7/pasodoble_sca/base
+FLOW_RESULTS = build/flow/results/asap7/pasodoble_sca/base
+UNMATCHED = \[WARNING STA-03[4-6][0-9]\] .* not found
+SIGNOFF_CONFIG ?= signoff/pasodoble_sca.toml
+
+.PHONY: flow-place flow-cts flow-check flow-ci
+
+# Run the stages whose inputs changed, up to detailed placement with repair
+flow-place:
+	python3 flow/scripts/run_flow.py --to place
+
+flow-cts:
+	python3 flow/scripts/run_flow.py --to cts
+
+# Check the placed design: floorplan and scan plan, constraints that match nothing,
+# unconstrained endpoints, and the constraints and taps at sign-off's early level
+flow-check:
+	openroad -python -exit flow/checks/check_floorplan.py
+	@grep -q "check_setup finished" $(FLOW_REPORTS)/place_check_setup.txt || { echo "flow-check: no check_setup report"; exit 1; }
+	@if grep -q "Warning" $(FLOW_REPORTS)/place_check_setup.txt; then \
+	  cat $(FLOW_REPORTS)/place_check_setup.txt; echo "flow-check: check_setup is not clean"; exit 1; fi
+	@if grep -E "$(UNMATCHED)" $(FLOW_LOGS)/*.log; then \
+	  echo "flow-check: a constraint matches nothing"; exit 1; fi
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
+
+flow-ci: flow-place
+	$(MAKE) -f flow/flow.mk flow-check

@@ -1,0 +1,142 @@
+#!/usr/bin/env python3
+# Flow stage runner
+
+import argparse
+import hashlib
+import os
+import re
+import subprocess
+import sys
+import time
+
+import yaml
+
+FLOW_DIR = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CONFIG = os.path.join(FLOW_DIR, "config.mk")
+FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+
+# ORFS stages in order: name, make targets, result that marks the stage done
+STAGES = [
+    ("synth", ["do-yosys-canonicalize", "do-yosys", "do-1_synth"], "1_synth.odb"),
+    ("floorplan", ["do-floorplan"], "2_floorplan.odb"),
+    ("place", ["do-place"], "3_place.odb"),
+    ("cts", ["do-cts"], "4_cts.odb"),
+]
+
+# Settings of our own that ORFS does not list, by the stage that reads them
+OWN_SETTINGS = {
+    "synth": ["SYNTH_DONT_USE_CELLS"],
+    "floorplan": ["FLOW_DONT_USE_CELLS", "SCAN_SYNC_MODULES", "LANE_CHANNEL_WIDTH"],
+    "place": ["FLOW_DONT_USE_CELLS", "LANE_CHANNEL_WIDTH"],
+    "cts": ["FLOW_DONT_USE_CELLS", "CONSTRAINTS_SDC"],
+}
+
+# Support files that the hook scripts call, by stage. Pictures change no result, so
+# save_images.tcl is left out.
+SUPPORT_FILES = {
+    "floorplan": ["scripts/netlist_query.py"],
+}
+
+
+def make_command(overrides, dont_use):
+    command = ["make", "--no-print-directory", "-C", FLOW_HOME, f"DESIGN_CONFIG={CONFIG}"]
+    command += [f"{name}={value}" for name, value in overrides.items()]
+    if dont_use is not None:
+        command.append(f"DONT_USE_CELLS={dont_use}")
+    return command
+
+
+def read_settings(overrides, names):
+    command = make_command(overrides, None) + [f"print-{name}" for name in names]
+    output = subprocess.run(command, check=True, capture_output=True, text=True).stdout
+    settings = {}
+    for line in output.splitlines():
+        match = re.match(r"^([A-Za-z0-9_]+): ?(.*)$", line)
+        if match and match.group(1) in names:
+            settings[match.group(1)] = match.group(2).strip()
+    missing = set(names) - set(settings)
+    if missing:
+        sys.exit(f"run_flow: make printed no value for {sorted(missing)}")
+    return settings
+
+
+def stage_variables():
+    with open(os.path.join(FLOW_HOME, "scripts", "variables.yaml")) as file:
+        described = yaml.safe_load(file)
+    by_stage = {name: [] for name, _, _ in STAGES}
+    for name, entry in described.items():
+        stages = entry.get("stages") or []
+        for stage in by_stage:
+            if stage in stages or "All stages" in stages:
+                by_stage[stage].append(name)
+    for stage, names in OWN_SETTINGS.items():
+        by_stage[stage] += names
+    return by_stage
+
+
+def digest_file(path, hasher):
+    with open(path, "rb") as file:
+        for block in iter(lambda: file.read(1 << 20), b""):
+            hasher.update(block)
+
+
+def stage_key(previous, stage, names, settings):
+    hasher = hashlib.sha256(previous.encode())
+    for name in sorted(set(names)):
+        value = settings.get(name, "")
+        hasher.update(f"{name}={value}\n".encode())
+        for token in value.split():
+            if os.path.isfile(token):
+                digest_file(token, hasher)
+    for support in SUPPORT_FILES.get(stage, []):
+        digest_file(os.path.join(FLOW_DIR, support), hasher)
+    return hasher.hexdigest()
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Run the flow stages whose inputs changed")
+    parser.add_argument("--to", default="place", choices=[name for name, _, _ in STAGES])
+    parser.add_argument("--force", action="append", default=[], help="rerun this stage")
+    parser.add_argument("overrides", nargs="*", help="NAME=value passed to make")
+    arguments = parser.parse_args()
+    overrides = dict(item.split("=", 1) for item in arguments.overrides)
+
+    by_stage = stage_variables()
+    wanted = set(sum(by_stage.values(), [])) | {"WORK_HOME", "RESULTS_DIR", "LOG_DIR"}
+    settings = read_settings(overrides, sorted(wanted))
+    results = settings["RESULTS_DIR"]
+    stamps = os.path.join(settings["WORK_HOME"], "stamps")
+    os.makedirs(stamps, exist_ok=True)
+
+    key = ""
+    rerun = False
+    for stage, targets, result in STAGES:
+        dont_use_name = "SYNTH_DONT_USE_CELLS" if stage == "synth" else "FLOW_DONT_USE_CELLS"
+        settings["DONT_USE_CELLS"] = settings[dont_use_name]
+        key = stage_key(key, stage, by_stage[stage], settings)
+        stamp = os.path.join(stamps, stage)
+        done = os.path.exists(os.path.join(results, result)) and os.path.exists(stamp)
+        if done and not rerun and stage not in arguments.force and open(stamp).read() == key:
+            print(f"run_flow: {stage} is up to date")
+        else:
+            rerun = True
+            if os.path.exists(stamp):
+                os.remove(stamp)
+            print(f"run_flow: running {stage}", flush=True)
+            start = time.time()
+            command = make_command(overrides, settings[dont_use_name]) + targets
+            if subprocess.run(command).returncode != 0:
+                sys.exit(f"run_flow: {stage} failed")
+            elapsed = time.time() - start
+            os.makedirs(settings["LOG_DIR"], exist_ok=True)
+            with open(stamp, "w") as file:
+                file.write(key)
+            with open(os.path.join(settings["LOG_DIR"], "stage_times.txt"), "a") as file:
+                file.write(f"{stage} {elapsed:.0f} s\n")
+            print(f"run_flow: {stage} took {elapsed / 60:.1f} min", flush=True)
+        if stage == arguments.to:
+            break
+
+
+if __name__ == "__main__":
+    main()

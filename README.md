@@ -1,0 +1,66 @@
+# Pasodoble-SCA
+
+Pasodoble-SCA is one slice of the SRS covariance assembler of a 64T64R massive-MIMO radio unit. It takes 32-antenna channel estimates on a 192-bit AXI4-Stream, adds h·h^H into the 528-entry Hermitian upper triangles of 30 user-subband contexts held in 16 SRAM macros, applies each subband's forgetting factor on the first vector of a hop, and exports a user's five covariances on a 256-bit AXI4-Stream once every subband is fresh. It is built flat in ASAP7 for 1.125 GHz with OpenROAD-flow-scripts, with two multiply-accumulate lanes.
+
+![Placed layout, two lanes](runs/placement_lanes2.png)
+
+The picture is the first two-lane placement (runs/first_placement.rst): 16 bank macros in two rows with a lane channel in each bank, the vector buffer macro at the west edge, and the logic in the central channel.
+
+The block is **not signed off**. The layout has been taken through detailed placement only, and placed timing misses the clock (see below). Everything listed as open here is open.
+
+## Targets and measured results
+
+| Target | Specification | Measured | Source |
+|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C, OCV | 888.9 ps | WNS -417.2 ps after placement (RTL ecf7ff2); the re-pipelined RTL is not placed yet | runs/first_placement.rst |
+| Throughput | at most 264 cycles a vector | 264 | bench workload run, commit 4387e57 |
+| Export latency | at most 9 cycles | 9 (worst over every export of the workload run) | bench workload run, commit 4387e57 |
+| Standard cells | about 50,000, ceiling 100,000 | 68,491 after synthesis, 79,567 after placement | runs/first_placement.rst |
+| Outline | 1.6:1, 46% utilization | 436.3 x 272.4 um core, 46.1% | check_floorplan on the first two-lane placement |
+| SLVT share | at most 35% of cells | 0.5% after placement | runs/first_placement.rst |
+| Hold at FF | 8 ps uncertainty | not measured (no clock tree yet) | |
+| Static IR drop | at most 3% per rail | not measured | |
+| Spare cells | about 2%, each kind within 20 um | not inserted yet | |
+| Revision B | two ECOs from spare cells | not started; revision A hooks present (check_hooks) | |
+| Line and branch coverage | 90% | 100% and 100% | signoff coverage, commit c57661d |
+| Mutants | 85% of 30, 70% of 20 | 96.7% and 100% | signoff mutants, commit c57661d |
+
+## Tools
+
+The project needs these installed tools, and nothing from outside its own checkout:
+
+- `signoff`, the sign-off command, configured in `signoff/pasodoble_sca.toml`. Only its `SIGNOFF PASS` counts as signed off.
+- OpenROAD-flow-scripts at `$FLOW_HOME`, with its asap7 platform, OpenROAD and Yosys.
+- Verilator (the bench), Python 3 with pytest (the reference model's tests), and the Debian package `rumur` for the protocol models.
+
+## Using the repository
+
+| Command | What it does |
+|---|---|
+| `make ci` | What CI runs: lock, design, bench, coverage and mutants through `signoff`, the model's tests, the flow through detailed placement, the revision B hook check, and the placed-design checks (floorplan and scan plan, `check_setup`, constraints that match nothing, `signoff run --early`). The test command. |
+| `make bench` | The 12 bench runs through `signoff`. |
+| `make model` | The two Murphi models (outside CI, under two minutes). |
+| `make synth`, `make place` | Flow stages, rerun when their inputs' content changes. |
+| `make check-hooks` | Revision B hooks in the synthesized netlist. |
+| `make check-placed` | Placed design against the floorplan, scan plan and constraints. |
+
+Results go under `build/`, which is not committed. The flow runs on 8 threads.
+
+## Documents
+
+- `doc/plan.rst`: the specification with its floorplan, clocking, budgets and the protocol models' results.
+- `doc/interface.rst`: ports, registers, timing at the ports and what each reset does.
+- `doc/design_review.rst`: the review findings and the test or run that covers each.
+- `runs/`: the table of runs and a record of each run that decided something.
+
+## Status
+
+Closed in this state: the specification, reference model and protocol models; the complete RTL at full size; the self-checking bench (12 runs, all passing); coverage and mutants above their bars; the floorplan, pin, power-grid and scan scripts; placement at full size.
+
+Open:
+
+- Placed timing. The first placement missed by 417 ps. The RTL was re-pipelined at the commit path, the multiplier and the accumulate stage (commit c57661d), and that RTL has not been placed yet.
+- Clock tree, routing, GDS, spare cells, revision B, and the whole `signoff` run. No check of the layout groups, timing group, logic group or decks has run, so none of them has a figure yet.
+- Design-review R5 (100 ps at the revision B insertion points) and R10 (macro clock skew) have no check yet.
+- One mutant survives (a lost reset of the tracker's registered slot strobe, which matters only for a strobe in the last internal reset cycle and cannot be placed from the ports).
+- `make signoff` runs the command on what the flow has built; the flow's stages after the clock tree are not scripted yet, so it does not yet rebuild to GDS.
