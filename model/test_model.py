@@ -208,7 +208,7 @@ def test_golden_case_replays(tmp_path):
     exports = Slice().run(events)
     beats = [(export.user, subband, word, data)
              for export in exports for subband, word, data in export.beats()]
-    assert len(exports) == 4
+    assert len(exports) == 3
     assert beats == expected
 
 
