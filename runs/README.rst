@@ -43,6 +43,17 @@ before the clock tree and routing, so those columns are empty.
      -
      - 79,567
      - 10,375
+   * - repipelined_placement
+     - c57661d
+     - 2
+     - detailed placement
+     - +6.4
+     - 0
+     -
+     -
+     -
+     - 67,805
+     - 9,499
    * - placement_diverged
      - 7e726e5
      - 2
@@ -57,4 +68,5 @@ before the clock tree and routing, so those columns are empty.
 
 The records of the runs that decided something are in this folder:
 `first_placement.rst` (lane count and the paths that the RTL then
-re-pipelined) and `placement_diverged.rst`.
+re-pipelined), `placement_diverged.rst` and `repipelined_placement.rst`.
+The layout picture is ``placement.png``.

@@ -2,22 +2,22 @@
 
 Pasodoble-SCA is one slice of the SRS covariance assembler of a 64T64R massive-MIMO radio unit. It takes 32-antenna channel estimates on a 192-bit AXI4-Stream, adds h·h^H into the 528-entry Hermitian upper triangles of 30 user-subband contexts held in 16 SRAM macros, applies each subband's forgetting factor on the first vector of a hop, and exports a user's five covariances on a 256-bit AXI4-Stream once every subband is fresh. It is built flat in ASAP7 for 1.125 GHz with OpenROAD-flow-scripts, with two multiply-accumulate lanes.
 
-![Placed layout, two lanes](runs/placement_lanes2.png)
+![Placed layout, two lanes](runs/placement.png)
 
-The picture is the first two-lane placement (runs/first_placement.rst): 16 bank macros in two rows with a lane channel in each bank, the vector buffer macro at the west edge, and the logic in the central channel.
+The picture is the placement of the re-pipelined RTL (runs/repipelined_placement.rst): 16 bank macros in two rows with a lane channel in each bank, the vector buffer macro at the west edge, and the logic in the central channel.
 
-The block is **not signed off**. The layout has been taken through detailed placement only, and placed timing misses the clock (see below). Everything listed as open here is open.
+The block is **not signed off**. The layout has been taken through detailed placement only, where it meets the clock at the slow corner by 6.4 ps. Everything listed as open here is open.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, OCV | 888.9 ps | WNS -417.2 ps after placement (RTL ecf7ff2); the re-pipelined RTL is not placed yet | runs/first_placement.rst |
+| Core clock at SS, 0.63 V, 100 C, OCV | 888.9 ps | WNS +6.4 ps, TNS 0 after placement (RTL c57661d); no clock tree or routing yet | runs/repipelined_placement.rst |
 | Throughput | at most 264 cycles a vector | 264 | bench workload run, commit 4387e57 |
 | Export latency | at most 9 cycles | 9 (worst over every export of the workload run) | bench workload run, commit 4387e57 |
-| Standard cells | about 50,000, ceiling 100,000 | 68,491 after synthesis, 79,567 after placement | runs/first_placement.rst |
-| Outline | 1.6:1, 46% utilization | 436.3 x 272.4 um core, 46.1% | check_floorplan on the first two-lane placement |
-| SLVT share | at most 35% of cells | 0.5% after placement | runs/first_placement.rst |
+| Standard cells | about 50,000, ceiling 100,000 | 64,147 after synthesis, 67,805 after placement | runs/repipelined_placement.rst |
+| Outline | 1.6:1, 46% utilization | 435.4 x 271.9 um core (1.601:1), 46.1% | check_floorplan, runs/repipelined_placement.rst |
+| SLVT share | at most 35% of cells | 0.0% after placement | runs/repipelined_placement.rst |
 | Hold at FF | 8 ps uncertainty | not measured (no clock tree yet) | |
 | Static IR drop | at most 3% per rail | not measured | |
 | Spare cells | about 2%, each kind within 20 um | not inserted yet | |
@@ -59,7 +59,7 @@ Closed in this state: the specification, reference model and protocol models; th
 
 Open:
 
-- Placed timing. The first placement missed by 417 ps. The RTL was re-pipelined at the commit path, the multiplier and the accumulate stage (commit c57661d), and that RTL has not been placed yet.
+- Timing after the clock tree and routing. Placement meets the clock by only 6.4 ps, which the tree and the wires will use up.
 - Clock tree, routing, GDS, spare cells, revision B, and the whole `signoff` run. No check of the layout groups, timing group, logic group or decks has run, so none of them has a figure yet.
 - Design-review R5 (100 ps at the revision B insertion points) and R10 (macro clock skew) have no check yet.
 - One mutant survives (a lost reset of the tracker's registered slot strobe, which matters only for a strobe in the last internal reset cycle and cannot be placed from the ports).
