@@ -8,7 +8,7 @@ RESULTS := build/flow/results/asap7/pasodoble_sca/base
 THREADS ?= 8
 
 .PHONY: all ci bench mutants coverage function model model-test synth floorplan place cts \
-        checks check-hooks check-placed early signoff clean
+        checks check-hooks check-placed check-revb early signoff clean
 
 all: place
 
@@ -43,10 +43,13 @@ check-hooks: synth
 check-placed: place
 	$(MAKE) -f flow/flow.mk flow-check
 
+check-revb: place
+	$(MAKE) -f flow/flow.mk flow-revb
+
 early: place
 	signoff run $(CONFIG) --early $(RESULTS)/3_place.odb --out build/signoff/early
 
-checks: check-hooks check-placed
+checks: check-hooks check-placed check-revb
 
 # What CI runs on every landing
 ci:

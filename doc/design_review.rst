@@ -36,12 +36,12 @@ Murphi models, and the flow checks are scripts in ``flow/checks``.
      - Read as cell density outside the macros, 46% gives a 330 x 206 um outline whose lane channels are about 6 um wide against a bank's 1,300 nets. The cell area estimate was also low.
      - high
      - Utilization counts cells and macros over the core, as the flow does. The outline is derived from the first synthesis (7,774 um² of cells).
-     - ``flow/checks/check_floorplan.py`` (``make check-floorplan``) reports utilization by the flow's definition.
+     - ``flow/checks/check_floorplan.py`` (``make check-placed``) reports utilization by the flow's definition.
    * - R5
      - The revision B decay gate, with a spare 20 um away, costs about 70 ps at the slow corner (74 ps with OCV), more than the 60 ps reserved.
      - high
      - Designated spares beside each insertion point, and at least 100 ps of setup slack there in revision A.
-     - Open. No check of the setup slack at the two insertion points is written yet. The revision B sign-off will cover the change itself.
+     - ``flow/checks/check_revb_slack.tcl`` (``make check-revb``) holds the D inputs of each ``decay_enable_q`` and of ``status_sat_q`` to 100 ps at the slow corner on the placed design (694.6 ps and 487.9 ps in the placement of commit c57661d). The designated spares are not placed yet, and the revision B sign-off will cover the change itself.
    * - R6
      - A factor write in mid-vector decays part of a context by one factor and the rest by another, so the matrix is no longer positive semidefinite. A window write can let a vector trigger that was not predicted.
      - medium

@@ -6,7 +6,7 @@ FLOW_RESULTS = build/flow/results/asap7/pasodoble_sca/base
 UNMATCHED = \[WARNING STA-03[4-6][0-9]\] .* not found
 SIGNOFF_CONFIG ?= signoff/pasodoble_sca.toml
 
-.PHONY: flow-place flow-cts flow-check flow-ci
+.PHONY: flow-place flow-cts flow-check flow-revb flow-ci
 
 # Run the stages whose inputs changed, up to detailed placement with repair
 flow-place:
@@ -25,6 +25,14 @@ flow-check:
 	@if grep -E "$(UNMATCHED)" $(FLOW_LOGS)/*.log; then \
 	  echo "flow-check: a constraint matches nothing"; exit 1; fi
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
+
+# Setup slack in reserve at the revision B insertion points, on the placed design
+flow-revb:
+	cd $(FLOW_HOME) && cat $(CURDIR)/flow/checks/check_revb_slack.tcl | \
+	  $(MAKE) --no-print-directory DESIGN_CONFIG=$(CURDIR)/flow/config.mk GUI_TIMING=1 open_3_place.odb \
+	  > $(CURDIR)/$(FLOW_REPORTS)/revb_slack.log 2>&1 || true
+	@grep "^check_revb_slack" $(FLOW_REPORTS)/revb_slack.log || { echo "check_revb_slack: FAIL, no report"; exit 1; }
+	@grep -q "^check_revb_slack: PASS" $(FLOW_REPORTS)/revb_slack.log
 
 flow-ci: flow-place
 	$(MAKE) -f flow/flow.mk flow-check

@@ -61,6 +61,6 @@ Open:
 
 - Timing after the clock tree and routing. Placement meets the clock by only 6.4 ps, which the tree and the wires will use up.
 - Clock tree, routing, GDS, spare cells, revision B, and the whole `signoff` run. No check of the layout groups, timing group, logic group or decks has run, so none of them has a figure yet.
-- Design-review R5 (100 ps at the revision B insertion points) and R10 (macro clock skew) have no check yet.
+- Design-review R10 (macro clock skew against the lane flops) has no check yet. R5 is held by `make check-revb` on the placed design (487.9 ps at the tightest point), with no spares placed yet.
 - One mutant survives (a lost reset of the tracker's registered slot strobe, which matters only for a strobe in the last internal reset cycle and cannot be placed from the ports).
 - `make signoff` runs the command on what the flow has built; the flow's stages after the clock tree are not scripted yet, so it does not yet rebuild to GDS.
