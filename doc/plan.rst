@@ -160,12 +160,13 @@ Scheduling
 The unpacker drops ``est_tready`` for one cycle after each beat that completes a
 buffer word, so a vector takes at least seven cycles to enter. When the slice is
 idle and the last beat of a vector transfers at edge t, the vector is available
-at t+1, where it is committed and launched. Its buffer words are read at t+3,
-t+5 and t+7, word 2 first, and its first issue is at t+8, so ISSUE_DELAY is 8.
-Commit captures the settings, and the hold rules are applied there. When the
-slice is busy, a vector is launched seven cycles before its first issue, which
-is max(t+8, L+1) for a vector ahead whose last issue is at L. A held vector
-issues 8 cycles after the last beat of the export has transferred.
+at t+1. The tracker registers the freshness of every context for the
+prediction at commit, the issue unit reads the three buffer words on
+alternate cycles, word 2 first, and a pre-issue stage comes before the lanes'
+issue stage. The first issue is at t+9, so ISSUE_DELAY is 9. Commit captures the settings, and the
+hold rules are applied there. When the slice is busy, the first issue is
+max(t+9, L+1) for a vector ahead whose last issue is at L. A held vector issues
+within ISSUE_DELAY + 4 cycles of the last beat of the export that held it.
 
 A vector is predicted to trigger when it is hop_last and the other four contexts
 of its user are fresh against the captured windows. A context also counts as
