@@ -104,13 +104,17 @@ Entry n = (i, j) with i ≤ j, in row-major order of the upper triangle, holds a
 bits [7:0] its row, so 990 of each bank's 1,024 rows are used.
 
 The lane computes h\ :sub:`i` · conj(h\ :sub:`j`) exactly, 25 bits for each of I
-and Q. The decay acc − (acc >>> k) is applied as the word is read from the bank,
-and the sum saturates to 32 bits. The factor k and the five windows are captured
+and Q, in carry-save form with its pipeline register between the reduction
+levels. Each stored word is loaded with a copy shifted by k, and the lane forms
+acc − (acc >>> k) + p as acc + ~(acc >>> k) + p + 1 through one row of full
+adders. The 32-bit sum is split into a lower and an upper half, with the upper
+half formed for both carries, and the choice and the saturation to 32 bits
+follow in the next stage. The factor k and the five windows are captured
 when the vector is committed, and k travels with the vector. Each lane walks a
 context from its highest word down to its lowest. A word is read once, its four
 entries are updated in four consecutive cycles, and it is written back once.
-From a last issue to the completed word register takes at most four cycles
-(operand select, two multiply stages, add and saturate).
+The last word of a vector is complete in time for the export's capture at
+T+5 in the latency budget below.
 
 The banks are never initialized. The tracker keeps a valid flag for each
 context, which the core reset clears. The first vector into an invalid context
@@ -240,7 +244,7 @@ registers, so insertion delay does not enter them.
      - Fixed cost (ps)
      - Left (ps)
      - For logic and wire (ps)
-   * - Flop to flop (multiply stages, add and saturate, broadcast, crossing)
+   * - Flop to flop (multiply, accumulate, saturate, broadcast, crossing)
      - 27 + 70 + 40
      - 752
      - 716
