@@ -37,12 +37,13 @@ The project needs these installed tools, and nothing from outside its own checko
 
 | Command | What it does |
 |---|---|
-| `make ci` | What CI runs: lock, design, bench, coverage and mutants through `signoff`, the model's tests, the flow through detailed placement, the revision B hook check, and the placed-design checks (floorplan and scan plan, `check_setup`, constraints that match nothing, `signoff run --early`). The test command. |
+| `make ci` | What CI runs: lock, design, bench, coverage and mutants through `signoff`, the model's tests, the flow through detailed placement, the revision B hook check, the placed-design checks (floorplan and scan plan, `check_setup`, constraints that match nothing, `signoff run --early`) and the revision B slack reserve. The test command. It took about 21 minutes from a clean clone on this machine's 15 cores, most of it placement. |
 | `make bench` | The 12 bench runs through `signoff`. |
 | `make model` | The two Murphi models (outside CI, under two minutes). |
 | `make synth`, `make place` | Flow stages, rerun when their inputs' content changes. |
 | `make check-hooks` | Revision B hooks in the synthesized netlist. |
 | `make check-placed` | Placed design against the floorplan, scan plan and constraints. |
+| `make check-revb` | At least 100 ps of setup slack at the revision B insertion points. |
 
 Results go under `build/`, which is not committed. The flow runs on 8 threads.
 
@@ -62,5 +63,6 @@ Open:
 - Timing after the clock tree and routing. Placement meets the clock by only 6.4 ps, which the tree and the wires will use up.
 - Clock tree, routing, GDS, spare cells, revision B, and the whole `signoff` run. No check of the layout groups, timing group, logic group or decks has run, so none of them has a figure yet.
 - Design-review R10 (macro clock skew against the lane flops) has no check yet. R5 is held by `make check-revb` on the placed design (487.9 ps at the tightest point), with no spares placed yet.
+- The bridge gates `apb_pready` and `apb_pslverr` with the `apb_rst_n` pin as well as with the synchronized reset, so the raw reset reaches logic other than its synchronizer. The SDC bounds that path, but sign-off's crossing check is likely to reject it, and it has not run yet.
 - One mutant survives (a lost reset of the tracker's registered slot strobe, which matters only for a strobe in the last internal reset cycle and cannot be placed from the ports).
 - `make signoff` runs the command on what the flow has built; the flow's stages after the clock tree are not scripted yet, so it does not yet rebuild to GDS.
