@@ -342,19 +342,12 @@ module sca_export #(
   assign cov_tuser  = out_side_q[6:0];
   assign cov_tlast  = out_side_q[7];
 
-  // Return a credit with every beat taken. Both sums are formed from flops
-  // and cov_tready only selects one, because it arrives late from the pin.
-  logic [3:0] credit_kept;
-  logic [3:0] credit_returned;
-
-  assign credit_kept     = credit_q - 4'(send);
-  assign credit_returned = credit_kept + 4'd1;
-
+  // Return a credit with every beat taken
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit_q <= 4'(DEPTH);
     end else begin
-      credit_q <= accept ? credit_returned : credit_kept;
+      credit_q <= credit_q - 4'(send) + 4'(accept);
     end
   end
 

@@ -42,29 +42,8 @@ module sca_tracker (
 
   localparam int CONTEXTS = 30;
 
-  // Pick a context by comparing its user and subband with constants, which
-  // keeps the arithmetic of 5u + s out of the decode
-  function automatic logic is_context(int c, logic [2:0] user, logic [2:0] subband);
-    return user == 3'(c / 5) && subband == 3'(c % 5);
-  endfunction
-
-  // Compare ages and windows bit by bit, so that synthesis builds a
-  // comparator and not a subtractor
-  function automatic logic at_most(logic [7:0] left, logic [7:0] right);
-    logic result;
-    result = 1'b1;
-    for (int i = 0; i < 8; i++) begin
-      result = (!left[i] && right[i]) || (left[i] == right[i] && result);
-    end
-    return result;
-  endfunction
-
-  // Tell whether an age is within its window after this cycle's strobe
-  function automatic logic within_window(logic [7:0] age, logic strobe, logic [7:0] window);
-    if (strobe && age != 8'hff) begin
-      return !at_most(window, age);
-    end
-    return at_most(age, window);
+  function automatic int context_number(logic [2:0] user, logic [2:0] subband);
+    return 5 * int'(user) + int'(subband);
   endfunction
 
   logic [CONTEXTS-1:0]      valid_q;
@@ -90,13 +69,9 @@ module sca_tracker (
   logic others_fresh_q;
   logic all_fresh;
   logic trigger_now;
-  logic [CONTEXTS-1:0] done_match;
+  int   done_context;
 
-  always_comb begin
-    for (int c = 0; c < CONTEXTS; c++) begin
-      done_match[c] = is_context(c, done_user, done_subband);
-    end
-  end
+  assign done_context = context_number(done_user, done_subband);
   assign all_fresh    = vector_done && done_hop_last && others_fresh_q;
   assign trigger_now  = all_fresh && done_predicted;
 
@@ -115,16 +90,16 @@ module sca_tracker (
         age_next[c] = age_q[c];
       end
     end
-    for (int c = 0; c < CONTEXTS; c++) begin
-      if (vector_done && done_match[c]) begin
-        valid_next[c] = 1'b1;
-      end
-      if (vector_done && done_hop_last && done_match[c]) begin
-        refreshed_next[c] = 1'b1;
-        age_next[c]       = 8'd0;
-      end
-      if (trigger_now && done_user == 3'(c / 5)) begin
-        refreshed_next[c] = 1'b0;
+    if (vector_done) begin
+      valid_next[done_context] = 1'b1;
+    end
+    if (vector_done && done_hop_last) begin
+      refreshed_next[done_context] = 1'b1;
+      age_next[done_context]       = 8'd0;
+    end
+    if (trigger_now) begin
+      for (int s = 0; s < 5; s++) begin
+        refreshed_next[context_number(done_user, 3'(s))] = 1'b0;
       end
     end
   end
@@ -141,26 +116,15 @@ module sca_tracker (
     end
   end
 
-  // Register the freshness of the issuing vector's other contexts. Only the
-  // value taken in the vector's last cycle in the issue stage is used, and no
-  // other vector finishes in that cycle, so the flags need not see a refresh
-  // or a trigger of the same cycle.
+  // Register the freshness of the issuing vector's other contexts
   logic [4:0] done_fresh_next;
 
   always_comb begin
     for (int s = 0; s < 5; s++) begin
-      logic       refreshed;
-      logic [7:0] age;
-      refreshed = 1'b0;
-      age       = '0;
-      for (int u = 0; u < 6; u++) begin
-        if (inflight_user == 3'(u)) begin
-          refreshed = refreshed_q[5*u+s];
-          age       = age_q[5*u+s];
-        end
-      end
+      int c;
+      c = context_number(inflight_user, 3'(s));
       done_fresh_next[s] = s == int'(inflight_subband)
-                        || (refreshed && within_window(age, strobe_q, inflight_window[8*s +: 8]));
+                        || (refreshed_next[c] && age_next[c] <= inflight_window[8*s +: 8]);
     end
   end
 
@@ -182,9 +146,7 @@ module sca_tracker (
       fresh_q <= '0;
     end else begin
       for (int c = 0; c < CONTEXTS; c++) begin
-        fresh_q[c] <= refreshed_next[c]
-                   && ((vector_done && done_hop_last && done_match[c])
-                       || within_window(age_q[c], strobe_q, cfg_window[8*(c % 5) +: 8]));
+        fresh_q[c] <= refreshed_next[c] && age_next[c] <= cfg_window[8*(c % 5) +: 8];
       end
     end
   end
@@ -198,26 +160,10 @@ module sca_tracker (
   // Predict at commit, counting the refreshes of the vectors ahead
   logic [4:0] head_ok;
 
-  logic [4:0] head_fresh;
-  logic       head_valid;
-
-  always_comb begin
-    head_fresh = '0;
-    head_valid = 1'b0;
-    for (int c = 0; c < CONTEXTS; c++) begin
-      if (head_user == 3'(c / 5)) begin
-        head_fresh[c % 5] = fresh_q[c];
-      end
-      if (is_context(c, head_user, head_subband)) begin
-        head_valid = valid_q[c];
-      end
-    end
-  end
-
   always_comb begin
     for (int s = 0; s < 5; s++) begin
       head_ok[s] = s == int'(head_subband)
-                || head_fresh[s]
+                || fresh_q[context_number(head_user, 3'(s))]
                 || (inflight_valid && inflight_hop_last && inflight_user == head_user
                     && int'(inflight_subband) == s)
                 || (finishing_valid && finishing_hop_last && finishing_user == head_user
@@ -226,7 +172,7 @@ module sca_tracker (
   end
 
   assign head_predicted     = head_hop_last && &head_ok;
-  assign head_context_valid = head_valid
+  assign head_context_valid = valid_q[context_number(head_user, head_subband)]
                            || (inflight_valid && inflight_user == head_user
                                && inflight_subband == head_subband)
                            || (finishing_valid && finishing_user == head_user
