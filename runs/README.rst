@@ -55,7 +55,7 @@ before the clock tree and routing, so those columns are empty.
      - 67,805
      - 9,499
    * - placement_diverged
-     - 7e726e5
+     - after 7e726e5
      - 2
      - global placement failed (GPL-0305)
      -
