@@ -69,4 +69,6 @@ before the clock tree and routing, so those columns are empty.
 The records of the runs that decided something are in this folder:
 `first_placement.rst` (lane count and the paths that the RTL then
 re-pipelined), `placement_diverged.rst` and `repipelined_placement.rst`.
-The layout picture is ``placement.png``.
+The layout picture ``placement.png`` is the flow's own placement picture
+(``flow/scripts/save_images.tcl``) of the re-pipelined run, scaled to 640
+pixels wide.
