@@ -68,9 +68,13 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/post_place.tcl
 
 # Clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/pre_final_report.tcl

@@ -21,6 +21,9 @@ STAGES = [
     ("floorplan", ["do-floorplan"], "2_floorplan.odb"),
     ("place", ["do-place"], "3_place.odb"),
     ("cts", ["do-cts"], "4_cts.odb"),
+    ("grt", ["do-5_1_grt"], "5_1_grt.odb"),
+    ("route", ["do-5_2_route", "do-5_3_fillcell", "do-5_route", "do-5_route.sdc"], "5_route.odb"),
+    ("final", ["do-finish", "do-gds"], "6_final.gds"),
 ]
 
 # Settings of our own that ORFS does not list, by the stage that reads them
@@ -29,12 +32,16 @@ OWN_SETTINGS = {
     "floorplan": ["FLOW_DONT_USE_CELLS", "SCAN_SYNC_MODULES", "LANE_CHANNEL_WIDTH"],
     "place": ["FLOW_DONT_USE_CELLS", "LANE_CHANNEL_WIDTH"],
     "cts": ["FLOW_DONT_USE_CELLS", "CONSTRAINTS_SDC"],
+    "grt": ["FLOW_DONT_USE_CELLS", "CONSTRAINTS_SDC"],
+    "route": ["FLOW_DONT_USE_CELLS"],
+    "final": ["FLOW_DONT_USE_CELLS", "CONSTRAINTS_SDC"],
 }
 
 # Support files that the hook scripts call, by stage. Pictures change no result, so
 # save_images.tcl is left out.
 SUPPORT_FILES = {
     "floorplan": ["scripts/netlist_query.py"],
+    "place": ["scripts/spare_cells.tcl"],
 }
 
 

@@ -1,0 +1,21 @@
+# Macro clock pins before the tree
+
+# Take the SRAM clock pins off their net, so that the tree builder balances one tree for the
+# registers instead of building a separate macro tree that arrives far earlier
+set ::macro_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  set iterm [$inst findITerm clk]
+  set net [$iterm getNet]
+  if { $net == "NULL" } {
+    utl::error FLW 951 "pre_cts: [$inst getName] has no clock"
+  }
+  lappend ::macro_clock_pins [list $inst [$net getName]]
+  $iterm disconnect
+}
+puts "pre_cts: [llength $::macro_clock_pins] macro clock pins held back"
+
+# Estimate clock wires on M5, which has under half the resistance of the platform's default
+set_wire_rc -clock -layer M5
