@@ -6,7 +6,7 @@ FLOW_RESULTS = build/flow/results/asap7/pasodoble_sca/base
 UNMATCHED = \[WARNING STA-03[4-6][0-9]\] .* not found
 SIGNOFF_CONFIG ?= signoff/pasodoble_sca.toml
 
-.PHONY: flow-place flow-cts flow-check flow-revb flow-ci
+.PHONY: flow-place flow-cts flow-check flow-layout flow-revb flow-ci flow-final-checks
 
 # Run the stages whose inputs changed, up to detailed placement with repair
 flow-place:
@@ -25,6 +25,21 @@ flow-check:
 	@if grep -E "$(UNMATCHED)" $(FLOW_LOGS)/*.log; then \
 	  echo "flow-check: a constraint matches nothing"; exit 1; fi
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
+
+# Spare cells, SLVT share and outline
+flow-layout:
+	openroad -python -exit flow/checks/check_spares.py $(FLOW_RESULTS)/3_place.odb --report $(FLOW_REPORTS)/spare_cells.txt
+	openroad -python -exit flow/checks/check_slvt.py $(FLOW_RESULTS)/3_place.odb
+	openroad -python -exit flow/checks/check_utilization.py $(FLOW_RESULTS)/3_place.odb
+
+# The same on the final layout, with the SRAM clock skew, clock-tree slew and a scan shift
+flow-final-checks:
+	openroad -python -exit flow/checks/check_spares.py $(FLOW_RESULTS)/6_final.odb --report $(FLOW_REPORTS)/spare_cells_final.txt
+	openroad -python -exit flow/checks/check_slvt.py $(FLOW_RESULTS)/6_final.odb
+	openroad -python -exit flow/checks/check_utilization.py $(FLOW_RESULTS)/6_final.odb
+	openroad -python -exit flow/checks/check_macro_skew.py $(FLOW_RESULTS)/6_final.odb
+	openroad -python -exit flow/checks/check_clock_slew.py $(FLOW_RESULTS)/6_final.odb
+	python3 flow/checks/scan_shift/scan_shift.py $(FLOW_RESULTS)/6_final.odb --build build/scan_shift/final
 
 # Setup slack in reserve at the revision B insertion points, on the placed design
 flow-revb:

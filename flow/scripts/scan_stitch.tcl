@@ -1,5 +1,8 @@
 # Scan chain stitching
 
+# Add the spare cells first, so that the chains take in their flops
+source [file join [file dirname [info script]] spare_cells.tcl]
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 
