@@ -7,8 +7,9 @@ FLOW := $(PYTHON) flow/scripts/run_flow.py
 RESULTS := build/flow/results/asap7/pasodoble_sca/base
 THREADS ?= 8
 
-.PHONY: all ci bench mutants coverage function model model-test synth floorplan place cts \
-        checks check-hooks check-placed check-revb early signoff clean
+.PHONY: all ci bench mutants coverage function model model-test four-state synth floorplan place cts \
+        grt route final checks check-hooks check-placed check-revb check-scan early signoff \
+        signoff-run signoff-checks clean
 
 all: place
 
@@ -28,12 +29,16 @@ function:
 model-test:
 	cd model && $(PYTHON) -m pytest -q -p no:cacheprovider .
 
+# Four-state reset simulation in Icarus (apt package iverilog)
+four-state:
+	tb/four_state/run.sh
+
 # Protocol models, outside CI (apt package rumur)
 model:
 	$(MAKE) -C model/murphi model
 
 # Flow stages, rerun when their inputs' content changes
-synth floorplan place cts:
+synth floorplan place cts grt route final:
 	$(FLOW) --to $@
 
 # Checks on the synthesized and placed design
@@ -42,6 +47,7 @@ check-hooks: synth
 
 check-placed: place
 	$(MAKE) -f flow/flow.mk flow-check
+	$(MAKE) -f flow/flow.mk flow-layout
 
 check-revb: place
 	$(MAKE) -f flow/flow.mk flow-revb
@@ -49,15 +55,26 @@ check-revb: place
 early: place
 	signoff run $(CONFIG) --early $(RESULTS)/3_place.odb --out build/signoff/early
 
+# Shift a pattern through every scan chain
+check-scan: place
+	$(PYTHON) flow/checks/scan_shift/scan_shift.py $(RESULTS)/3_place.odb --build build/scan_shift/placed
+
 checks: check-hooks check-placed check-revb
 
 # What CI runs on every landing
 ci:
 	bash .ci/steps
 
-# Whole sign-off run on what the flow has built so far
-signoff:
+# Build through GDS, then run the whole sign-off and the project's own checks. Each check runs
+# even when another fails, and make fails if any did.
+signoff: final
+	$(MAKE) -k signoff-run signoff-checks four-state
+
+signoff-run:
 	signoff run $(CONFIG) -j $(THREADS)
+
+signoff-checks:
+	$(MAKE) -k -f flow/flow.mk flow-final-checks flow-revb
 
 clean:
 	rm -rf build/flow build/signoff

@@ -574,6 +574,73 @@
     end
   endtask
 
+  // Windows of the boundary cases, by aged subband. 255 shows that a saturated age stays fresh.
+  int settled_window [SUBBANDS] = '{2, 9, 54, 171, 254};
+  int flight_window [SUBBANDS] = '{255, 1, 30, 107, 200};
+
+  // One context of a user aged against its window while the user's other windows are 255. A settled context is
+  // refreshed and aged before the trigger is committed, so the prediction at commit already judges its age. An
+  // in-flight context is refreshed by the vector just ahead of the trigger and aged while the trigger issues, so
+  // only the check at the last issue judges it.
+  task automatic window_boundary(bit in_flight, int aged, int slots, int strobes);
+    int user_offset = pick(USERS);
+    int trigger_offset = pick(SUBBANDS - 1);
+    int user = -1;
+    int trigger = 0;
+    string kind = in_flight ? "in-flight" : "settled";
+    string scenario = $sformatf("%0s context of subband %0d, age %0d against a window of %0d", kind, aged, strobes, slots);
+    int ahead = 0;
+    int vector;
+    quiesce();
+
+    // Pick a user whose triggering context is not refreshed, so that no vector ahead of the trigger completes it
+    for (int k = 0; k < USERS * (SUBBANDS - 1) && user < 0; k++) begin
+      int candidate = (user_offset + k / (SUBBANDS - 1)) % USERS;
+      int subband = (aged + 1 + (trigger_offset + k) % (SUBBANDS - 1)) % SUBBANDS;
+      if (!context_refreshed[SUBBANDS * candidate + subband]) begin
+        user = candidate;
+        trigger = subband;
+      end
+    end
+    if (user < 0) begin
+      fail($sformatf("bench scenario '%s': no user has an unrefreshed context to trigger on", scenario));
+      return;
+    end
+    write_subband(aged, 4, slots);
+
+    // Age the settled context before the rest of the user arrives
+    if (!in_flight) begin
+      refresh(user, aged);
+      send_strobes(strobes, 1'b1);
+    end
+
+    for (int s = 0; s < SUBBANDS; s++) begin
+      if (s != aged && s != trigger) void'(push_vector(user, s, 1'b1, 1'b1, 1'b0, 1500));
+    end
+    if (in_flight) ahead = push_vector(user, aged, 1'b1, 1'b1, 1'b0, 1500);
+    vector = push_vector(user, trigger, 1'b1, 1'b1, 1'b0, 1500);
+
+    // Age the in-flight context between its refresh and the trigger's last issue
+    if (in_flight) begin
+      wait_accepted(vector);
+      `CHECK(vector_issue_first[vector % VECTOR_RING] == vector_issue_last[ahead % VECTOR_RING] + 1,
+             ("bench scenario '%s': the trigger does not issue right behind the refresh", scenario))
+      wait_cycle(vector_issue_last[ahead % VECTOR_RING]);
+      send_strobes(strobes, 1'b1);
+      `CHECK(cycle < vector_issue_last[vector % VECTOR_RING],
+             ("bench scenario '%s': strobes reach the trigger's last issue", scenario))
+    end
+
+    expect_trigger(vector, (strobes < 255 ? strobes : 255) <= slots, scenario);
+
+    // Complete the user by refreshing the expired context, which leaves its refresh flags clear
+    if (!vector_trigger[vector % VECTOR_RING]) begin
+      send_and_wait(user, aged, 1'b1, 1'b1, vector);
+      expect_trigger(vector, 1'b1, {scenario, ", expired context refreshed"});
+    end
+    write_subband(aged, 4, 255);
+  endtask
+
   // Windows and slot ages
   task automatic test_window();
     int vector;
@@ -665,6 +732,17 @@
     for (int s = 1; s < 4; s++) refresh(3, s);
     send_and_wait(3, 4, 1'b1, 1'b1, vector);
     expect_trigger(vector, 1'b1, "age 0 after a strobe in the refresh cycle");
+
+    note("window: ages one below, at and one above the window, for settled and in-flight contexts");
+    quiesce();
+    for (int s = 0; s < SUBBANDS; s++) write_subband(s, 4, 255);
+    for (int s = 0; s < SUBBANDS; s++) begin
+      for (int step = -1; step <= 1; step++) begin
+        window_boundary(1'b0, s, settled_window[s], settled_window[s] + step);
+        window_boundary(1'b1, s, flight_window[s], flight_window[s] + step);
+      end
+      note($sformatf("window: boundary of subband %0d done, windows %0d and %0d", s, settled_window[s], flight_window[s]));
+    end
   endtask
 
   // Scheduling cases of the design reviews and of the pipeline model
