@@ -93,3 +93,66 @@ driver = "BUFx2_ASAP7_75t_L"
 name = "*rst_n"
 input_ns = [0.0, 0.0]
 driver = "BUFx2_ASAP7_75t_L"
+
+# APB bridge handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.request_q", "u_apb_bridge.acknowledge_q", "u_apb_bridge.ready_q"]
+reason = "The bridge's four-phase request and acknowledge, and the core side's ready flag, each pass through a two-flop synchronizer (u_core_sync, u_apb_sync)."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.address_q", "u_apb_bridge.write_q", "u_apb_bridge.write_data_q"]
+reason = "The APB side loads the request fields only as it raises the request and holds them until the acknowledge returns, and the core side captures them when the synchronized request is seen."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.response_data_q", "u_apb_bridge.response_error_q"]
+reason = "The core side loads the response before it raises the acknowledge and holds it until the next request, and the APB side takes it only when the synchronized acknowledge is seen."
+
+# Reset synchronizers
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n", "apb_rst_n"]
+reason = "Each reset pin enters its own domain through sca_reset_sync, which synchronizes both assertion and release."
+
+[[crossing]]
+scheme = "reset"
+modes = ["shift"]
+from = ["rst_n", "apb_rst_n"]
+reason = "The reset synchronizers are kept out of the scan chains, so shift sees the same plain chains as the functional mode."
+
+# Register map gaps
+[[allow]]
+what = "unread_input"
+names = [
+  "apb_paddr[0]",
+  "apb_paddr[1]",
+  "apb_pwdata[4]",
+  "apb_pwdata[5]",
+  "apb_pwdata[6]",
+  "apb_pwdata[7]",
+  "apb_pwdata[16]",
+  "apb_pwdata[17]",
+  "apb_pwdata[18]",
+  "apb_pwdata[19]",
+  "apb_pwdata[20]",
+  "apb_pwdata[21]",
+  "apb_pwdata[22]",
+  "apb_pwdata[23]",
+  "apb_pwdata[24]",
+  "apb_pwdata[25]",
+  "apb_pwdata[26]",
+  "apb_pwdata[27]",
+  "apb_pwdata[28]",
+  "apb_pwdata[29]",
+  "apb_pwdata[30]",
+  "apb_pwdata[31]",
+]
+reason = "The bridge ignores address bits 1:0, and no register field uses write data bits 7:4 or 31:16, so the flow removes their holding flops."
+
+# Lane register arrays regrouped by synthesis
+[[retimed]]
+registers = ["g_lane*.u_lane.base_stored_q*", "g_lane*.u_lane.reduced_q*"]
+reason = "Synthesis infers these arrays as memories and widens their words (base_stored_q from four 64-bit words to two of 128 bits, reduced_q to one word a tree), so their bit names no longer pair with the RTL's. Nothing is moved, and the proof closes on every register without them."
