@@ -66,7 +66,7 @@ Murphi models, and the flow checks are scripts in ``flow/checks``.
      - A macro clock pin (25 fF) added to a balanced leaf that drives 20 flops moves that leaf 34 ps later at the slow corner, more than the setup uncertainty.
      - medium
      - A leaf buffer for each macro, balanced with the lane flops in the same tree.
-     - Open. The macro clock skew check is not written yet. The clock-tree stage (``make cts``) is the run that will cover it.
+     - ``check_macro_skew`` on the final layout (``make signoff``). Open: in the first full pass 13 of 17 macros are within 30 ps of their registers' mean, and four are 30.4 to 59.0 ps late, because each macro buffer drives up to 82 um of wire to its pin.
    * - R11
      - The midpoint of the south edge is where banks 1 and 2 abut, so a ``clk`` pin there would cross 84 um of macro.
      - low

@@ -450,9 +450,9 @@ The static drop is limited to 3% of the supply on each rail, 21 mV at 0.7 V.
      - 122 mW
      - 174 mA
 
-With VDD and VSS straps on M9 every 10.8 um per net, a macro's 7.1 mA reaches
-its M5 straps through about 50 stacks, and a 4-cut stack of about 9 ohm then
-drops about 1.3 mV. Cell current reaches the rails at every mesh crossing, so a
+The M8 and M9 straps are 1.6 um wide, with a VDD and a VSS strap every 21.6 um
+on each layer. A macro's 7.1 mA then reaches its M5 straps through about 25
+stacks, and a 4-cut stack of about 9 ohm drops about 2.6 mV. Cell current reaches the rails at every mesh crossing, so a
 rail carries current for at most 5.4 um, and at three times the average cell
 density the rail and its stack add under 2 mV. The rest of the 21 mV is left for
 the M8 mesh and for crowding in the lane channels. These figures are hand
@@ -463,19 +463,29 @@ own drop report.
 Clock tree
 ----------
 
-The core clock enters at the south mouth of bank 1's lane channel and runs a
-trunk north to the central channel. From there a spine along the central channel
-feeds each lane channel (84 um north and south into the macro rows), the west
-region and the east region. The tree is routed on M5 and M6 with BUFx12-class
-buffers, and the target insertion delay is about 300 ps with a clock-pin slew
-of at most 60 ps at the typical corner.
+The core clock enters at the south mouth of bank 1's lane channel. The flow's
+tree builder (TritonCTS) builds an H-tree of BUFx24 buffers from the pin for the
+ungated flops, and a separate, shallower tree for the 36 clock gates (ICGx1 with
+SE on ``scan_en``), each of which drives its own subtree. The gates gate the lane
+vector registers, the word registers and the export pipeline. Clock wires are
+estimated on M5 (19 ohm/um) instead of the platform's 51 ohm/um, which is close
+to how the router lays them.
 
-Each macro clock pin (25 fF) gets a leaf buffer of its own, which is balanced
-with the lane flops on the same tree instead of a separate macro tree. The
-macros are disconnected from the clock net before clock tree synthesis and
-attached to their leaf buffers afterwards. Registers on port paths stay within
-30 ps of the mean arrival. Clock gates (ICGx1 with SE on ``scan_en``) gate the
-lane vector registers, the word registers and the export pipeline.
+Each macro clock pin (25 fF) gets a leaf buffer of its own instead of joining a
+separate macro tree, which the tree builder would clock well ahead of the flops.
+The macros are disconnected from the clock net before the tree is built
+(``flow/scripts/pre_cts.tcl``). Afterwards each gets a buffer of the same size
+beside the nearest leaf of the ungated tree, driven from that leaf's input net
+(``flow/scripts/post_cts.tcl``). A shared leaf would be 34 ps late for its own
+flops (review item R10). ``check_macro_skew`` measures each macro's arrival
+against the mean arrival at the registers that exchange data with it, with a
+bound of 30 ps.
+
+The clock gates sit about 150 ps earlier on the tree than the flops, so an
+enable path has that much less than a cycle. Registers on port paths stay within
+30 ps of the mean arrival. The constraints are read again after the tree, so that
+the port budgets count from the built tree, and hold is repaired twice, the
+second time after legalization.
 
 The APB clock enters on the south edge and drives a small tree for the APB slave
 and its half of the bridge.
@@ -484,23 +494,34 @@ Scan
 ----
 
 Scan uses SDFHx1 flops, swapped in for the synthesized flops by an odb script and
-stitched by location. Chains 0 to 6 hold the core domain, about 1,430 flops each,
-and chain 7 the APB domain, so no chain crosses a clock domain. Synchronizer and
+stitched by location. Chains 0 to 6 hold the core domain, 1,678 or 1,679 flops
+each with the spare flops, and chain 7 the APB domain (58 flops), so no chain
+crosses a clock domain. Synchronizer and
 reset-synchronizer flops are not scanned, and no chain ends on a synchronizer
-stage. In ``shift`` a chain of 1,430 flops loads in 14.3 us at 10 ns.
+stage. In ``shift`` a chain of 1,679 flops loads in 16.8 us at 10 ns. Every SDFHx1
+has only QN, so each stage inverts, and a chain with an odd number of flops gives
+its pattern out inverted.
 
 Spare cells
 -----------
 
-Spare cells make up about 2% of the instances, about 1,000 cells at 50,000. They
-are placed in groups of one INVx1, NAND2x1, NOR2x1, AO22x1 and SDFHx1 (0.71 um²
-a group). The kit has no MUX2 cell, so the AO22x1 serves as a multiplexer with an
-inverter. About 200 groups are tiled on a grid of about 19 um over the
-standard-cell regions, with one row of groups along the middle of each lane
-channel, so every logic cell has each kind within 20 um (Manhattan). Designated
-groups sit beside the two revision B insertion points. Spare inputs are tied
-low. Spare flops are clocked from existing leaves of their domain's tree and are
-stitched into that domain's chains.
+Spare cells are placed in groups of one INVx1, NAND2x1, NOR2x1, AO22x1 and
+SDFHx1, with a TIELOx1 that ties the group's inputs low. The kit has no MUX2
+cell, so the AO22x1 serves as a multiplexer with an inverter. The groups go on a
+grid after global placement (``flow/scripts/spare_cells.tcl``), snapped to the
+rows, and a group is added beside any cell that the grid leaves out of reach, so
+every logic cell has each kind within 20 um (Manhattan, centre to centre). The
+grid aims at 17 um, which leaves room for legalization. Designated groups
+(``spare_revb_*``) sit beside the revision B insertion points of both lanes and
+of the status register. The 20 um reach, not the share, sets the count. On the
+current placement it is 349 groups on a 15.6 um grid, 1,745 spare cells, 2.5% of
+the instances.
+
+Spare logic cells are ``dont_touch``. Spare flops are not, because a
+``dont_touch`` flop stops the tree builder. They take D from the tie cell, CLK
+from the core clock, so the tree puts them on existing leaves, and SE from the
+nearest scan flop, and the stitcher puts them in the core domain's chains. An
+ECO must clear ``dont_touch`` on a spare before it connects it.
 
 Revision B design-in
 --------------------
@@ -522,6 +543,21 @@ These revision A flops have no load, so they carry keep attributes in the RTL
 and in synthesis, and ``check_hooks`` finds each one in the revision A netlist.
 Each change uses spare cells only, moves and resizes nothing, and leaves every
 layer below M1 as it is in revision A.
+
+RTL freeze
+----------
+
+The RTL is frozen as it stands in commit c57661d (``rtl/`` is unchanged since).
+After the freeze an RTL change needs a reason from a report, a review finding or
+a failing test, and its commit message gives that reason.
+
+The first full pass called for no RTL change. Two weaknesses are known and
+were left in. The bridge also gates ``apb_pready`` and ``apb_pslverr`` with the
+raw ``apb_rst_n`` pin, a path from an input to outputs that the crossing check
+does not judge and that the SDC bounds to 5,888.9 ps. The enables of the export
+FIFO's clock gates follow ``cov_tready`` through four gates, and the gates are
+clocked about 200 ps before the flops, which made these the worst setup paths
+at global route.
 
 Reference model
 ---------------

@@ -32,13 +32,29 @@ flow-layout:
 	openroad -python -exit flow/checks/check_slvt.py $(FLOW_RESULTS)/3_place.odb
 	openroad -python -exit flow/checks/check_utilization.py $(FLOW_RESULTS)/3_place.odb
 
-# The same on the final layout, with the SRAM clock skew, clock-tree slew and a scan shift
-flow-final-checks:
+# The same on the final layout, with the SRAM clock skew, clock-tree slew and a scan shift.
+# Each is a target of its own, so that make -k runs every one.
+FINAL_CHECKS = final-spares final-slvt final-utilization final-macro-skew final-clock-slew final-scan
+.PHONY: $(FINAL_CHECKS)
+
+flow-final-checks: $(FINAL_CHECKS)
+
+final-spares:
 	openroad -python -exit flow/checks/check_spares.py $(FLOW_RESULTS)/6_final.odb --report $(FLOW_REPORTS)/spare_cells_final.txt
+
+final-slvt:
 	openroad -python -exit flow/checks/check_slvt.py $(FLOW_RESULTS)/6_final.odb
+
+final-utilization:
 	openroad -python -exit flow/checks/check_utilization.py $(FLOW_RESULTS)/6_final.odb
+
+final-macro-skew:
 	openroad -python -exit flow/checks/check_macro_skew.py $(FLOW_RESULTS)/6_final.odb
+
+final-clock-slew:
 	openroad -python -exit flow/checks/check_clock_slew.py $(FLOW_RESULTS)/6_final.odb
+
+final-scan:
 	python3 flow/checks/scan_shift/scan_shift.py $(FLOW_RESULTS)/6_final.odb --build build/scan_shift/final
 
 # Setup slack in reserve at the revision B insertion points, on the placed design

@@ -3,9 +3,11 @@ Runs
 
 Each row is one flow run at full size, ASAP7, slow corner (SS, 0.63 V,
 100 C) for setup, with scan flops, 5% OCV, 27 ps setup uncertainty and the
-10% SRAM derate. WNS and TNS are in ps for ``core_clk`` in ``func`` after
-detailed placement with repair. Hold, overflow and DRC are not measured
-before the clock tree and routing, so those columns are empty.
+10% SRAM derate. WNS and TNS are in ps for ``core_clk`` in ``func``, after
+detailed placement with repair for the placement runs and from the sign-off
+run for a routed one. Hold is the worst hold slack over the corners. Hold,
+overflow and DRC are not measured before the clock tree and routing, so those
+columns are empty for the placement runs.
 
 .. list-table::
    :header-rows: 1
@@ -66,9 +68,35 @@ before the clock tree and routing, so those columns are empty.
      -
      -
 
+   * - first_full_pass
+     - c57661d
+     - 2
+     - GDS and a whole sign-off run
+     - -55.2
+     - -360.8
+     - -4.9 (FF)
+     - 0
+     - 0 router, 247 deck
+     - 88,725
+     - 11,588
+   * - full_pass_without_spares
+     - c57661d
+     - 2
+     - detailed routing, stopped by the kernel's out-of-memory kill
+     - -14.6 (global route)
+     - -78.3 (global route)
+     -
+     - 0
+     -
+     -
+     -
+
 The records of the runs that decided something are in this folder:
 `first_placement.rst` (lane count and the paths that the RTL then
-re-pipelined), `placement_diverged.rst` and `repipelined_placement.rst`.
-The layout picture ``placement.png`` is the flow's own placement picture
-(``flow/scripts/save_images.tcl``) of the re-pipelined run, scaled to 640
-pixels wide.
+re-pipelined), `placement_diverged.rst`, `repipelined_placement.rst` and
+`first_full_pass.rst` (clock tree, routing and the first whole sign-off run).
+``placement.png`` is the flow's placement picture of the re-pipelined run
+(``flow/scripts/save_images.tcl``). ``layout.png``, ``congestion.png`` and
+``ir_drop.png`` are the flow's final-report pictures of the first full pass,
+scaled to 800 pixels wide. ``signoff.csv`` is written by ``signoff run
+--record``.
