@@ -174,5 +174,24 @@ reads a 119 mV worst drop (18.9%) at a hot spot over the lanes
 (``ir_drop.png``), with a 6 mV average. The two analyses differ in corner,
 feed and resistances, and the hot spot has not been explained yet.
 
+Timing ECO trial
+----------------
+
+A trial ECO script (not committed) was run on a copy of the routed database. It
+extracted the routed parasitics, read them at both corners and started from
+exactly sign-off's figures (setup -55.15 ps, hold -4.95 ps). Repair then took
+setup to -2.6 ps with 27 resized cells (26 of them Vt swaps) and hold to +5.0 ps
+with 112 buffers. Detailed routing of the 291 nets whose wires it took off then
+stopped:
+
+.. code-block:: text
+
+   Error: checkConnectivity break, net cov_tuser[6]
+   Segmentation fault
+
+So the repair itself is within reach, and the routing step of the ECO still
+has to be made to work (the nets left with partial wires are the first
+suspect). No figure in this record comes from the trial.
+
 Not checked in this pass: a timing ECO, revision B and the drop with the top's
 real bump positions.

@@ -45,7 +45,7 @@ The project needs these installed tools, and nothing from outside its own checko
 
 | Command | What it does |
 |---|---|
-| `make ci` | What CI runs: lock, design, bench, coverage and mutants through `signoff`, the model's tests, the four-state simulation, the flow through detailed placement, the revision B hook check, the placed-design checks (floorplan and scan plan, `check_setup`, constraints that match nothing, `signoff run --early`, spare cells, SLVT share and outline) and the revision B slack reserve. The test command. |
+| `make ci` | What CI runs: lock, design, bench, coverage and mutants through `signoff`, the model's tests, the four-state simulation, the flow through detailed placement, the revision B hook check, the placed-design checks (floorplan and scan plan, `check_setup`, constraints that match nothing, `signoff run --early`, spare cells, SLVT share and outline) and the revision B slack reserve. The test command. It took 22.7 minutes from a clean clone on this machine, most of it placement. |
 | `make signoff` | Builds every stage through GDS (`make final`), then runs the whole `signoff` and the project's own checks on the final layout: spare cells, SLVT share, outline, SRAM clock skew, clock-tree slew, scan shift, the revision B reserve and the four-state simulation. It fails if any of them fails. The first full pass took about 2.5 hours for the flow on 8 threads and about 25 minutes for the checks. |
 | `make bench` | The 12 bench runs through `signoff`. |
 | `make four-state` | The four-state reset simulation in Icarus. |
@@ -71,7 +71,7 @@ The RTL is frozen (see *Pasodoble-SCA plan*, section RTL freeze). Closed in this
 
 Open, each with its figure in `signoff/pending`:
 
-- Setup at the slow corner (-55.2 ps, 33 endpoints) and hold at the typical and fast corners (-0.7 and -4.9 ps). No timing ECO has run on the routed design yet.
+- Setup at the slow corner (-55.2 ps, 33 endpoints) and hold at the typical and fast corners (-0.7 and -4.9 ps). A trial ECO on a copy of the routed database repaired them to -2.6 ps and +5.0 ps on extracted parasitics, but its detailed routing of the changed nets crashed (runs/first_full_pass.rst), so no ECO is part of the flow yet.
 - Slew on the scan enable nets (up to 751 ps against 320 ps at 226 SE pins). The cause on the routed wires is not diagnosed yet.
 - Port-register skew: two of 766 port registers are outside the 44.4 ps window, by up to 4.4 ps. The worst is a spare flop at the head of scan chain 4.
 - SRAM clock skew (review R10): four macros are up to 59 ps later than their registers' mean, because each macro buffer sits beside a leaf and drives up to 82 um of wire to its pin.
