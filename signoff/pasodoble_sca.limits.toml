@@ -77,3 +77,8 @@ max = 264
 [[goal]]
 figure = "bench_export_latency"
 max = 9
+
+# outline fixed at RTL freeze: 1.6:1, long side east-west, 46% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 121400
