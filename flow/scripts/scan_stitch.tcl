@@ -69,6 +69,29 @@ proc serpentine { flops band } {
   return $order
 }
 
+# Move the nearest flop that is no spare to each end of a chain, because the end flops are
+# port registers and a spare flop's leaf is not balanced for the scan ports
+proc spare_free_ends { order } {
+  foreach end {first last} {
+    set positions [lsearch -all $order *]
+    if { $end == "last" } {
+      set positions [lreverse $positions]
+    }
+    if { ![string match spare_* [[lindex $order [lindex $positions 0]] getName]] } {
+      continue
+    }
+    foreach position $positions {
+      set inst [lindex $order $position]
+      if { ![string match spare_* [$inst getName]] } {
+        set order [lreplace $order $position $position]
+        set order [expr { $end == "first" ? [linsert $order 0 $inst] : [concat $order [list $inst]] }]
+        break
+      }
+    }
+  }
+  return $order
+}
+
 proc output_net { block inst name } {
   set iterm [$inst findITerm QN]
   set net [$iterm getNet]
@@ -99,7 +122,7 @@ dict for {clock chains} $chains_of_clock {
     foreach item [lrange $located $first $last] {
       lappend flops [lindex $item 1]
     }
-    set order [serpentine $flops $band]
+    set order [spare_free_ends [serpentine $flops $band]]
 
     # Feed the first flop from scan_in
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
@@ -149,3 +172,6 @@ dict for {clock chains} $chains_of_clock {
   }
 }
 close $report
+
+# Buffer the scan enable by region, now that every scan flop is placed
+source [file join [file dirname [info script]] scan_enable_tree.tcl]

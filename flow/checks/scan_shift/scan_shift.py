@@ -33,6 +33,7 @@ SCAN_FLOP = re.compile(r"^SDF")
 INVERTER = re.compile(r"^(INV|CKINV)")
 BUFFER = re.compile(r"^(BUF|HB|ASSIGN)")
 CLOCK_GATE = re.compile(r"^ICG")
+SPARE = re.compile(r"^spare_")
 
 started = time.time()
 
@@ -254,6 +255,10 @@ class Netlist:
             faults.append(f"is clocked by {list(clocks)[0]}, planned {PLANNED_CLOCK[chain]}")
         if not stages and not faults:
             faults.append("has no flop")
+        # A spare flop at either end would be a port register on a leaf balanced for no port
+        for end, name in (("first", stages[:1]), ("last", stages[-1:])):
+            if name and SPARE.match(name[0]):
+                faults.append(f"has spare flop {name[0]} as its {end} flop")
         synchronized = [name for name in stages if any(name.startswith(path + "/") for path in sync_paths)]
         if synchronized:
             faults.append(f"passes through {len(synchronized)} synchronizer flops, first {synchronized[0]}")
