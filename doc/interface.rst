@@ -191,11 +191,13 @@ completes a buffer word (beats 1, 2 and 3), and for longer while a buffer read
 blocks the write, so the slice takes at most one vector every 7 cycles. Your
 source must therefore follow ``est_tready`` on every beat.
 
-``est_tready`` follows ``CTRL.ENABLE`` in the same ``clk`` cycle, so no beat
-transfers in a cycle in which the bit is 0. If you clear ``CTRL.ENABLE`` in the
-middle of a vector, the input stalls at the next beat and the partial vector is
-kept until you set the bit again. Vectors already in the buffer are issued,
-exports go on and slot strobes still count while the bit is 0.
+``est_tready`` is driven by a register and falls in the ``clk`` cycle after
+``CTRL.ENABLE`` changes to 0. The core takes the write several ``clk`` cycles
+before the APB access completes, so no beat transfers once the write has
+completed. If you clear ``CTRL.ENABLE`` in the middle of a vector, the input
+stalls at the next beat and the partial vector is kept until you set the bit
+again. Vectors already in the buffer are issued, exports go on and slot strobes
+still count while the bit is 0.
 
 Accumulation
 ------------
@@ -402,10 +404,10 @@ low.
      - Effect alone
    * - ``rst_n``
      - 40 ns
-     - ``est_tready`` and ``cov_tvalid`` fall within three ``clk`` cycles of ``rst_n`` falling, one cycle before the core logic is reset, and stay low until the reset is released. Every register returns to its reset value, so ``CTRL.ENABLE`` is 0 and ``est_tready`` stays low until you set it. The buffer, refresh flags, ages and context-valid flags are cleared, and the stored contexts are lost. An export in progress stops without ``cov_tlast``, and the receiver can discard the truncated context because the next one starts with ``cov_tuser[6]`` = 1. APB accesses complete with ``apb_pslverr`` = 1.
+     - ``est_tready`` and ``cov_tvalid`` are register outputs. They fall within three ``clk`` cycles of ``rst_n`` falling, one cycle before the core logic is reset, and stay low until the reset is released. Every register returns to its reset value, so ``CTRL.ENABLE`` is 0 and ``est_tready`` stays low until you set it. The buffer, refresh flags, ages and context-valid flags are cleared, and the stored contexts are lost. An export in progress stops without ``cov_tlast``, and the receiver can discard the truncated context because the next one starts with ``cov_tuser[6]`` = 1. APB accesses complete with ``apb_pslverr`` = 1.
    * - ``apb_rst_n``
      - 40 ns
-     - ``apb_pready`` and ``apb_pslverr`` are low while the reset is low. The registers and all core traffic are unaffected. An access in progress is abandoned. A write already handed to the core may or may not take effect.
+     - ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are register outputs. ``apb_pready`` and ``apb_pslverr`` fall within two ``apb_clk`` cycles of ``apb_rst_n`` falling and stay low until the reset is released. The registers and all core traffic are unaffected. A response that is due in those two cycles may still complete its access, and any other access in progress is abandoned. A write already handed to the core may or may not take effect.
 
 The minimum lengths include the cycles that drop the stream handshakes and the
 synchronizers on both sides of the APB bridge. Both resets may be low together.

@@ -93,7 +93,8 @@ module sca_apb_bridge (
       pslverr_q <= 1'b0;
       prdata_q  <= '0;
     end else begin
-      pready_q <= 1'b0;
+      pready_q  <= 1'b0;
+      pslverr_q <= 1'b0;
       if (request_q) begin
         // Abort when the core side is unready, because it will not answer
         // until it has seen the request low.
@@ -115,6 +116,13 @@ module sca_apb_bridge (
       end else if (start) begin
         request_q <= 1'b1;
       end
+
+      // Hold the response back once the early port reset is seen, so that
+      // the outputs are low a cycle before the logic reset
+      if (!apb_port_n) begin
+        pready_q  <= 1'b0;
+        pslverr_q <= 1'b0;
+      end
     end
   end
 
@@ -127,14 +135,8 @@ module sca_apb_bridge (
     end
   end
 
-  // Gate the response with the reset pin as well, because the synchronized
-  // reset reaches the port two edges after the pin falls and a response
-  // must never show while the pin is low.
-  logic response_open;
-
-  assign response_open = apb_port_n & apb_rst_n;
-  assign apb_pready    = pready_q & response_open;
-  assign apb_pslverr   = pslverr_q & pready_q & response_open;
+  assign apb_pready  = pready_q;
+  assign apb_pslverr = pslverr_q;
   assign apb_prdata  = prdata_q;
 
   // Core side

@@ -1,7 +1,7 @@
 // Covariance export
 
 module sca_export #(
-  parameter int DEPTH = 7
+  parameter int DEPTH = 6
 ) (
   input  logic          clk,
   input  logic          rst_n,
@@ -35,7 +35,7 @@ module sca_export #(
   output logic          event_export
 );
 
-  localparam int STORE = DEPTH - 1;
+  localparam int STORE = DEPTH;
 
   function automatic logic [9:0] context_base(logic [2:0] user, logic [2:0] subband);
     logic [9:0] context_number;
@@ -89,13 +89,14 @@ module sca_export #(
   // group lands there four cycles later. The first group is forwarded from
   // the lanes without a read.
   logic read_q;
+  logic read_next_q;
   logic issue_group;
   logic pipe_busy;
   logic read_next;
 
   assign issue_group = first_q || read_q;
   assign pipe_busy   = issue_group || stage1_valid_q || stage2_valid_q;
-  assign read_next   = active_q && !pipe_busy && credit_q >= 4'(gather_count_q);
+  assign read_next   = read_next_q;
 
   assign export_read       = read_q;
   assign export_forward    = first_q;
@@ -108,6 +109,26 @@ module sca_export #(
       read_q <= 1'b0;
     end else begin
       read_q <= read_next;
+    end
+  end
+
+  // Register the read decision a cycle early from the next state of the
+  // pipeline, gather count and credits, to keep the credit compare off the
+  // path through the lane port scheduling into the banks. A trigger, a
+  // read or a group in the first pipeline stage keeps the pipeline busy in
+  // the next cycle.
+  logic [2:0] gather_count_next;
+  logic [3:0] credit_next;
+  logic       read_decision;
+
+  assign read_decision = !trigger && active_q && !read_next_q && !issue_group && !stage1_valid_q
+                      && credit_next >= 4'(gather_count_next);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_next_q <= 1'b0;
+    end else begin
+      read_next_q <= read_decision;
     end
   end
 
@@ -182,13 +203,21 @@ module sca_export #(
   assign send      = gather_count_q != 3'd0 && credit_q != 4'd0;
   assign beat_bank = 2'(3'd4 - gather_count_q);
 
+  always_comb begin
+    if (stage2_valid_q) begin
+      gather_count_next = 3'd4;
+    end else if (send) begin
+      gather_count_next = gather_count_q - 3'd1;
+    end else begin
+      gather_count_next = gather_count_q;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       gather_count_q <= 3'd0;
-    end else if (stage2_valid_q) begin
-      gather_count_q <= 3'd4;
-    end else if (send) begin
-      gather_count_q <= gather_count_q - 3'd1;
+    end else begin
+      gather_count_q <= gather_count_next;
     end
   end
 
@@ -247,38 +276,35 @@ module sca_export #(
     cross2_beat_q <= cross1_beat_q;
   end
 
-  // Output register, refilled from the FIFO or straight from the crossing
-  logic         out_valid_q;
-  logic         out_clk;
-  logic [255:0] out_beat_q;
-  logic         accept;
-  logic         out_free;
+  // Output FIFO, bypassed by the crossing while it is empty
   logic         fifo_empty;
-  logic         out_load;
   logic         fifo_push;
   logic         fifo_pop;
+  logic         feed_valid;
+  logic         pop;
   logic [2:0]   fifo_count_q;
   logic [2:0]   write_pointer_q;
   logic [2:0]   read_pointer_q;
   logic [263:0] fifo_beat [STORE];
+  logic [263:0] feed_beat;
 
-  assign accept     = out_valid_q && cov_tready && port_rst_n;
-  assign out_free   = !out_valid_q || accept;
+  // Move a beat towards the port while the skid register is empty. This
+  // depends on registered state alone, so cov_tready only reaches the
+  // output and skid registers.
+  logic skid_valid_q;
+
   assign fifo_empty = fifo_count_q == 3'd0;
-  assign out_load   = out_free && (!fifo_empty || cross2_valid_q);
-  assign fifo_pop   = out_free && !fifo_empty;
-  assign fifo_push  = cross2_valid_q && !(out_free && fifo_empty);
+  assign feed_valid = !fifo_empty || cross2_valid_q;
+  assign pop        = feed_valid && !skid_valid_q;
+  assign fifo_pop   = pop && !fifo_empty;
+  assign fifo_push  = cross2_valid_q && !(pop && fifo_empty);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_valid_q     <= 1'b0;
       fifo_count_q    <= 3'd0;
       write_pointer_q <= 3'd0;
       read_pointer_q  <= 3'd0;
     end else begin
-      if (out_free) begin
-        out_valid_q <= !fifo_empty || cross2_valid_q;
-      end
       if (fifo_push && !fifo_pop) begin
         fifo_count_q <= fifo_count_q + 3'd1;
       end else if (fifo_pop && !fifo_push) begin
@@ -311,6 +337,55 @@ module sca_export #(
     assign fifo_beat[k] = entry_q;
   end
 
+  assign feed_beat = fifo_empty ? cross2_beat_q : fifo_beat[read_pointer_q];
+
+  // Load the skid register with every beat moved. It only counts as valid
+  // when the output register could not take the beat.
+  logic         skid_clk;
+  logic [263:0] skid_beat_q;
+
+  sca_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (pop),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_beat_q <= feed_beat;
+  end
+
+  // Output register, from the skid register first
+  logic         out_valid_q;
+  logic         out_clk;
+  logic [255:0] out_beat_q;
+  logic [7:0]   out_side_q;
+  logic         out_free;
+  logic         out_load;
+  logic [263:0] next_beat;
+
+  assign out_free  = !out_valid_q || cov_tready;
+  assign out_load  = out_free && (skid_valid_q || pop);
+  assign next_beat = skid_valid_q ? skid_beat_q : feed_beat;
+
+  // Clear the port valid with the early port reset, a cycle before the
+  // logic behind it is reset
+  always_ff @(posedge clk) begin
+    if (!rst_n || !port_rst_n) begin
+      out_valid_q  <= 1'b0;
+      skid_valid_q <= 1'b0;
+    end else begin
+      if (out_free) begin
+        out_valid_q <= skid_valid_q || pop;
+      end
+      if (skid_valid_q) begin
+        skid_valid_q <= !out_free;
+      end else begin
+        skid_valid_q <= pop && !out_free;
+      end
+    end
+  end
+
   sca_clock_gate u_out_gate (
     .clk         (clk),
     .enable      (out_load),
@@ -318,17 +393,11 @@ module sca_export #(
     .gated_clk   (out_clk)
   );
 
-  logic [263:0] next_beat;
-
-  assign next_beat = fifo_empty ? cross2_beat_q : fifo_beat[read_pointer_q];
-
   always_ff @(posedge out_clk) begin
     out_beat_q <= next_beat[255:0];
   end
 
   // Keep the side-band outputs known from reset
-  logic [7:0] out_side_q;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_side_q <= '0;
@@ -337,17 +406,19 @@ module sca_export #(
     end
   end
 
-  assign cov_tvalid = out_valid_q && port_rst_n;
+  assign cov_tvalid = out_valid_q;
   assign cov_tdata  = out_beat_q[255:0];
   assign cov_tuser  = out_side_q[6:0];
   assign cov_tlast  = out_side_q[7];
 
-  // Return a credit with every beat taken
+  // Return a credit with every beat that leaves the FIFO side
+  assign credit_next = credit_q - 4'(send) + 4'(pop);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit_q <= 4'(DEPTH);
     end else begin
-      credit_q <= credit_q - 4'(send) + 4'(accept);
+      credit_q <= credit_next;
     end
   end
 
@@ -355,7 +426,7 @@ module sca_export #(
   assign export_reading = trigger || active_q;
   assign export_user    = trigger ? trigger_user : user_q;
   assign export_busy    = trigger || active_q || pipe_busy || gather_count_q != 3'd0
-                       || credit_q != 4'(DEPTH);
+                       || credit_q != 4'(DEPTH) || out_valid_q || skid_valid_q;
   assign event_export   = trigger;
 
   // Arm the checks at the first reset. The flop starts at 0 in simulation
@@ -372,6 +443,9 @@ module sca_export #(
   // Checks
   start_idle : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed_q)
     !trigger || (!active_q && !pipe_busy && gather_count_q == 3'd0 && credit_q == 4'(DEPTH)));
+
+  read_early : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed_q)
+    read_next_q == (active_q && !pipe_busy && credit_q >= 4'(gather_count_q)));
 
   gather_free : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed_q)
     !stage2_valid_q || gather_count_q == 3'd0 || (gather_count_q == 3'd1 && send));

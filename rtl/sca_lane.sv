@@ -197,7 +197,7 @@ module sca_lane #(
   logic [1:0]       m1_entry_q;
   logic [9:0]       m1_address_q;
   logic             m1_bank_q;
-  logic [WIDTH-1:0] reduced_q [2][ROWS[SPLIT]];
+  logic [1:0][ROWS[SPLIT]-1:0][WIDTH-1:0] reduced_q;
   logic [WIDTH-1:0] tree [2][LEVELS+1][24] /* verilator split_var */;
   logic [WIDTH-1:0] product [2];
 
@@ -212,16 +212,12 @@ module sca_lane #(
     end
 
     // Reduce three rows to two on each level, passing the rest down
-    for (genvar level = 0; level < LEVELS; level++) begin : g_level
+    for (genvar level = 0; level < SPLIT; level++) begin : g_level
       localparam int GROUPS = ROWS[level] / 3;
       logic [WIDTH-1:0] source [ROWS[level]];
 
       for (genvar r = 0; r < ROWS[level]; r++) begin : g_source
-        if (level == SPLIT) begin : g_registered
-          assign source[r] = reduced_q[t][r];
-        end else begin : g_combined
-          assign source[r] = tree[t][level][r];
-        end
+        assign source[r] = tree[t][level][r];
       end
 
       for (genvar g = 0; g < GROUPS; g++) begin : g_adder
@@ -240,15 +236,21 @@ module sca_lane #(
       end
     end
 
-    // Register the rows left after the first levels
-    for (genvar r = 0; r < ROWS[SPLIT]; r++) begin : g_reduced
-      always_ff @(posedge clk) begin
+    // Reduce the three registered rows and resolve the last two. The rows
+    // are read straight from reduced_q, with no named copy, so that
+    // synthesis names the flops after it.
+    assign product[t] = (reduced_q[t][0] ^ reduced_q[t][1] ^ reduced_q[t][2])
+                      + (((reduced_q[t][0] & reduced_q[t][1]) | (reduced_q[t][0] & reduced_q[t][2])
+                          | (reduced_q[t][1] & reduced_q[t][2])) << 1);
+  end
+
+  // Register the rows left after the first levels
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < 2; t++) begin
+      for (int r = 0; r < ROWS[SPLIT]; r++) begin
         reduced_q[t][r] <= tree[t][SPLIT][r];
       end
     end
-
-    // Resolve the last two rows
-    assign product[t] = tree[t][LEVELS][0] + tree[t][LEVELS][1];
   end
 
   always_ff @(posedge clk) begin
@@ -331,8 +333,8 @@ module sca_lane #(
   // Base entries, shifted down one entry for each product, so that the entry
   // being updated is always entry 0
   logic        base_clk;
-  logic [63:0] base_stored_q [4];
-  logic [63:0] base_shifted_q [4];
+  logic [3:0][63:0] base_stored_q;
+  logic [3:0][63:0] base_shifted_q;
 
   sca_clock_gate u_base_gate (
     .clk         (clk),

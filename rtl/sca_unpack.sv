@@ -35,6 +35,7 @@ module sca_unpack (
   logic [8:0]   marker_q;
   logic         marker_bad_q;
   logic [191:0] carry_q;
+  logic [127:0] carry_upper_q;
   logic         write_request_q;
   logic [1:0]   write_word_q;
   logic [255:0] write_data_q;
@@ -44,9 +45,8 @@ module sca_unpack (
   logic accept;
   logic take;
 
-  // Gate the registered ready with the live enable and the early port reset
-  assign est_tready = tready_q & cfg_enable & port_rst_n;
-  assign accept     = est_tvalid & est_tready;
+  assign est_tready = tready_q;
+  assign accept     = est_tvalid & tready_q;
   assign take       = accept & ~discard_q;
 
   // Check the markers
@@ -107,10 +107,11 @@ module sca_unpack (
   assign write_request_next = emits_word | (write_request_q & ~write_grant);
 
   // Open the port for the next cycle. A write still pending closes it,
-  // because the next beat would overwrite the word being written.
+  // because the next beat would overwrite the word being written. The early
+  // port reset closes it a cycle before the logic reset.
   logic tready_next;
 
-  assign tready_next = cfg_enable & ((beat_next != 2'd0) | slot_free) & ~write_request_next;
+  assign tready_next = cfg_enable & ((beat_next != 2'd0) | slot_free) & ~write_request_next & port_rst_n;
 
   // Control state
   always_ff @(posedge clk) begin
@@ -148,19 +149,22 @@ module sca_unpack (
     end
   end
 
-  // Pack beats into words
+  // Pack beats into words. The data registers load in every cycle in which
+  // the port is open, not only on a transfer, to keep est_tvalid off their
+  // enables. A load without a transfer goes to the part that the next beat
+  // rewrites, so beat 1's upper part needs a register of its own.
   always_ff @(posedge clk) begin
-    if (take) begin
+    if (tready_q) begin
       case (beat_q)
         2'd0: begin
           carry_q <= est_tdata;
         end
         2'd1: begin
-          write_data_q   <= {est_tdata[63:0], carry_q};
-          carry_q[127:0] <= est_tdata[191:64];
+          write_data_q  <= {est_tdata[63:0], carry_q};
+          carry_upper_q <= est_tdata[191:64];
         end
         2'd2: begin
-          write_data_q  <= {est_tdata[127:0], carry_q[127:0]};
+          write_data_q  <= {est_tdata[127:0], carry_upper_q};
           carry_q[63:0] <= est_tdata[191:128];
         end
         default: begin

@@ -151,8 +151,3 @@ names = [
   "apb_pwdata[31]",
 ]
 reason = "The bridge ignores address bits 1:0, and no register field uses write data bits 7:4 or 31:16, so the flow removes their holding flops."
-
-# Lane register arrays regrouped by synthesis
-[[retimed]]
-registers = ["g_lane*.u_lane.base_stored_q*", "g_lane*.u_lane.reduced_q*"]
-reason = "Synthesis infers these arrays as memories and widens their words (base_stored_q from four 64-bit words to two of 128 bits, reduced_q to one word a tree), so their bit names no longer pair with the RTL's. Nothing is moved, and the proof closes on every register without them."
