@@ -223,3 +223,55 @@ def test_core_reset_invalidates_contexts():
     slice_model.run_vector(make_vector(4, 2, SMALL, hop_first=True))
     assert slice_model.entry(4, 2, 0, 1) == (-5, -14)
     assert slice_model.read(model.VECTOR_COUNT)[0] == 1
+
+
+def test_repeat_skips_decay_in_revision_b():
+    expected = {"A": (20, 0), "B": (26, 0)}
+    for revision in ("A", "B"):
+        slice_model = enabled_slice(revision)
+        slice_model.write(model.SUBBAND_BASE, 0x0401)
+        slice_model.run_vector(make_vector(0, 0, SMALL, hop_first=True))
+        slice_model.run_vector(make_vector(0, 0, SMALL, hop_first=True, repeat=True))
+        assert slice_model.entry(0, 0, 0, 0) == expected[revision]
+
+        # repeat on a vector that opens no hop changes nothing
+        slice_model.run_vector(make_vector(0, 0, SMALL, repeat=True))
+        assert slice_model.entry(0, 0, 0, 0) == (expected[revision][0] + 13, 0)
+
+
+def test_saturation_flag_revision_b():
+    slice_model = enabled_slice("B")
+    vector = make_vector(1, 2, {0: (-2048, -2048)})
+    for _ in range(256):
+        slice_model.run_vector(vector)
+    assert slice_model.read(model.STATUS)[0] & model.SATURATION
+
+    # only a one in bit 2 clears it
+    slice_model.write(model.STATUS, model.FORMAT_ERROR | model.MARKER_ERROR)
+    assert slice_model.read(model.STATUS)[0] & model.SATURATION
+    slice_model.write(model.STATUS, model.SATURATION)
+    assert not slice_model.read(model.STATUS)[0] & model.SATURATION
+
+    # the next saturating vector sets it again, and a core reset clears it
+    slice_model.run_vector(vector)
+    assert slice_model.read(model.STATUS)[0] & model.SATURATION
+    slice_model.set_core_reset(True)
+    slice_model.set_core_reset(False)
+    assert not slice_model.read(model.STATUS)[0] & model.SATURATION
+
+
+def test_revision_b_case_replays(tmp_path):
+    import make_cases
+    case = make_cases.build_revision_b(make_cases.SEED)
+    path = tmp_path / "revb.txt"
+    path.write_text("\n".join(case.lines) + "\n")
+
+    events, expected = model.read_case(path)
+    beats = {}
+    for revision in ("A", "B"):
+        exports = Slice(revision).run(events)
+        beats[revision] = [(export.user, subband, word, data)
+                           for export in exports for subband, word, data in export.beats()]
+    assert len(beats["B"]) == 4 * model.SUBBANDS * model.WORDS
+    assert beats["B"] == expected
+    assert beats["A"] != expected

@@ -63,6 +63,8 @@ module pasodoble_sca_tb;
   localparam int READY_RANDOM = 1;
   localparam int READY_BURSTY = 2;
   localparam int READY_HOLD = 3;
+  localparam int READY_TOGGLE = 4;
+  localparam int READY_BOUNDARY = 5;
 
   // Ports
   logic clk = 1'b0;
@@ -158,9 +160,10 @@ module pasodoble_sca_tb;
     if (!failed) $display("[cycle %0d] %s", cycle, message);
   endfunction
 
-  // Random streams, one for stimulus and one for port behaviour
+  // Random streams for stimulus, port behaviour and the stream contents between beats
   longint unsigned sequence_state = 64'h9E37_79B9_7F4A_7C15;
   longint unsigned port_state = 64'hD1B5_4A32_D192_ED03;
+  longint unsigned idle_state = 64'h94D0_49BB_1331_11EB;
 
   function automatic int unsigned next_random(inout longint unsigned state);
     state = state ^ (state << 13);
@@ -292,6 +295,7 @@ module pasodoble_sca_tb;
   int beat_wait = 0;
   bit est_paused = 1'b0;
   int est_gap_percent = 0;
+  int est_gap_fixed = 0;
   int beats_accepted = 0;
   int est_stall = 0;
 
@@ -299,6 +303,10 @@ module pasodoble_sca_tb;
   int ready_mode = READY_ALWAYS;
   int ready_percent = 70;
   int ready_burst = 0;
+  int hold_beat = -1;
+  longint boundary_head = -1;
+  int boundary_length = 0;
+  int boundary_stalls = 0;
   bit previous_valid = 1'b0;
   bit previous_ready = 1'b0;
   logic [255:0] previous_data = '0;
@@ -572,9 +580,17 @@ module pasodoble_sca_tb;
       if (est_stall > STALL_LIMIT) fail($sformatf("est_tready low for %0d cycles with CTRL.ENABLE set", STALL_LIMIT));
     end
     est_tvalid <= beat_offered;
-    est_tdata <= beat_current.data;
-    est_tuser <= beat_current.user;
-    est_tlast <= beat_current.last;
+    if (beat_offered) begin
+      est_tdata <= beat_current.data;
+      est_tuser <= beat_current.user;
+      est_tlast <= beat_current.last;
+    end else begin
+      // Drive noise between beats, since the slice must ignore the stream while est_tvalid is low
+      est_tdata <= {next_random(idle_state), next_random(idle_state), next_random(idle_state),
+                    next_random(idle_state), next_random(idle_state), next_random(idle_state)};
+      est_tuser <= 9'(next_random(idle_state));
+      est_tlast <= next_random(idle_state) > 32'h8000_0000;
+    end
   endfunction
 
   // Export stream
@@ -669,7 +685,26 @@ module pasodoble_sca_tb;
 
   function automatic void drive_ready();
     bit ready;
+    if (hold_beat >= 0 && exports_done != exports_created && beat_index == hold_beat) begin
+      ready_mode = READY_HOLD;
+      hold_beat = -1;
+    end
     case (ready_mode)
+      READY_TOGGLE: ready = pick_port(64) == 0 ? cov_tready : !cov_tready;
+      READY_BOUNDARY: begin
+        // Stall the first two and last two beats of each context for one to four cycles of cov_tvalid
+        longint head = longint'(exports_done) * EXPORT_BEATS + beat_index;
+        int position = beat_index % WORDS;
+        if (head == boundary_head && cov_tvalid && !cov_tready) boundary_stalls++;
+        if (head != boundary_head) begin
+          boundary_head = head;
+          boundary_stalls = 0;
+          boundary_length = 0;
+          if (position == 0 || position == WORDS - 1) boundary_length = pick_port(2) == 0 ? 1 : 1 + pick_port(4);
+          if ((position == 1 || position == WORDS - 2) && pick_port(3) == 0) boundary_length = 1;
+        end
+        ready = exports_done == exports_created || boundary_stalls >= boundary_length;
+      end
       READY_RANDOM: ready = pick_port(100) < ready_percent;
       READY_BURSTY: begin
         if (ready_burst == 0) ready_burst = pick_port(3) == 0 ? -(1 + pick_port(40)) : 1 + pick_port(60);
@@ -734,6 +769,39 @@ module pasodoble_sca_tb;
         `CHECK(!apb_pready && !apb_pslverr, ("apb_pready or apb_pslverr high during the APB reset"))
       end
     end
+  end
+
+  // The APB response comes from registers, so it may change only at an apb_clk rising edge or with apb_rst_n
+  realtime apb_edge_time = -1.0;
+  realtime apb_reset_time = -1.0;
+
+  initial begin : apb_edge_times
+    forever begin
+      @(posedge apb_clk);
+      apb_edge_time = $realtime;
+    end
+  end
+
+  initial begin : apb_reset_times
+    forever begin
+      @(apb_rst_n);
+      apb_reset_time = $realtime;
+    end
+  end
+
+  always @(apb_pready or apb_pslverr or apb_prdata) begin
+    realtime change_time;
+    logic ready_now;
+    logic error_now;
+    logic [31:0] data_now;
+    change_time = $realtime;
+    ready_now = apb_pready;
+    error_now = apb_pslverr;
+    data_now = apb_prdata;
+    #0.001;
+    if (change_time > 1.0 && change_time != apb_edge_time && change_time != apb_reset_time)
+      fail($sformatf("apb_pready %b apb_pslverr %b apb_prdata %h changed at %0.3f ns, away from apb_clk (last rising edge %0.3f ns)",
+                     ready_now, error_now, data_now, change_time, apb_edge_time));
   end
 
   // Waiting
@@ -815,13 +883,15 @@ module pasodoble_sca_tb;
       forever begin
         @(posedge apb_clk);
         edges++;
-        if (!apb_rst_n) break;
+
+        // A response due as apb_rst_n falls may still complete the access
         if (apb_pready) begin
           completed = 1'b1;
           error = apb_pslverr;
           read_data = apb_prdata;
           break;
         end
+        if (!apb_rst_n) break;
         // A reset meets the access if either one is low during it or was released less than 40 ns before it
         limit = !rst_n || core_rise_time > setup_time - RESET_MINIMUM_NS || apb_rise_time > setup_time - RESET_MINIMUM_NS
                 ? APB_RESET_WAIT_STATES : APB_WAIT_STATES;
@@ -1129,6 +1199,7 @@ module pasodoble_sca_tb;
   endfunction
 
   function automatic logic [7:0] beat_gap();
+    if (est_gap_fixed != 0) return 8'(est_gap_fixed);
     return pick(100) < est_gap_percent ? 8'(1 + pick(4)) : 8'd0;
   endfunction
 
@@ -1335,6 +1406,7 @@ module pasodoble_sca_tb;
     revision_b = $test$plusargs("revision_b");
     sequence_state = sequence_state ^ (64'(seed) * 64'h0000_0100_0000_01B3);
     port_state = port_state ^ (64'(seed) * 64'h2545_F491_4F6C_DD1D);
+    idle_state = idle_state ^ (64'(seed) * 64'h0000_0001_0000_0193);
     void'(next_random(sequence_state));
     void'(next_random(port_state));
     limit_ns = 150000.0;

@@ -101,7 +101,9 @@
       end
 
       est_gap_percent = pick(2) == 0 ? 0 : 10 + pick(40);
-      ready_mode = pick(3);
+      est_gap_fixed = pick(4) == 0 ? 1 : 0;
+      ready_mode = pick(6);
+      if (ready_mode == READY_HOLD) ready_mode = READY_BOUNDARY;
       ready_percent = 40 + pick(60);
       foreach (hop_user[h]) begin
         int length = 1 + pick(2 + (round % 2));
@@ -127,8 +129,10 @@
           ready_mode = READY_BURSTY;
         end
       end
-      note($sformatf("random: round %0d, %0d vectors from %0d users, %0d exports so far", round, pushed, user_count, exports_created));
+      note($sformatf("random: round %0d, %0d vectors from %0d users, %0d exports so far, cov_tready mode %0d, gaps %0d%%%s",
+                     round, pushed, user_count, exports_created, ready_mode, est_gap_percent, est_gap_fixed != 0 ? " (one cycle each)" : ""));
     end
+    est_gap_fixed = 0;
   endtask
 
   // Core reset swept over APB accesses. Every step reads a SUBBAND register and then, right behind it, reads ID
@@ -202,6 +206,63 @@
                    steps, error_count, effect_count));
   endtask
 
+  // Release of the core reset swept over APB accesses, whose setup phases fall from 30 ns before the release to
+  // 50 ns after it. Even steps write a SUBBAND register and read it back once the fourth rising edge has passed,
+  // so that a refused write is seen to have had no effect. Odd steps read ID.
+  task automatic sweep_core_release(int steps);
+    int refused = 0;
+    int normal = 0;
+    for (int step = 0; step < steps; step++) begin
+      int subband = pick(SUBBANDS);
+      logic [11:0] address = ADDR_SUBBAND + 12'(4 * subband);
+      logic [31:0] value = {16'h0, 8'(1 + pick(255)), 4'h0, 4'(pick(16))};
+      real offset = -30.0 + 80.0 * step / steps + pick(300) / 100.0;
+      real length = RESET_MINIMUM_NS + pick(2000) / 100.0;
+      bit applied;
+      logic [31:0] data;
+      bit error;
+      bit completed;
+      realtime setup_time;
+      while ($realtime < core_rise_time + RESET_MINIMUM_NS + 1.0) @(negedge clk);
+      @(negedge clk);
+      #(pick(800) / 1000.0);
+      rst_n = 1'b0;
+      core_fall_time = $realtime;
+      fork
+        begin
+          #(length);
+          rst_n = 1'b1;
+          core_rise_time = $realtime;
+        end
+        begin
+          #(length + offset);
+          if (step % 2 == 0) begin
+            register_write(address, value, 1'b1, applied);
+            `CHECK(access_completed, ("write %0.2f ns from the core reset release was abandoned", offset))
+            error = !applied;
+          end else begin
+            apb_transfer(1'b0, ADDR_ID, 32'h0, 1'b1, data, error, completed, setup_time);
+            `CHECK(completed, ("ID read %0.2f ns from the core reset release was abandoned", offset))
+            if (access_class(setup_time) == ACCESS_NORMAL) begin
+              `CHECK(!error && data == ID_VALUE,
+                     ("ID read set up at apb_clk edge %0d after the core reset release: apb_pslverr %b, data %h",
+                      setup_release_edges + 1, error, data))
+            end else begin
+              `CHECK(error ? data == 32'h0 : data == ID_VALUE,
+                     ("ID read %0.2f ns from the core reset release: apb_pslverr %b, data %h", offset, error, data))
+            end
+          end
+        end
+      join
+      refused += int'(error);
+      normal += int'(!error);
+      wait (core_release_edges >= RELEASE_EDGES + 1);
+      reg_check(address);
+    end
+    note($sformatf("reset_core: release sweep of %0d steps, %0d accesses refused, %0d completed normally", steps, refused, normal));
+    ensure_enabled();
+  endtask
+
   // Core reset alone at the minimum length
   task automatic test_reset_core();
     int vector;
@@ -270,6 +331,9 @@
 
     note("reset_core: core reset swept over APB reads and writes");
     sweep_core_reset(36, 4.7);
+
+    note("reset_core: core reset release swept over APB reads and writes");
+    sweep_core_release(28);
     ensure_enabled();
     push_round(5, 1, 1, 1500);
   endtask
@@ -837,6 +901,78 @@
     trigger = push_vector(0, 4, 1'b1, 1'b1, 1'b0, 1500);
     expect_trigger(trigger, 1'b1, "user 0 completes behind user 2's export");
     expect_certain(trigger, "vectors of other users do not wait");
+    quiesce();
+    export_stalls();
+  endtask
+
+  // cov_tready patterns against the export's output stage
+  task automatic export_stalls();
+    int trigger;
+    int vector;
+    int first;
+    int beats_before;
+
+    note("schedule: cov_tready toggling every cycle through a whole export, estimate beats one cycle apart");
+    ready_mode = READY_TOGGLE;
+    est_gap_fixed = 1;
+    push_round(1, 1, 2, 1500);
+    quiesce();
+    est_gap_fixed = 0;
+
+    note("schedule: cov_tready low on the first and last beats of every context");
+    for (int k = 0; k < 2; k++) begin
+      ready_mode = READY_BOUNDARY;
+      push_round(3 + k, 1, 2, 1500);
+      quiesce();
+    end
+
+    note("schedule: cov_tready low for 3000 cycles from before the trigger while user 4 keeps issuing");
+    ready_mode = READY_HOLD;
+    push_round(3, 1, 1, 1500);
+    trigger = vectors_pushed - 1;
+    for (int s = 0; s < 4; s++) vector = push_vector(4, s, 1'b1, 1'b0, 1'b0, 1500);
+    expect_trigger(trigger, 1'b1, "user 3 completes with cov_tready low");
+    expect_certain(vector, "user 4 issues while the export is stalled on its first beat");
+    `CHECK(ready_mode == READY_HOLD && beat_index == 0 && exports_done != exports_created,
+           ("bench scenario: the stall on the first beat ended before user 4's vectors had issued"))
+    wait_cycle(vector_issue_last[trigger % VECTOR_RING] + 3000);
+    ready_mode = READY_TOGGLE;
+    quiesce();
+
+    note("schedule: cov_tready low for 3000 cycles on beat 131 with the buffer full of the exporting user's vectors");
+    ready_mode = READY_ALWAYS;
+    hold_beat = WORDS - 1;
+    push_round(0, 1, 1, 1500);
+    trigger = vectors_pushed - 1;
+    expect_trigger(trigger, 1'b1, "user 0 completes");
+    while (ready_mode != READY_HOLD) @(negedge clk);
+    first = vectors_accepted;
+    beats_before = beats_accepted;
+    for (int k = 0; k < BUFFER_SLOTS + 3; k++) void'(push_vector(0, k % SUBBANDS, k % 3 == 0, 1'b0, 1'b0, 1500));
+    wait_cycles(3000);
+    `CHECK(vectors_accepted - first == BUFFER_SLOTS && beats_accepted - beats_before == 4 * BUFFER_SLOTS,
+           ("%0d vectors and %0d beats accepted while 24 vectors of the exporting user wait; the buffer holds %0d",
+            vectors_accepted - first, beats_accepted - beats_before, BUFFER_SLOTS))
+    `CHECK(cov_tvalid && cov_tlast && beat_index == WORDS - 1, ("bench scenario: the stall is not on beat 131 (beat %0d)", beat_index))
+    ready_mode = READY_TOGGLE;
+    quiesce();
+
+    note("schedule: cov_tready low for 3000 cycles on the export's last beat while user 5 completes behind it");
+    ready_mode = READY_ALWAYS;
+    hold_beat = EXPORT_BEATS - 1;
+    push_round(2, 1, 1, 1500);
+    trigger = vectors_pushed - 1;
+    while (ready_mode != READY_HOLD) @(negedge clk);
+    push_round(5, 1, 1, 1500);
+    vector = vectors_pushed - 1;
+    wait_cycles(3000);
+    `CHECK(cov_tvalid && cov_tlast && beat_index == EXPORT_BEATS - 1,
+           ("bench scenario: the stall is not on the export's last beat (beat %0d)", beat_index))
+    ready_mode = READY_BOUNDARY;
+    expect_trigger(trigger, 1'b1, "user 2 completes");
+    expect_trigger(vector, 1'b1, "user 5 completes behind the stalled export");
+    quiesce();
+    ready_mode = READY_ALWAYS;
   endtask
 
   // Golden case from the reference model
