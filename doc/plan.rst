@@ -421,44 +421,149 @@ M7.
 Power
 -----
 
-The rails are M1 and M2 followpins on every row. The mesh is on M8 (horizontal)
-and M9 (vertical), and the M9 straps are the block's supply pins. Via stacks
-join the mesh to the rails over the standard-cell regions. Over each macro, M5
-straps under the M9 straps cross the macro's 110 horizontal M4 supply stripes
-of each net and are stacked up to the mesh. Stacks over the lane channels are
-limited to the mesh crossings so that they block few signal tracks.
-
-The static drop is limited to 3% of the supply on each rail, 21 mV at 0.7 V.
+The block has one supply pair, VDD and VSS. Every row has M1 and M2 followpin
+rails, M5 straps join the rails and cross the macros, and a mesh on M8 and M9
+carries the current across the block. The M9 straps are the block's supply
+pins. VDD and VSS straps alternate on each layer.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 12 14 12 18 44
 
-   * - Load
+   * - Layer
+     - Direction
+     - Width
+     - Pitch of each net
+     - Use
+   * - M1, M2
+     - horizontal
+     - 0.018 um
+     - 0.54 um
+     - rails on every row
+   * - M5
+     - vertical
+     - 0.12 um
+     - 5.4 um
+     - straps down to the rails and across the macros' M4 supply pins
+   * - M8
+     - horizontal
+     - 1.6 um
+     - 10.8 um
+     - mesh
+   * - M9
+     - vertical
+     - 1.6 um
+     - 10.8 um
+     - mesh, and 40 supply pins for each net
+
+Signals route on M2 to M7, so the grid takes M5 tracks only for its straps
+(about 7% of them) and leaves M6 and M7 free apart from the stack pads.
+
+Connections
+~~~~~~~~~~~
+
+The M2 rails are joined to every M5 strap that crosses them, and each macro's
+M4 supply pins to the M5 straps over the macro. Where an M5 strap crosses an M8
+strap of its own net, a stack of V5, V6 and V7 joins them. The stack is one
+column of eight cuts at 0.078 um pitch (``-max_rows 8``), so its M6 and M7 pads
+are 0.6 um tall. A stack as tall as the 1.6 um M8 strap would break two rules of
+the kit: an M6 shape may be at most 640 nm tall (M6.W.2), and a V7 cut needs
+11 nm of M7 beyond it at both ends (V7.M7.EN.1). M8 and M9 are joined by arrays
+of 14 x 14 V8 cuts at 0.114 um pitch, which the V8 spacing rule requires.
+
+Static drop
+~~~~~~~~~~~
+
+The limit is 3% of the supply on each rail, 21 mV at 0.7 V. Sign-off reads the
+drop at the typical corner with the workload's activity. The macros carry most
+of the current.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 20 25
+
+   * - Load (sign-off workload, typical corner)
      - Power
      - Current at 0.7 V
-   * - 16 bank macros at 5 mW
-     - 80 mW
-     - 114 mA
-   * - Buffer macro
-     - 2 mW
-     - 3 mA
-   * - Standard cells (estimate until the workload run)
-     - 40 mW
-     - 57 mA
+   * - 17 macros (16 bank macros at 5 mW and the buffer at 2 mW, with their Liberty power)
+     - 136.7 mW
+     - 195 mA
+   * - Standard cells and clock tree
+     - 31.2 mW
+     - 45 mA
    * - Total
-     - 122 mW
-     - 174 mA
+     - 167.9 mW
+     - 240 mA
 
-The M8 and M9 straps are 1.6 um wide, with a VDD and a VSS strap every 21.6 um
-on each layer. A macro's 7.1 mA then reaches its M5 straps through about 25
-stacks, and a 4-cut stack of about 9 ohm drops about 2.6 mV. Cell current reaches the rails at every mesh crossing, so a
-rail carries current for at most 5.4 um, and at three times the average cell
-density the rail and its stack add under 2 mV. The rest of the 21 mV is left for
-the M8 mesh and for crowding in the lane channels. These figures are hand
-estimates, and the sign-off drop analysis replaces them. The platform gives M8
-and M9 no resistance, so the flow sets them from the extraction rules before its
-own drop report.
+A cell reaches an M5 strap within 2.7 um along its rail, and an M5 strap
+reaches a stack within 5.4 um. Macro current enters the M5 straps at every
+crossing with an M4 pin. The drop below was read on the placement of the first
+full pass with this grid built in its place (run record "Power grid rebuild"). The signal wiring was not routed
+again around the new straps, so the figures may move a little on the next
+routed layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Analysis
+     - VDD
+     - VSS
+   * - Sign-off, fed over the 40 M9 pins of each net
+     - 5.2 mV (0.74%)
+     - 5.1 mV (0.72%)
+   * - Sign-off, fed from the top's bumps (below)
+     - 7.4 mV (1.06%)
+     - 10.2 mV (1.46%)
+   * - Flow report, slow corner, vectorless activity
+     - 34.8 mV (5.5%)
+     - 32.7 mV (5.2%)
+
+The flow's own report reads far more than sign-off does, because it propagates
+a default activity through the lane multipliers' XOR and majority trees. It
+gives 95.7 mW to combinational cells at the slow corner, where the workload
+gives 12.2 mW at the typical one, and puts that current into a few hundred
+square microns of each lane. Use the flow's figure to find weak places in the
+grid, and sign-off's figure against the limit.
+
+Feeding the block from the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top feeds the block through its micro-bumps, which land on the block's M9
+straps. Each net's bumps stand on a 50 um square grid, and the two grids are
+offset by 25 um in both directions, so that a VDD bump and its nearest VSS bump
+are 35.4 um apart. In the block's coordinates:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 20 20
+
+   * - Net
+     - Bump centres
+     - Bumps
+     - Feed points
+   * - VDD
+     - (25 + 50i, 25 + 50j) um, i = 0 to 8, j = 0 to 5
+     - 54
+     - 270
+   * - VSS
+     - (50 + 50i, 50 + 50j) um, i = 0 to 7, j = 0 to 4
+     - 40
+     - 195
+
+The top must place the block so that a VDD bump centre falls at (25, 25) um in
+the block's coordinates. Each bump has a 16 um pad whose V9 cuts
+land only on the M9 straps of its own net under the pad. Straps of one net are
+10.8 um apart, so every pad covers at least one of them and often two. Sign-off
+models each pad as three feed points on each of those straps, at the bump's
+height and 5.4 um above and below it. The sign-off configuration still feeds
+the grid over all its M9 pins, so the bump figures above come from a separate
+run with those points as sources.
+
+The top's own drop (package, bumps and its redistribution) adds to the block's.
+Under these bumps the block takes at most 1.46% (10.2 mV, on VSS beside the
+buffer macro), so the top must keep its own share within 1.5% (10.5 mV) on
+each rail.
 
 Clock tree
 ----------
