@@ -576,32 +576,122 @@ vector registers, the word registers and the export pipeline. Clock wires are
 estimated on M5 (19 ohm/um) instead of the platform's 51 ohm/um, which is close
 to how the router lays them.
 
-Each macro clock pin (25 fF) gets a leaf buffer of its own instead of joining a
+Each macro clock pin (25 fF) gets a buffer of its own instead of joining a
 separate macro tree, which the tree builder would clock well ahead of the flops.
 The macros are disconnected from the clock net before the tree is built
-(``flow/scripts/pre_cts.tcl``). Afterwards each gets a buffer of the same size
-beside the nearest leaf of the ungated tree, driven from that leaf's input net
-(``flow/scripts/post_cts.tcl``). A shared leaf would be 34 ps late for its own
-flops (review item R10). ``check_macro_skew`` measures each macro's arrival
-against the mean arrival at the registers that exchange data with it, with a
-bound of 30 ps.
+(``flow/scripts/pre_cts.tcl``). A shared leaf would be 34 ps late for its own
+flops (review item R10). The spare flops are also held off the tree while it is
+built, because a leaf of spares alone got its buffer between two abutting
+macros, where no row is in reach, and the tree step's legalization failed
+(DPL-0036). After the tree each spare flop joins its nearest leaf.
 
 The clock gates sit about 150 ps earlier on the tree than the flops, so an
-enable path has that much less than a cycle. Registers on port paths stay within
-30 ps of the mean arrival. The constraints are read again after the tree, so that
-the port budgets count from the built tree, and hold is repaired twice, the
-second time after legalization.
+enable path has that much less than a cycle. Sign-off holds every port register
+to within 44.4 ps of the clock's mean arrival, so after the tree a port register
+more than 20 ps from the mean is moved to an ungated leaf within 25 um that is
+nearer the mean. The scan chains are then reordered by clock leaf (section Scan).
+The constraints are read again after the tree, so that the port budgets count
+from the built tree, and hold is repaired twice, the second time after
+legalization.
 
 The APB clock enters on the south edge and drives a small tree for the APB slave
 and its half of the bridge.
+
+SRAM clock offset
+~~~~~~~~~~~~~~~~~
+
+Each SRAM is clocked 25 ps ahead of the mean arrival at the registers that
+exchange data with it, within 8 ps. The fakeram7_256x256 and fakeram7_64x256
+views have one typical table for every arc: 218 ps from clk to rd_out, and a
+setup and a hold time of 50 ps on every input. With the 10% derate on the
+macros the read starts 196 to 240 ps after the macro's clock. A write pin needs
+its data to stay 58 ps after the macro's clock (hold and uncertainty), and the
+flow repairs hold to a further 10 ps. On the placed design, with ideal clocks,
+the earliest data reaches a macro input 47 ps after its register's clock at
+the fast corner, so with no offset 287 of the 4,520 macro inputs fall short of
+that margin. Every picosecond that the macro is clocked earlier adds one to
+each write pin's hold slack and to each read path's setup slack, and takes one
+from each write path's setup slack.
+
+.. list-table:: Slack at the SRAM pins of the placed design, ideal clocks
+   :header-rows: 1
+
+   * - Path
+     - Corner
+     - Worst slack
+   * - Register to macro input, setup
+     - SS
+     - 363 ps
+   * - Macro output to register, setup
+     - SS
+     - 243 ps
+   * - Register to macro input, hold
+     - FF
+     - -11 ps
+   * - Macro output to register, hold
+     - FF
+     - 186 ps
+
+.. list-table:: Macro inputs under the 10 ps hold margin at FF, by offset
+   :header-rows: 1
+
+   * - Macro clock against its registers
+     - Inputs to repair
+   * - 30 ps late
+     - 757
+   * - 0
+     - 287
+   * - 10 ps early
+     - 176
+   * - 20 ps early
+     - 5
+   * - 25 ps early
+     - 0
+
+Setup has hundreds of picoseconds to spare on both sides of the macros, while
+hold at the write pins runs out at once. Clocking the macros 21 ps early clears
+the shortest write path, and 25 ps leaves 4 ps for the tree's error. The
+tolerance of 8 ps keeps the worst macro within about 20 inputs of none to
+repair at its late end, and within 33 ps of write setup at its early end. On
+the routed first pass, write setup at the macro inputs was still 271 ps or more
+at SS, and read setup 131 ps or more.
+
+``flow/scripts/post_cts.tcl`` places each macro's clock buffer against its
+clock pin, half a micron outside the halo, and tries taps on the ungated
+register tree within 150 um of the buffer and eight buffer sizes. It keeps the
+tap and size whose arrival, estimated from placement, is nearest the target.
+``check_macro_skew`` holds every macro to the target at both corners, and
+``flow/checks/check_macro_skew.py`` holds both figures for the script and the
+check. The search reached 60 um at first, and on the closure pass's tree no tap
+that near gave bank 3's macros an early enough arrival (up to 90 ps late), so it
+was widened to 150 um. The offset also shrinks from the slow to the fast corner,
+because a macro's short buffer path scales less than the flops' deeper tree,
+and the search aims at the slow corner only.
 
 Scan
 ----
 
 Scan uses SDFHx1 flops, swapped in for the synthesized flops by an odb script and
-stitched by location. Chains 0 to 6 hold the core domain, 1,678 or 1,679 flops
-each with the spare flops, and chain 7 the APB domain (58 flops), so no chain
-crosses a clock domain. Synchronizer and
+stitched by location after global placement. Chains 0 to 6 hold the core
+domain, 1,733 or 1,734 flops each with the spare flops in the closure pass
+(1,678 or 1,679 in the first full pass), and chain 7 the APB domain (58 flops),
+so no chain crosses a clock domain. No spare flop is the first or last flop of
+a chain, because the port registers are held to the clock's mean arrival and a
+spare flop has no leaf of its own near it.
+
+After the clock tree, ``flow/scripts/scan_reorder.tcl`` reorders each chain by
+clock leaf, walking the leaves nearest first and giving a hop to a leaf more
+than 5 ps later a cost of 2 um of wire for each picosecond. In the first full
+pass 5,562 of the scan-input endpoints that needed hold buffers were fed from a
+flop on another leaf, the capturing leaf about 66 ps later on average at the
+fast corner. On a copy of that pass's tree the reorder cut the hops between
+leaves from 7,886 to 1,040 and the hold buffers from 14,056 to 5,607, for 35%
+more scan wire (29.4 to 39.8 mm).
+
+The scan enable has a buffer tree of its own, built by region after stitching
+(``flow/scripts/scan_enable_tree.tcl``): BUFx4 at the bottom, each driving at
+most 24 SE pins within 50 um, and BUFx8 above. The flow leaves ``scan_en``
+unconstrained, so its own repair would not buffer it. Synchronizer and
 reset-synchronizer flops are not scanned, and no chain ends on a synchronizer
 stage. In ``shift`` a chain of 1,679 flops loads in 16.8 us at 10 ns. Every SDFHx1
 has only QN, so each stage inverts, and a chain with an odd number of flops gives

@@ -10,6 +10,11 @@ import timing_session  # noqa: E402
 
 NAME = "check_macro_skew"
 
+# SRAM clock arrival against the mean of its registers, from the plan's "Clock tree" section.
+# The macros are clocked early to give their write pins hold margin. flow/scripts/post_cts.tcl
+# reads these two figures from here.
+CLOCK_TREE = {"offset_ps": -25.0, "tolerance_ps": 8.0}
+
 # Late rising arrivals at each macro's clock pin and at the clock pins of the registers that
 # feed its inputs or take its outputs
 ARRIVALS = r"""
@@ -58,6 +63,7 @@ def measure(arguments):
             macros.append((name, value, []))
         else:
             macros[-1][2].append(value)
+    target, tolerance = CLOCK_TREE["offset_ps"], CLOCK_TREE["tolerance_ps"]
     failures = 0
     count = 0
     for name, arrival, partners in macros:
@@ -74,11 +80,11 @@ def measure(arguments):
         mean = sum(values) / len(values)
         offset = arrival - mean
         worst = max(abs(arrival - value) for value in values)
-        verdict = "pass" if abs(offset) <= arguments.bound else "FAIL"
+        verdict = "pass" if abs(offset - target) <= tolerance else "FAIL"
         failures += verdict == "FAIL"
         print(f"{verdict}  {name}: clock at {arrival:.1f} ps, {len(values)} registers at {min(values):.1f}"
               f" to {max(values):.1f} (mean {mean:.1f}), offset {offset:+.1f} ps, farthest {worst:.1f} ps,"
-              f" bound {arguments.bound:g}", flush=True)
+              f" target {target:+g} within {tolerance:g}", flush=True)
     if count == 0:
         print("FAIL  no SRAM macros found")
         failures += 1
@@ -93,12 +99,15 @@ def main():
     parser.add_argument("--sdc", default=timing_session.SDC, help="constraints (default: flow/constraints/func.sdc)")
     parser.add_argument("--spef", help="parasitics (default: 6_final.spef beside a final database,"
                         " else a placement estimate)")
-    parser.add_argument("--bound", type=float, default=30.0,
-                        help="largest offset from the mean arrival of the macro's registers, ps")
+    parser.add_argument("--print-target", action="store_true",
+                        help="print the target offset and tolerance in ps, and stop")
     parser.add_argument("--corner", choices=sorted(timing_session.CORNERS), help=argparse.SUPPRESS)
     parser.add_argument("--mode", default="func", help=argparse.SUPPRESS)
     arguments = parser.parse_args()
 
+    if arguments.print_target:
+        print(f"{CLOCK_TREE['offset_ps']:g} {CLOCK_TREE['tolerance_ps']:g}")
+        return
     if not arguments.odb or not os.path.exists(arguments.odb):
         print(f"{NAME}: database {arguments.odb!r} is missing")
         print(f"{NAME}: FAIL")
@@ -108,7 +117,7 @@ def main():
     if arguments.corner:
         measure(arguments)
     print(f"{NAME}: {arguments.odb}", flush=True)
-    passed = ["--sdc", arguments.sdc, "--bound", str(arguments.bound)]
+    passed = ["--sdc", arguments.sdc]
     if arguments.spef:
         passed += ["--spef", arguments.spef]
     timing_session.run_each(os.path.abspath(__file__), NAME, [arguments.odb, *passed],

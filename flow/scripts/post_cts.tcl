@@ -17,28 +17,110 @@ proc tree_root_net { net } {
   return $net
 }
 
-# Collect the leaf buffers of each ungated register tree. Leaves of the tree that feeds the clock
-# gates are left out, since they arrive a gate and a subtree earlier than the flops.
+# Measure the Manhattan distance from a point to the nearest cell on a net, in um
+proc distance_to_net { net x y } {
+  set best {}
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] cell_x cell_y
+    set distance [expr { abs($cell_x - $x) + abs($cell_y - $y) }]
+    if { $best == {} || $distance < $best } {
+      set best $distance
+    }
+  }
+  return [expr { $best / double([[ord::get_db_block] getDbUnitsPerMicron]) }]
+}
+
+# Late arrival at a pin, in ps
+proc pin_arrival { name } {
+  return [get_property [get_pins $name] arrival_max_rise]
+}
+
+# Mean arrival at the clock pins of the registers that feed an SRAM or take its outputs
+proc macro_register_mean { macro_name } {
+  set data {}
+  foreach pin [get_pins -of_objects [get_cells $macro_name] -filter "direction == input"] {
+    if { ![get_property $pin is_clock] } {
+      lappend data $pin
+    }
+  }
+  set outputs [get_pins -of_objects [get_cells $macro_name] -filter "direction == output"]
+  set sum 0.0
+  set count 0
+  foreach cell [concat [get_fanin -to $data -startpoints_only -only_cells] \
+                  [get_fanout -from $outputs -endpoints_only -only_cells]] {
+    if { [get_property $cell is_memory] } {
+      continue
+    }
+    foreach pin [get_pins -of_objects $cell -filter "is_register_clock == 1"] {
+      set sum [expr { $sum + [get_property $pin arrival_max_rise] }]
+      incr count
+    }
+  }
+  if { $count == 0 } {
+    utl::error FLW 953 "post_cts: no registers exchange data with $macro_name"
+  }
+  return [expr { $sum / $count }]
+}
+
+# Read the SRAM clock offset and its tolerance from the skew check, which holds them for both
+set script_dir [file dirname [file normalize [info script]]]
+set skew_check [file join [file dirname $script_dir] checks check_macro_skew.py]
+lassign [exec python3 $skew_check --print-target] ::macro_clock_offset ::macro_clock_tolerance
+puts "post_cts: SRAM clock target $::macro_clock_offset ps from the registers' mean, within $::macro_clock_tolerance ps"
+
+# Collect the buffered nets of each ungated register tree. Nets that feed clock gates are left
+# out, since the gates arrive a gate and a subtree earlier than the flops.
 set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set tree_nets {}
 set leaves {}
 foreach inst [$block getInsts] {
-  if { ![string match clkbuf_leaf* [$inst getName]] } {
+  if { ![string match clkbuf_* [$inst getName]] } {
     continue
   }
+  set net [[$inst findITerm Y] getNet]
   set gates 0
-  foreach load [[[$inst findITerm Y] getNet] getITerms] {
+  foreach load [$net getITerms] {
     if { [string match ICG* [[[$load getInst] getMaster] getName]] } {
       incr gates
     }
   }
-  if { $gates == 0 } {
-    dict lappend leaves [[tree_root_net [[$inst findITerm A] getNet]] getName] $inst
+  if { $gates > 0 } {
+    continue
+  }
+  set root [[tree_root_net [[$inst findITerm A] getNet]] getName]
+  dict lappend tree_nets $root $net
+  if { [string match clkbuf_leaf* [$inst getName]] } {
+    dict lappend leaves $root $inst
   }
 }
 
-# Give each SRAM clock pin a leaf buffer of its own beside the nearest leaf of the tree that its
-# net now feeds, driven from the same net, since the pin's 25 fF on a shared leaf would make the
-# flops on that leaf late (review item R10)
+# Hang each spare flop on the nearest leaf of its own tree
+set spares 0
+foreach entry $::spare_clock_pins {
+  lassign $entry inst net_name
+  if { ![dict exists $leaves $net_name] } {
+    utl::error FLW 955 "post_cts: no leaf of the $net_name tree for [$inst getName]"
+  }
+  lassign [$inst getLocation] x y
+  set nearest {}
+  foreach leaf [dict get $leaves $net_name] {
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set distance [expr { abs($leaf_x - $x) + abs($leaf_y - $y) }]
+    if { $nearest == {} || $distance < $best } {
+      set nearest $leaf
+      set best $distance
+    }
+  }
+  [$inst findITerm CLK] connect [[$nearest findITerm Y] getNet]
+  incr spares
+}
+puts "post_cts: $spares spare flops hung on their nearest leaves"
+
+# Place each SRAM clock buffer against its macro's clock pin, half a micron outside the halo
+# (2 um from macro placement where the macro keeps none), and drive it first from the input
+# net of the nearest ungated leaf
+set macro_buffers {}
 set count 0
 foreach pin $::macro_clock_pins {
   lassign $pin macro net_name
@@ -57,24 +139,274 @@ foreach pin $::macro_clock_pins {
       set best $distance
     }
   }
-  set buffer [odb::dbInst_create $block [$nearest getMaster] "macro_clock_buffer_$count"]
+  set master [$nearest getMaster]
+  set buffer [odb::dbInst_create $block $master "macro_clock_buffer_$count"]
   set output [odb::dbNet_create $block "macro_clock_$count"]
   $output setSigType CLOCK
   [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
   [$buffer findITerm Y] connect $output
   $iterm connect $output
-  lassign [$nearest getLocation] leaf_x leaf_y
-  $buffer setLocation $leaf_x $leaf_y
+
+  set outline [$macro getBBox]
+  set halo [expr { 2 * $units }]
+  if { [$macro getHalo] != "NULL" } {
+    set halo [expr { max([[$macro getHalo] xMin], [[$macro getHalo] xMax]) }]
+  }
+  set halo [expr { $halo + $units / 2 }]
+  if { $x - [$outline xMin] < [$outline xMax] - $x } {
+    set buffer_x [expr { [$outline xMin] - $halo - [$master getWidth] }]
+  } else {
+    set buffer_x [expr { [$outline xMax] + $halo }]
+  }
+  set buffer_y [expr { $y - [$master getHeight] / 2 }]
+  $buffer setLocation $buffer_x $buffer_y
   $buffer setPlacementStatus PLACED
-  puts [format "post_cts: %s beside %s, %.1f um from the pin" [$macro getName] [$nearest getName] \
-    [expr { $best / double([$block getDbUnitsPerMicron]) }]]
+  dict set macro_buffers [$macro getName] [list $buffer $net_name $x $y]
   incr count
 }
-puts "post_cts: $count macro clock buffers added"
+puts "post_cts: $count SRAM clock buffers placed at their pins"
+
+# Legalize the new buffers before timing them
+detailed_placement
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Name the output pin that drives a net
+proc tapped_driver_pin { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return {}
+}
+
+# Find the pin of a net nearest a point, where a new tap would join it
+proc nearest_pin { net x y } {
+  set best {}
+  set nearest {}
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] cell_x cell_y
+    set distance [expr { abs($cell_x - $x) + abs($cell_y - $y) }]
+    if { $best == {} || $distance < $best } {
+      set best $distance
+      set nearest "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return $nearest
+}
+
+# Measure every macro against its target with the taps and buffer sizes in place, and keep each
+# macro's best setting so far
+proc measure_macros { macro_buffers targets results } {
+  estimate_parasitics -placement
+  dict for {name entry} $macro_buffers {
+    set buffer [lindex $entry 0]
+    set arrival [pin_arrival $name/clk]
+    set error [expr { abs($arrival - [dict get $targets $name]) }]
+    if { ![dict exists $results $name] || $error < [lindex [dict get $results $name] 0] } {
+      dict set results $name [list $error [[$buffer findITerm A] getNet] [$buffer getMaster] $arrival]
+    }
+  }
+  return $results
+}
+
+# Time the first taps
+set targets {}
+dict for {name entry} $macro_buffers {
+  dict set targets $name [expr { [macro_register_mean $name] + $::macro_clock_offset }]
+}
+set results [measure_macros $macro_buffers $targets {}]
+
+# Rank other taps of the same tree near each buffer by the arrival that they would give, taking
+# the first tap's delay from its nearest pin to the macro pin as the guide. A tap adds only a
+# buffer input and a short wire to its net, so the rest of the tree keeps its skew.
+set reach 150.0
+set candidates {}
+dict for {name entry} $macro_buffers {
+  lassign $entry buffer root
+  lassign [$buffer getLocation] buffer_x buffer_y
+  set first [[$buffer findITerm A] getNet]
+  set through [expr { [lindex [dict get $results $name] 3] - \
+    [pin_arrival [nearest_pin $first $buffer_x $buffer_y]] }]
+  set target [dict get $targets $name]
+  set ranked {}
+  foreach net [dict get $tree_nets $root] {
+    if { $net == $first || [distance_to_net $net $buffer_x $buffer_y] > $reach } {
+      continue
+    }
+    set predicted [expr { [pin_arrival [nearest_pin $net $buffer_x $buffer_y]] + $through }]
+    lappend ranked [list [expr { abs($predicted - $target) }] $net]
+  }
+  dict set candidates $name [lrange [lsort -real -index 0 $ranked] 0 4]
+}
+
+# Try the five best taps of every macro at once
+for {set round 0} {$round < 5} {incr round} {
+  dict for {name entry} $macro_buffers {
+    set candidate [lindex [dict get $candidates $name] $round]
+    if { $candidate != {} } {
+      set input [[lindex $entry 0] findITerm A]
+      $input disconnect
+      $input connect [lindex $candidate 1]
+    }
+  }
+  set results [measure_macros $macro_buffers $targets $results]
+}
+
+# Return each buffer to its best tap, then trim the arrival with the buffer's size
+dict for {name entry} $macro_buffers {
+  set input [[lindex $entry 0] findITerm A]
+  $input disconnect
+  $input connect [lindex [dict get $results $name] 1]
+}
+foreach size {BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f BUFx24} {
+  set master [[ord::get_db] findMaster ${size}_ASAP7_75t_L]
+  if { $master == "NULL" } {
+    continue
+  }
+  dict for {name entry} $macro_buffers {
+    [lindex $entry 0] swapMaster $master
+  }
+  set results [measure_macros $macro_buffers $targets $results]
+}
+
+# Keep the best tap and size of each macro
+dict for {name entry} $macro_buffers {
+  lassign [dict get $results $name] error net master
+  set buffer [lindex $entry 0]
+  set input [$buffer findITerm A]
+  $input disconnect
+  $input connect $net
+  $buffer swapMaster $master
+}
+detailed_placement
+estimate_parasitics -placement
+dict for {name entry} $macro_buffers {
+  set buffer [lindex $entry 0]
+  set offset [expr { [pin_arrival $name/clk] - [dict get $targets $name] + $::macro_clock_offset }]
+  puts [format "post_cts: %s on %s by %s, %+.1f ps from its registers' mean (target %+.1f)" $name \
+    [[[$buffer findITerm A] getNet] getName] [[$buffer getMaster] getName] $offset $::macro_clock_offset]
+}
+
+# Reorder the scan chains by clock leaf, in a scope of its own so that its variables leave
+# this script's alone
+proc reorder_scan_chains { script } {
+  source $script
+}
+reorder_scan_chains [file join $script_dir scan_reorder.tcl]
 
 # Reread the constraints, so that port budgets count from the built tree
 set ::clock_tree_built 1
 source $::env(CONSTRAINTS_SDC)
+estimate_parasitics -placement
+
+# Move port registers whose leaf is far from the clock's mean arrival to a nearby ungated leaf
+# closer to it, since sign-off holds every port register to the mean at every corner
+set port_groups {
+  est {est_tvalid est_tready est_tdata[*] est_tuser[*] est_tlast slot_strobe}
+  cov {cov_tvalid cov_tready cov_tdata[*] cov_tuser[*] cov_tlast}
+  apb {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] apb_prdata[*] apb_pready apb_pslverr}
+  scan {scan_in[*] scan_out[*]}
+}
+set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+set arrivals {}
+set clock_means {}
+dict for {clock pins} $latencies {
+  set sum 0.0
+  dict for {pin corners} $pins {
+    set late [sta::time_sta_ui [tcl::mathfunc::max {*}[dict values $corners]]]
+    set iterm [sta::sta_to_db_pin $pin]
+    dict set arrivals "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [list $clock $late]
+    set sum [expr { $sum + $late }]
+  }
+  dict set clock_means $clock [expr { $sum / [dict size $pins] }]
+}
+
+# Take each leaf's arrival as the mean of its registers
+set leaf_arrival {}
+dict for {root insts} $leaves {
+  foreach leaf $insts {
+    set sum 0.0
+    set count 0
+    foreach load [[[$leaf findITerm Y] getNet] getITerms] {
+      set name "[[$load getInst] getName]/[[$load getMTerm] getName]"
+      if { [dict exists $arrivals $name] } {
+        set sum [expr { $sum + [lindex [dict get $arrivals $name] 1] }]
+        incr count
+      }
+    }
+    if { $count > 0 } {
+      dict set leaf_arrival [$leaf getName] [list $root [expr { $sum / $count }]]
+    }
+  }
+}
+
+set port_margin 20.0
+set moved 0
+set visited {}
+foreach {group patterns} $port_groups {
+  set inputs [get_ports -quiet $patterns -filter "direction == input"]
+  set outputs [get_ports -quiet $patterns -filter "direction == output"]
+  set cells {}
+  if { [llength $inputs] } {
+    set cells [concat $cells [get_fanout -from $inputs -endpoints_only -only_cells]]
+  }
+  if { [llength $outputs] } {
+    set cells [concat $cells [get_fanin -to $outputs -startpoints_only -only_cells]]
+  }
+  foreach cell $cells {
+    foreach pin [get_pins -of_objects $cell -filter "is_register_clock == 1"] {
+      set clock_iterm [sta::sta_to_db_pin $pin]
+      set inst [$clock_iterm getInst]
+      set name "[$inst getName]/[[$clock_iterm getMTerm] getName]"
+      if { ![dict exists $arrivals $name] || [dict exists $visited $name] } {
+        continue
+      }
+      dict set visited $name 1
+      lassign [dict get $arrivals $name] clock arrival
+      set mean [dict get $clock_means $clock]
+      if { abs($arrival - $mean) <= $port_margin } {
+        continue
+      }
+      set driver [tapped_driver_pin [$clock_iterm getNet]]
+      set current [lindex [split $driver /] 0]
+      if { ![dict exists $leaf_arrival $current] } {
+        continue
+      }
+      lassign [$inst getLocation] cell_x cell_y
+      set root [lindex [dict get $leaf_arrival $current] 0]
+      set best {}
+      set best_error [expr { abs($arrival - $mean) - 5.0 }]
+      foreach leaf [dict get $leaves $root] {
+        if { ![dict exists $leaf_arrival [$leaf getName]] } {
+          continue
+        }
+        lassign [$leaf getLocation] leaf_x leaf_y
+        if { (abs($leaf_x - $cell_x) + abs($leaf_y - $cell_y)) / double($units) > 25.0 } {
+          continue
+        }
+        set error [expr { abs([lindex [dict get $leaf_arrival [$leaf getName]] 1] - $mean) }]
+        if { $error < $best_error } {
+          set best $leaf
+          set best_error $error
+        }
+      }
+      if { $best == {} } {
+        puts [format "post_cts: %s %s is %+.1f ps from the mean, no nearer leaf within 25 um" $group \
+          $name [expr { $arrival - $mean }]]
+        continue
+      }
+      $clock_iterm disconnect
+      $clock_iterm connect [[$best findITerm Y] getNet]
+      puts [format "post_cts: %s %s moved from %s (%+.1f ps) to %s (%+.1f ps)" $group $name $current \
+        [expr { $arrival - $mean }] [$best getName] \
+        [expr { [lindex [dict get $leaf_arrival [$best getName]] 1] - $mean }]]
+      incr moved
+    }
+  }
+}
+puts "post_cts: $moved port registers moved to other leaves"
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min

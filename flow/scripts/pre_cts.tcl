@@ -19,3 +19,20 @@ puts "pre_cts: [llength $::macro_clock_pins] macro clock pins held back"
 
 # Estimate clock wires on M5, which has under half the resistance of the platform's default
 set_wire_rc -clock -layer M5
+
+# Take the spare flops' clock pins off too. They sit in small groups along the macro rows, and
+# a leaf of spares alone gets its buffer between two macros, out of reach of any row.
+set ::spare_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { ![string match spare_sdfh_* [$inst getName]] } {
+    continue
+  }
+  set iterm [$inst findITerm CLK]
+  set net [$iterm getNet]
+  if { $net == "NULL" } {
+    utl::error FLW 954 "pre_cts: [$inst getName] has no clock"
+  }
+  lappend ::spare_clock_pins [list $inst [$net getName]]
+  $iterm disconnect
+}
+puts "pre_cts: [llength $::spare_clock_pins] spare flop clock pins held back"
