@@ -7,9 +7,14 @@ FLOW := $(PYTHON) flow/scripts/run_flow.py
 RESULTS := build/flow/results/asap7/pasodoble_sca/base
 THREADS ?= 8
 
-.PHONY: all ci bench mutants coverage function model model-test four-state synth floorplan place cts \
-        grt route final checks check-hooks check-placed check-revb check-scan early signoff \
-        signoff-run signoff-checks clean
+# Database of the placed-design checks. PLACED=3_3_place_gp.odb stops at global placement, where
+# --early and the layout checks can run, but the floorplan check needs legal cells.
+PLACED ?= 3_place.odb
+PLACED_STAGE = $(if $(filter 3_3_place_gp.odb,$(PLACED)),gplace,place)
+
+.PHONY: all ci bench mutants coverage function model model-test four-state synth floorplan gplace place cts \
+        grt route eco final checks check-hooks check-placed check-revb check-scan early signoff \
+        signoff-run signoff-checks handoff clean
 
 all: place
 
@@ -38,22 +43,22 @@ model:
 	$(MAKE) -C model/murphi model
 
 # Flow stages, rerun when their inputs' content changes
-synth floorplan place cts grt route final:
+synth floorplan gplace place cts grt route eco final:
 	$(FLOW) --to $@
 
 # Checks on the synthesized and placed design
 check-hooks: synth
 	$(PYTHON) flow/checks/check_hooks.py $(RESULTS)/1_2_yosys.v
 
-check-placed: place
+check-placed: $(PLACED_STAGE)
 	$(MAKE) -f flow/flow.mk flow-check
 	$(MAKE) -f flow/flow.mk flow-layout
 
-check-revb: place
+check-revb: $(PLACED_STAGE)
 	$(MAKE) -f flow/flow.mk flow-revb
 
-early: place
-	signoff run $(CONFIG) --early $(RESULTS)/3_place.odb --out build/signoff/early
+early: $(PLACED_STAGE)
+	signoff run $(CONFIG) --early $(RESULTS)/$(PLACED) --out build/signoff/early
 
 # Shift a pattern through every scan chain
 check-scan: place
@@ -68,7 +73,7 @@ ci:
 # Build through GDS, then run the whole sign-off and the project's own checks. Each check runs
 # even when another fails, and make fails if any did.
 signoff: final
-	$(MAKE) -k signoff-run signoff-checks four-state
+	$(MAKE) -k signoff-run signoff-checks four-state revb-signoff revb-checks
 
 signoff-run:
 	signoff run $(CONFIG) -j $(THREADS)
@@ -76,5 +81,12 @@ signoff-run:
 signoff-checks:
 	$(MAKE) -k -f flow/flow.mk flow-final-checks flow-revb
 
+# Hand-off views of both revisions, each read back by its own check
+handoff:
+	$(MAKE) -f flow/handoff.mk handoff
+
 clean:
 	rm -rf build/flow build/signoff
+
+# Revision B: the metal-only ECO on the final layout, its checks and its sign-off
+include flow/revb.mk

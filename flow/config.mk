@@ -40,9 +40,10 @@ export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 888.9
 
 # Floorplan
-export CORE_UTILIZATION = 46
-export CORE_ASPECT_RATIO = 0.625
-export CORE_MARGIN = 2
+# The outline is held at the one that 46% utilization gave the frozen RTL (the specification's
+# die area goal), so a later change in cell area moves the utilization, not the outline.
+export DIE_AREA = 0 0 439.466 276.166
+export CORE_AREA = 2 2 437.466 274.166
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/keep_hooks.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
 export SCAN_SYNC_MODULES = sca_sync sca_reset_sync
@@ -78,3 +79,13 @@ export MAX_ROUTING_LAYER = M7
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/pre_final_report.tcl
+
+# Timing ECO
+# Margins are in ps for timing and in percent for slew and capacitance. Give ECO_ROUTE_LOCK a
+# lock file on a shared machine, and each detailed routing session then waits for it.
+export ECO_SETUP_MARGIN = 0
+export ECO_HOLD_MARGIN = 5
+export ECO_SLEW_MARGIN = 10
+export ECO_CAP_MARGIN = 10
+export ECO_ROUTE_ATTEMPTS = 3
+export ECO_ROUTE_LOCK ?=

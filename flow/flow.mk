@@ -6,6 +6,10 @@ FLOW_RESULTS = build/flow/results/asap7/pasodoble_sca/base
 UNMATCHED = \[WARNING STA-03[4-6][0-9]\] .* not found
 SIGNOFF_CONFIG ?= signoff/pasodoble_sca.toml
 
+# Database that the placed-design checks read
+PLACED ?= 3_place.odb
+CHECK_SETUP_REPORT = $(FLOW_REPORTS)/check_setup_$(basename $(PLACED)).txt
+
 .PHONY: flow-place flow-cts flow-check flow-layout flow-revb flow-ci flow-final-checks
 
 # Run the stages whose inputs changed, up to detailed placement with repair
@@ -18,19 +22,23 @@ flow-cts:
 # Check the placed design: floorplan and scan plan, constraints that match nothing,
 # unconstrained endpoints, and the constraints and taps at sign-off's early level
 flow-check:
-	openroad -python -exit flow/checks/check_floorplan.py
-	@grep -q "check_setup finished" $(FLOW_REPORTS)/place_check_setup.txt || { echo "flow-check: no check_setup report"; exit 1; }
-	@if grep -q "Warning" $(FLOW_REPORTS)/place_check_setup.txt; then \
-	  cat $(FLOW_REPORTS)/place_check_setup.txt; echo "flow-check: check_setup is not clean"; exit 1; fi
+	openroad -python -exit flow/checks/check_floorplan.py --odb $(FLOW_RESULTS)/$(PLACED)
+	rm -f $(CHECK_SETUP_REPORT)
+	cd $(FLOW_HOME) && cat $(CURDIR)/flow/checks/check_constraints.tcl | \
+	  CHECK_SETUP_REPORT=$(CURDIR)/$(CHECK_SETUP_REPORT) $(MAKE) --no-print-directory \
+	  DESIGN_CONFIG=$(CURDIR)/flow/config.mk GUI_TIMING=1 open_$(PLACED) > $(CURDIR)/$(FLOW_REPORTS)/check_constraints.log 2>&1 || true
+	@grep -q "check_setup finished" $(CHECK_SETUP_REPORT) || { echo "flow-check: no check_setup report"; exit 1; }
+	@if grep -q "Warning" $(CHECK_SETUP_REPORT); then \
+	  cat $(CHECK_SETUP_REPORT); echo "flow-check: check_setup is not clean"; exit 1; fi
 	@if grep -E "$(UNMATCHED)" $(FLOW_LOGS)/*.log; then \
 	  echo "flow-check: a constraint matches nothing"; exit 1; fi
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/$(PLACED) --out build/signoff/early
 
 # Spare cells, SLVT share and outline
 flow-layout:
-	openroad -python -exit flow/checks/check_spares.py $(FLOW_RESULTS)/3_place.odb --report $(FLOW_REPORTS)/spare_cells.txt
-	openroad -python -exit flow/checks/check_slvt.py $(FLOW_RESULTS)/3_place.odb
-	openroad -python -exit flow/checks/check_utilization.py $(FLOW_RESULTS)/3_place.odb
+	openroad -python -exit flow/checks/check_spares.py $(FLOW_RESULTS)/$(PLACED) --report $(FLOW_REPORTS)/spare_cells.txt
+	openroad -python -exit flow/checks/check_slvt.py $(FLOW_RESULTS)/$(PLACED)
+	openroad -python -exit flow/checks/check_utilization.py $(FLOW_RESULTS)/$(PLACED)
 
 # The same on the final layout, with the SRAM clock skew, clock-tree slew and a scan shift.
 # Each is a target of its own, so that make -k runs every one.
@@ -60,7 +68,7 @@ final-scan:
 # Setup slack in reserve at the revision B insertion points, on the placed design
 flow-revb:
 	cd $(FLOW_HOME) && cat $(CURDIR)/flow/checks/check_revb_slack.tcl | \
-	  $(MAKE) --no-print-directory DESIGN_CONFIG=$(CURDIR)/flow/config.mk GUI_TIMING=1 open_3_place.odb \
+	  $(MAKE) --no-print-directory DESIGN_CONFIG=$(CURDIR)/flow/config.mk GUI_TIMING=1 open_$(PLACED) \
 	  > $(CURDIR)/$(FLOW_REPORTS)/revb_slack.log 2>&1 || true
 	@grep "^check_revb_slack" $(FLOW_REPORTS)/revb_slack.log || { echo "check_revb_slack: FAIL, no report"; exit 1; }
 	@grep -q "^check_revb_slack: PASS" $(FLOW_REPORTS)/revb_slack.log

@@ -14,11 +14,14 @@ except ImportError:
 
 PROJECT_DIR = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
-SETTINGS = ["CORE_UTILIZATION", "CORE_ASPECT_RATIO", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER",
+SETTINGS = ["DIE_AREA", "CORE_AREA", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER",
             "LANE_CHANNEL_WIDTH", "MACRO_ROWS_HALO_X", "MACRO_ROWS_HALO_Y", "SCAN_SYNC_MODULES",
             "RESULTS_DIR"]
 SUPPLY_LAYERS = {"M1", "M2", "M5", "M8", "M9"}
 SLIVER = 10.0
+
+# The specification's die area goal
+DIE_AREA_LIMIT = 121400
 
 failures = []
 
@@ -83,10 +86,13 @@ def check_outline(settings, synthesized, placed, geometry):
     width, height = core[2] - core[0], core[3] - core[1]
     core_area = width * height
     utilization = 100.0 * master_area(synthesized, geometry) / core_area
-    target = float(settings["CORE_UTILIZATION"])
-    check(target == 46, f"CORE_UTILIZATION is {target:g}, planned 46")
-    check(abs(utilization - target) < 0.5,
-          f"synthesized cells and macros fill {utilization:.1f}% of the {core_area:.0f} um2 core")
+    die = geometry.box(placed.getDieArea())
+    die_area = (die[2] - die[0]) * (die[3] - die[1])
+    check(len(settings["DIE_AREA"].split()) == 4 and len(settings["CORE_AREA"].split()) == 4,
+          f"outline fixed by DIE_AREA ({settings['DIE_AREA']}) and CORE_AREA ({settings['CORE_AREA']})")
+    check(die_area <= DIE_AREA_LIMIT,
+          f"die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um, {die_area:.0f} um2, limit {DIE_AREA_LIMIT:,} um2")
+    print(f"info  synthesized cells and macros fill {utilization:.1f}% of the {core_area:.0f} um2 core")
     check(abs(width / height - 1.6) < 0.02,
           f"core is {width:.1f} x {height:.1f} um, {width / height:.3f}:1 with the long side east-west")
     cells = [inst for inst in placed.getInsts()

@@ -48,9 +48,5 @@ report_checks -path_delay max -scenes slow -group_path_count 100000 -endpoint_pa
   -slack_max 0 -format end > $reports/place_failing_endpoints.txt
 report_checks -path_delay max -scenes slow -group_path_count 3 -fields {slew cap fanout} \
   -digits 1 > $reports/place_worst_paths_full.txt
-check_setup -verbose > $reports/place_check_setup.txt
-set setup_report [open $reports/place_check_setup.txt a]
-puts $setup_report "check_setup finished"
-close $setup_report
 puts "post_place: [exec cat $reports/place_summary.txt]"
 source [file dirname [info script]]/save_images.tcl

@@ -19,21 +19,31 @@ FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 STAGES = [
     ("synth", ["do-yosys-canonicalize", "do-yosys", "do-1_synth"], "1_synth.odb"),
     ("floorplan", ["do-floorplan"], "2_floorplan.odb"),
-    ("place", ["do-place"], "3_place.odb"),
+    ("gplace", ["do-3_1_place_gp_skip_io", "do-3_2_place_iop", "do-3_3_place_gp"], "3_3_place_gp.odb"),
+    ("place", ["do-3_4_place_resized", "do-3_5_place_dp", "do-3_place", "do-3_place.sdc"], "3_place.odb"),
     ("cts", ["do-cts"], "4_cts.odb"),
     ("grt", ["do-5_1_grt"], "5_1_grt.odb"),
     ("route", ["do-5_2_route", "do-5_3_fillcell", "do-5_route", "do-5_route.sdc"], "5_route.odb"),
+    ("eco", None, "5_4_eco.odb"),
     ("final", ["do-finish", "do-gds"], "6_final.gds"),
 ]
+
+# Global placement is a stage of its own, so that CI can stop there, but ORFS describes its
+# settings under place
+DESCRIBED_AS = {"gplace": "place"}
 
 # Settings of our own that ORFS does not list, by the stage that reads them
 OWN_SETTINGS = {
     "synth": ["SYNTH_DONT_USE_CELLS"],
     "floorplan": ["FLOW_DONT_USE_CELLS", "SCAN_SYNC_MODULES", "LANE_CHANNEL_WIDTH"],
-    "place": ["FLOW_DONT_USE_CELLS", "LANE_CHANNEL_WIDTH"],
+    "gplace": ["FLOW_DONT_USE_CELLS", "LANE_CHANNEL_WIDTH"],
+    "place": ["FLOW_DONT_USE_CELLS"],
     "cts": ["FLOW_DONT_USE_CELLS", "CONSTRAINTS_SDC"],
     "grt": ["FLOW_DONT_USE_CELLS", "CONSTRAINTS_SDC"],
     "route": ["FLOW_DONT_USE_CELLS"],
+    "eco": ["FLOW_DONT_USE_CELLS", "CONSTRAINTS_SDC", "CORNERS", "RCX_RULES", "FILL_CELLS",
+            "DETAILED_ROUTE_END_ITERATION", "ECO_SETUP_MARGIN", "ECO_HOLD_MARGIN", "ECO_SLEW_MARGIN",
+            "ECO_CAP_MARGIN", "ECO_ROUTE_ATTEMPTS"],
     "final": ["FLOW_DONT_USE_CELLS", "CONSTRAINTS_SDC"],
 }
 
@@ -41,7 +51,9 @@ OWN_SETTINGS = {
 # save_images.tcl is left out.
 SUPPORT_FILES = {
     "floorplan": ["scripts/netlist_query.py"],
-    "place": ["scripts/spare_cells.tcl"],
+    "eco": ["scripts/eco_timing.tcl"],
+    "gplace": ["scripts/spare_cells.tcl", "scripts/scan_enable_tree.tcl"],
+    "cts": ["scripts/scan_reorder.tcl", "checks/check_macro_skew.py"],
 }
 
 
@@ -74,7 +86,7 @@ def stage_variables():
     for name, entry in described.items():
         stages = entry.get("stages") or []
         for stage in by_stage:
-            if stage in stages or "All stages" in stages:
+            if DESCRIBED_AS.get(stage, stage) in stages or "All stages" in stages:
                 by_stage[stage].append(name)
     for stage, names in OWN_SETTINGS.items():
         by_stage[stage] += names
@@ -100,6 +112,54 @@ def stage_key(previous, stage, names, settings):
     return hasher.hexdigest()
 
 
+def eco_session(overrides, settings, step, attempt=None):
+    stem = f"5_4_eco_{step}" + (f"_{attempt}" if attempt else "")
+    command = make_command(overrides, settings["FLOW_DONT_USE_CELLS"])
+    command += ["run", f"RUN_SCRIPT={os.path.join(FLOW_DIR, 'scripts', 'eco_timing.tcl')}",
+                f"RUN_LOG_NAME_STEM={stem}", f"ECO_STEP={step}"]
+    if step == "route" and settings["ECO_ROUTE_LOCK"]:
+        command = ["flock", settings["ECO_ROUTE_LOCK"]] + command
+    print(f"run_flow: eco {step}" + (f", attempt {attempt}" if attempt else ""), flush=True)
+    environment = dict(os.environ, ECO_STEP=step)
+    succeeded = subprocess.run(command, env=environment).returncode == 0
+    return succeeded, os.path.join(settings["LOG_DIR"], f"{stem}.log")
+
+
+def broken_routes(log):
+    with open(log, errors="replace") as file:
+        text = file.read()
+    names = [f"pin {name}" for name in re.findall(r"Pin (\S+) does not have access point", text)]
+    names += [f"net {name}" for name in re.findall(r"checkConnectivity break, net (\S+)", text)]
+    names += [f"net {name}" for name in re.findall(r"Error: (\S+) \d+ pin not visited", text)]
+    return sorted(set(names))
+
+
+# Repair on the routed design, then route the changed nets. A detailed routing that stops on a
+# pin without access or a broken net is run again with those nets' wires taken off too.
+def run_eco(overrides, settings):
+    reroute = os.path.join(settings["RESULTS_DIR"], "5_4_eco_reroute.txt")
+    if os.path.exists(reroute):
+        os.remove(reroute)
+    for step in ["extract", "repair"]:
+        if not eco_session(overrides, settings, step)[0]:
+            return False
+    attempts = int(settings["ECO_ROUTE_ATTEMPTS"])
+    tried = set()
+    for attempt in range(1, attempts + 1):
+        succeeded, log = eco_session(overrides, settings, "route", attempt)
+        if succeeded:
+            return True
+        names = [name for name in (broken_routes(log) if os.path.exists(log) else []) if name not in tried]
+        print(f"run_flow: eco routing attempt {attempt} failed, {len(names)} new nets or pins to reroute",
+              flush=True)
+        if not names:
+            return False
+        tried.update(names)
+        with open(reroute, "a") as file:
+            file.write("".join(f"{name}\n" for name in names))
+    return False
+
+
 def main():
     parser = argparse.ArgumentParser(description="Run the flow stages whose inputs changed")
     parser.add_argument("--to", default="place", choices=[name for name, _, _ in STAGES])
@@ -109,7 +169,7 @@ def main():
     overrides = dict(item.split("=", 1) for item in arguments.overrides)
 
     by_stage = stage_variables()
-    wanted = set(sum(by_stage.values(), [])) | {"WORK_HOME", "RESULTS_DIR", "LOG_DIR"}
+    wanted = set(sum(by_stage.values(), [])) | {"WORK_HOME", "RESULTS_DIR", "LOG_DIR", "ECO_ROUTE_LOCK"}
     settings = read_settings(overrides, sorted(wanted))
     results = settings["RESULTS_DIR"]
     stamps = os.path.join(settings["WORK_HOME"], "stamps")
@@ -131,8 +191,12 @@ def main():
                 os.remove(stamp)
             print(f"run_flow: running {stage}", flush=True)
             start = time.time()
-            command = make_command(overrides, settings[dont_use_name]) + targets
-            if subprocess.run(command).returncode != 0:
+            if targets is None:
+                succeeded = run_eco(overrides, settings)
+            else:
+                command = make_command(overrides, settings[dont_use_name]) + targets
+                succeeded = subprocess.run(command).returncode == 0
+            if not succeeded:
                 sys.exit(f"run_flow: {stage} failed")
             elapsed = time.time() - start
             os.makedirs(settings["LOG_DIR"], exist_ok=True)

@@ -1,0 +1,202 @@
+# Timing ECO on the routed design
+
+source $::env(SCRIPTS_DIR)/load.tcl
+
+# Report worst slack and total negative slack, overall and at each corner
+proc report_slack { label } {
+  puts "eco_timing: slack $label"
+  foreach min_max {max min} {
+    report_worst_slack -$min_max -digits 2
+    report_tns -$min_max -digits 2
+    foreach corner $::env(CORNERS) {
+      set scene [sta::find_scene $corner]
+      set worst [sta::format_time [sta::worst_slack_scene $scene $min_max] 2]
+      set total [sta::format_time [sta::total_negative_slack_scene_cmd $scene $min_max] 2]
+      puts "eco_timing: $label $corner $min_max worst $worst tns $total"
+    }
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+# Read extracted parasitics at every corner
+proc read_parasitics { spef } {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+# List the cell and master on each pin of a net
+proc net_pins { net } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName]"
+  }
+  return [lsort $pins]
+}
+
+set step $::env(ECO_STEP)
+set spef_in $::env(RESULTS_DIR)/5_4_eco_in.spef
+set repaired $::env(RESULTS_DIR)/5_4_eco_repair.odb
+
+# Extract in a session of its own that writes no database. With extraction in the routing
+# session, the router read broken wires and ended its first iteration with millions of violations.
+if { $step == "extract" } {
+  load_design 5_3_fillcell.odb 5_route.sdc
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef_in
+  exit
+}
+
+if { $step == "repair" } {
+  load_design 5_3_fillcell.odb 5_route.sdc
+  set_propagated_clock [all_clocks]
+  set block [ord::get_db_block]
+  read_parasitics $spef_in
+  report_slack before
+
+  # Note each cell's master and place, and each net's pins
+  set cells {}
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  set pins_of {}
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] } {
+      dict set pins_of [$net getName] [net_pins $net]
+    }
+  }
+
+  # Repair slew, capacitance, setup and hold
+  remove_fillers
+  source $::env(FASTROUTE_TCL)
+  global_route -start_incremental
+  set_dont_use $::env(DONT_USE_CELLS)
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+  # Legalize only new and changed cells
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [$inst getPlacementStatus] == "PLACED" && [dict exists $cells $name]
+         && [lindex [dict get $cells $name] 0] == [[$inst getMaster] getName] } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Find the cells that are new, moved or of another master
+  set changed {}
+  set counts {new 0 moved 0 master 0}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if { ![dict exists $cells $name] } {
+      dict incr counts new
+    } elseif { [lindex [dict get $cells $name] 0] != [lindex $now 0] } {
+      dict incr counts master
+    } elseif { [dict get $cells $name] != $now } {
+      dict incr counts moved
+    } else {
+      continue
+    }
+    dict set changed $name 1
+  }
+  puts "eco_timing: cells new [dict get $counts new] moved [dict get $counts moved]\
+    of another master [dict get $counts master]"
+
+  # Take the wires off every net whose pins changed or whose cells changed
+  set destroyed 0
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getWire] == "NULL" } {
+      continue
+    }
+    set name [$net getName]
+    set spoiled [expr { ![dict exists $pins_of $name] || [dict get $pins_of $name] != [net_pins $net] }]
+    foreach iterm [$net getITerms] {
+      if { [dict exists $changed [[$iterm getInst] getName]] } {
+        set spoiled 1
+      }
+    }
+    if { $spoiled } {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "eco_timing: wires taken off $destroyed nets"
+
+  global_route -end_incremental
+  write_db $repaired
+  exit
+}
+
+# Route the changed nets
+load_design 5_4_eco_repair.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# Take the wires off nets that an earlier attempt left broken or without pin access
+set reroute $::env(RESULTS_DIR)/5_4_eco_reroute.txt
+if { [file exists $reroute] } {
+  set file [open $reroute]
+  set destroyed 0
+  foreach line [split [read $file] "\n"] {
+    set kind [lindex [split $line] 0]
+    set name [string range $line [expr { [string length $kind] + 1 }] end]
+    set net NULL
+    if { $kind == "net" } {
+      set net [$block findNet $name]
+    } elseif { $kind == "pin" && [string match PIN/* $name] } {
+      set bterm [$block findBTerm [string range $name 4 end]]
+      if { $bterm != "NULL" } {
+        set net [$bterm getNet]
+      }
+    } elseif { $kind == "pin" } {
+      set iterm [$block findITerm $name]
+      if { $iterm != "NULL" } {
+        set net [$iterm getNet]
+      }
+    }
+    # The router's messages escape brackets, which the database may not
+    if { $net == "NULL" && $kind == "net" } {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if { $net != "NULL" && $net != "" && [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  close $file
+  puts "eco_timing: wires taken off $destroyed more nets"
+}
+
+set start [clock seconds]
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+puts "eco_timing: detailed routing took [expr { ([clock seconds] - $start) / 60.0 }] min"
+if { ![design_is_routed] } {
+  error "eco_timing: nets are left unrouted"
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+
+# Fill and connect the supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+write_db $::env(RESULTS_DIR)/5_4_eco.odb
+file copy -force $::env(RESULTS_DIR)/5_4_eco.odb $::env(RESULTS_DIR)/5_route.odb
+
+# Extract the new wires and report
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco.spef
+read_parasitics $::env(RESULTS_DIR)/5_4_eco.spef
+report_slack after
