@@ -658,15 +658,16 @@ at SS, and read setup 131 ps or more.
 
 ``flow/scripts/post_cts.tcl`` places each macro's clock buffer against its
 clock pin, half a micron outside the halo, and tries taps on the ungated
-register tree within 150 um of the buffer and eight buffer sizes. It keeps the
+register tree within 60 um of the buffer and eight buffer sizes. It keeps the
 tap and size whose arrival, estimated from placement, is nearest the target.
 ``check_macro_skew`` holds every macro to the target at both corners, and
 ``flow/checks/check_macro_skew.py`` holds both figures for the script and the
-check. The search reached 60 um at first, and on the closure pass's tree no tap
-that near gave bank 3's macros an early enough arrival (up to 90 ps late), so it
-was widened to 150 um. The offset also shrinks from the slow to the fast corner,
-because a macro's short buffer path scales less than the flops' deeper tree,
-and the search aims at the slow corner only.
+check. On the closure pass's tree no tap within 60 um gave bank 3's macros an
+early enough arrival, and they stayed up to 90 ps late. A reach of 150 um made
+it worse (up to 143 ps late), because the long input wire of a far tap is not
+in the estimate that ranks the taps. The offset also shrinks from the slow to
+the fast corner, because a macro's short buffer path scales less than the
+flops' deeper tree, and the search aims at the slow corner only.
 
 Scan
 ----

@@ -221,7 +221,7 @@ set results [measure_macros $macro_buffers $targets {}]
 # Rank other taps of the same tree near each buffer by the arrival that they would give, taking
 # the first tap's delay from its nearest pin to the macro pin as the guide. A tap adds only a
 # buffer input and a short wire to its net, so the rest of the tree keeps its skew.
-set reach 150.0
+set reach 60.0
 set candidates {}
 dict for {name entry} $macro_buffers {
   lassign $entry buffer root
