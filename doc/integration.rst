@@ -1,0 +1,589 @@
+Pasodoble-SCA integration
+=========================
+
+Pasodoble-SCA is delivered as a hard block, ``pasodoble_sca``, built flat in
+ASAP7 and routed on M1 to M7 with its supply mesh on M8 and M9. The radio unit
+places it eight times. Estimates enter on the west edge, covariances leave on
+the east edge, and APB, clocks, resets and scan are on the south edge. The
+ports and registers are specified in *Pasodoble-SCA interface*, and how the
+block is built in *Pasodoble-SCA plan*.
+
+Figures marked *first pass* were measured on the first full pass (see the run
+record *First full pass*) and will be replaced by those of the run that
+signs the block off.
+
+Building the views
+------------------
+
+You build the views with ``make handoff``, which runs ``flow/handoff.mk`` on
+the final database of each revision and then checks them. Revision A is read
+from the flow's ``base`` results and revision B from the ``revb`` results of
+its ECO (``build/revb/flow/results/asap7/pasodoble_sca/revb``). You can point
+either elsewhere with ``HANDOFF_RESULTS_A`` or ``HANDOFF_RESULTS_B``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Target
+     - Result
+   * - ``make handoff``
+     - Both revisions, each checked
+   * - ``make handoff-a``
+     - Revision A into ``build/handoff/base/``
+   * - ``make handoff-b``
+     - Revision B into ``build/handoff/revb/``
+
+Every openroad session runs on 4 threads and first waits for 12 GB of free
+memory. A revision took 10 minutes on the first pass, the check included. Each file is rebuilt when the
+database or a script that writes it changes.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
+     - Contents
+   * - ``pasodoble_sca.gds``
+     - Layout, a copy of the flow's final GDS
+   * - ``pasodoble_sca.lef``
+     - Abstract (``write_abstract_lef -bloat_occupied_layers``), signal pins, VDD and VSS on M9, every layer obstructed over the outline
+   * - ``pasodoble_sca.v``
+     - Netlist without fillers, decaps and taps, for timing and simulation. Tie cells and spare cells are kept, because the spares' inputs hang on the tie cells.
+   * - ``pasodoble_sca_physical.v``
+     - Netlist with every cell and with VDD and VSS connections, for LVS at the top
+   * - ``pasodoble_sca_<corner>.spef``
+     - Parasitics extracted by OpenRCX with the kit's rules
+   * - ``pasodoble_sca_<corner>.lib``
+     - Late timing model (``write_timing_model``), for setup
+   * - ``pasodoble_sca_<corner>_early.lib``
+     - Early timing model, for hold
+   * - ``pasodoble_sca_func.sdc``, ``pasodoble_sca_shift.sdc``
+     - The block's constraints in each mode, as sign-off reads them, with every budget as a number
+
+The corners are those of the kit's Liberty. The SRAM macros have only a
+typical view, which every corner uses with a 10% derate in the block's own
+timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Process
+     - Supply
+     - Temperature
+     - Use
+   * - ``slow``
+     - SS
+     - 0.63 V
+     - 100 C
+     - setup
+   * - ``typical``
+     - TT
+     - 0.70 V
+     - 25 C
+     - power, reference
+   * - ``fast``
+     - FF
+     - 0.77 V
+     - 0 C
+     - hold
+
+The kit has one set of extraction rules, so the three SPEF files hold the
+same resistances and capacitances. Only the Liberty differs between corners.
+The files are kept per corner so that a top flow can read them by corner name.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written in an openroad session that loads only its own corner,
+because with several corners loaded the fast model took the slow corner's
+clock-to-output. The models are written from constraints without any
+``set_driving_cell``, so that your top counts its own drivers once. Each input
+instead takes the transition that the sign-off driver (BUFx2_ASAP7_75t_L)
+gives at that port at that corner. ``scan_en`` is left free in the models, so
+they carry the arcs of both modes, and your own case analysis on ``scan_en``
+picks one.
+
+``write_timing_model`` keeps only the latest path to each output, which would
+hide hold misses at the top by up to 229 ps (``cov_tvalid`` at the slow corner
+on the first pass, whose latest path is the reset synchronizer's gating). The
+early model therefore has each clock-to-output table moved earlier by the
+spread between the latest and the earliest clocked path to that output. Read the late model for setup and the early one for hold (in OpenSTA,
+``read_liberty -max`` and ``read_liberty -min``). The models also list VDD and
+VSS as input pins without arcs, which a logical top netlist can leave open.
+
+The models are nominal. They carry no OCV derate, no SRAM derate and no clock
+uncertainty of the block, so your top applies its own uncertainty once.
+Because a derate at the top scales the models' clock-to-output arcs but not
+their setup and hold arcs, the top sees less OCV at the block's inputs than
+the block itself. On the first pass, a 5% derate made the model up to 34.5 ps
+optimistic in setup at the slow corner (``est_tvalid``) and up to 33.8 ps in
+hold (``est_tdata[159]``). Leave that margin at the block's inputs, or time the
+block flat from ``pasodoble_sca.v`` and its SPEF for sign-off.
+
+Checking the views
+~~~~~~~~~~~~~~~~~~
+
+``flow/checks/check_views.py`` runs after the views are written and fails
+unless all of the following hold:
+
+* the LEF's signal pins and every Liberty's pins match the netlist's ports in
+  name, direction and width, and the LEF has VDD as power and VSS as ground
+* at each corner and mode, every port's setup and hold slack through the
+  models (a top that instantiates only the model) is within 10 ps of the
+  block's own slack (the netlist with its SPEF), with the same port
+  constraints and no derates
+
+Both runs use OpenSTA and the mode's hand-off SDC, with the port budgets
+counted from the clock pin, since a model has no register to refer to. The
+clock pins, ``scan_en``, the two resets and the 22 unread APB inputs are not
+compared. In ``shift``, OpenSTA passes no clock edge through a clock gate whose
+SE input is held at 1, so the block leaves the gated registers untimed there
+and only the model times them. The check counts those ports and does not
+compare them.
+
+The 10 ps margin comes from how a model sees a port. It lumps the port's wire
+into one pin capacitance, and it adds an output load only at the driving cell.
+A port whose first cell is far along its wire is therefore a few ps off, in
+either direction. The largest differences on the first pass were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Slow
+     - Typical
+     - Fast
+     - Worst port
+   * - Setup, model minus block (ps)
+     - -4.3 to +6.6
+     - -4.7 to +7.2
+     - -3.8 to +7.6
+     - ``scan_out[6]``, ``est_tdata[159]``
+   * - Hold, model minus block (ps)
+     - -6.2 to +7.4
+     - -6.9 to +6.1
+     - -7.3 to +5.1
+     - ``est_tdata[159]``, ``scan_out[6]``
+
+A positive difference means that the model is optimistic. The worst ports are
+those on long port wires (``est_tdata[159]`` drives a 10 fF net to its first
+cell, a hold buffer). The specification's hold uncertainty is 8 ps, which
+the model's error nearly uses up, so keep 10 ps of hold margin at the block's
+ports when you time the top with the models, or time the block flat.
+
+The check was seen to fail on two bad inputs. With ``est_tvalid`` renamed in a
+copy of the LEF it reported ``LEF: no pin est_tvalid`` and ``LEF: pin
+est_tvalid_x is not a netlist port``. With 20 ps added to the setup arc of
+``est_tvalid`` in a copy of the slow model it reported a setup slack of
+484.3 ps in the model against 506.1 ps in the block, in both modes.
+
+Outline and pins
+----------------
+
+The block is 439.466 x 276.166 um, with its origin at the south-west corner.
+Every signal pin is on the die edge, on M4 on the west and east edges and on
+M5 on the south edge. The table gives each group's span along its edge in um,
+from the south-west corner (first pass).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 8 8 18 28
+
+   * - Pins
+     - Edge
+     - Layer
+     - Count
+     - Span (um)
+     - Note
+   * - ``est_tdata``
+     - west
+     - M4
+     - 192
+     - 105.6 to 173.9 (y)
+     - between the macro rows
+   * - ``est_tvalid``, ``est_tready``, ``est_tuser``, ``est_tlast``
+     - west
+     - M4
+     - 12
+     - 172.7 to 173.8 (y)
+     -
+   * - ``slot_strobe``
+     - west
+     - M4
+     - 1
+     - 182.1 (y)
+     -
+   * - ``cov_tdata``
+     - east
+     - M4
+     - 256
+     - 68.0 to 137.7 (y)
+     - between the macro rows
+   * - ``cov_tvalid``, ``cov_tready``, ``cov_tuser``, ``cov_tlast``
+     - east
+     - M4
+     - 10
+     - 131.4 to 133.6 (y)
+     -
+   * - APB (``apb_p*``)
+     - south
+     - M5
+     - 81
+     - 2.1 to 62.3 (x)
+     - west of the south macro row
+   * - ``apb_clk``, ``apb_rst_n``
+     - south
+     - M5
+     - 2
+     - 59.7, 56.7 (x)
+     -
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - south
+     - M5
+     - 17
+     - 97.7 to 114.2 (x)
+     - in a gap of the south macro row
+   * - ``rst_n``
+     - south
+     - M5
+     - 1
+     - 184.2 (x)
+     -
+   * - ``clk``
+     - south
+     - M5
+     - 1
+     - 193.2 (x)
+     - at the mouth of bank 1's lane channel
+
+The channel estimator must abut the west edge and drive ``est_`` within 355 ps,
+and the weight solver takes ``cov_`` from the east edge within 445 ps (see
+`Port budgets`_).
+
+Routing over the block and keep-outs
+------------------------------------
+
+The block uses M1 to M7 for signals and M8 and M9 for its supply mesh, and the
+abstract obstructs every layer from M1 to M9 over the whole outline. Your top
+must not route any signal over the block. It reaches the signal pins from
+outside the edge and the supply pins on M9 (see `Supplies`_). Keep your own
+cells, taps and fill out of the outline. The block's pins sit on the die edge,
+so leave a placement halo around it, for which 2 um (the halo that the block
+gives its own macros) is enough for pin access.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 18 18 36
+
+   * - Port
+     - Clock
+     - Period, ``func``
+     - Period, ``shift``
+     - Domain
+   * - ``clk``
+     - ``core_clk``
+     - 888.9 ps
+     - 10 ns
+     - everything except the APB slave
+   * - ``apb_clk``
+     - ``apb_clk``
+     - 10 ns
+     - 10 ns
+     - APB slave and its half of the bridge
+
+The two clocks are asynchronous. Every crossing between them goes through the
+APB bridge's synchronizers and is bounded by one core period
+(``set_max_delay -ignore_clock_latency``) with no hold check, so your top must
+not time them as synchronous.
+
+The block's clock trees start at its pins. The insertion delay is the
+latency from the pin to the clock pins of registers, clock gates and macros,
+as the models give it (first pass, rising edge):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slow
+     - Typical
+     - Fast
+   * - ``core_clk``, earliest to latest sink
+     - 354.6 to 463.0 ps
+     - 279.9 to 374.7 ps
+     - 237.6 to 324.2 ps
+   * - ``core_clk``, mean at the registers
+     - 399.0 ps
+     - 313.8 ps
+     - 265.4 ps
+   * - ``apb_clk``, earliest to latest sink
+     - 61.0 to 66.6 ps
+     - 46.5 to 51.1 ps
+     - 38.4 to 42.2 ps
+   * - ``apb_clk``, mean at the registers
+     - 72.8 ps
+     - 55.2 ps
+     - 45.0 ps
+
+The mean arrival includes the delay of the sign-off driver at the clock pin.
+The earliest ``core_clk`` sinks are the clock gates, which the tree clocks about
+150 ps ahead of the registers. Your tree should reach the block's ``clk`` pin
+earlier than your own registers that exchange data with the block, by about
+the mean arrival. The models carry this latency in their setup, hold and
+clock-to-output arcs, so a top timed with them needs no extra latency on the
+block's pins.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through a
+reset synchronizer in their own domain. Each must be held low for at least
+the time below with both clocks running. The minimum covers the APB bridge's
+handshake (see *Pasodoble-SCA plan*, Clocks, resets and modes).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 18 50
+
+   * - Port
+     - Domain
+     - Minimum low
+     - Timing at the pin
+   * - ``rst_n``
+     - ``core_clk``
+     - 40 ns
+     - Bounded to 888.9 ps from the pin to the synchronizer, not counting clock latency. No hold check.
+   * - ``apb_rst_n``
+     - ``apb_clk``
+     - 40 ns
+     - Bounded to 888.9 ps to the synchronizer. The APB outputs are register outputs and are not gated by it. No hold check.
+
+The models can express these bounds only as setup arcs that count the clock
+latency, so the check does not compare them. Bound your reset nets to the
+block's pins with your own ``set_max_delay``.
+
+Supplies
+--------
+
+The block's supply pins are its M9 straps, 40 for VDD and 40 for VSS, each
+1.6 um wide and running north-south from y = 2.151 um to y = 274.059 um. The
+straps of each net are 10.8 um apart, and a VSS strap lies 5.4 um west of
+each VDD strap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - First strap (x, um)
+     - Last strap (x, um)
+     - Pitch (um)
+   * - VSS
+     - 5.252 to 6.852
+     - 426.452 to 428.052
+     - 10.8
+   * - VDD
+     - 10.652 to 12.252
+     - 431.852 to 433.452
+     - 10.8
+
+On the first pass the block took 167.9 mW on the workload run at the typical
+corner, 136.7 mW of it in the SRAM macros (an estimate from their typical
+views), or about 240 mA at 0.7 V.
+
+The specification limits the static drop to 3% per rail, divided between the
+block and your top, since the two drops add. The block's own share is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Drop inside the block
+   * - VDD
+     - 7.4 mV (1.06%)
+   * - VSS
+     - 10.2 mV (1.46%)
+
+These figures were read by sign-off's drop analysis at the typical corner on the
+first pass's placement with the present grid built in (run record Power grid
+rebuild), fed from micro-bumps on a 50 um grid for each net, offset by 25 um
+between the nets. VDD bump centres are at (25 + 50i, 25 + 50j) um and VSS at
+(50 + 50i, 50 + 50j) um in the block's coordinates, each with a 16 um pad whose
+cuts land on the M9 straps of its own net. Place the block so that a VDD bump
+falls at (25, 25) um, and keep your own drop within 1.5% (10.5 mV) on each rail.
+Fed over the whole length of all 40 straps instead, the block takes 0.74% on
+VDD and 0.72% on VSS. M9 is thin, so feed points far from these positions add a
+drop along the straps that your top must count in its own share.
+
+Port budgets
+------------
+
+Every budget counts from the mean clock arrival at the block's registers
+(see `Clocks`_), as sign-off times it. In the hand-off SDC this is written as
+``-reference_pin`` on one register clock pin that is nearest the mean at all
+three corners. Every input is driven by a BUFx2_ASAP7_75t_L in the block's
+sign-off. The minimum delay of every port is 0 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 14 12 14 14 14
+
+   * - Ports
+     - Direction
+     - Clock
+     - ``func`` (ps)
+     - ``shift`` (ps)
+     - Load (fF)
+   * - ``est_tvalid``, ``est_tdata``, ``est_tuser``, ``est_tlast``, ``slot_strobe``
+     - in
+     - ``core_clk``
+     - 355
+     - 355
+     -
+   * - ``est_tready``
+     - out
+     - ``core_clk``
+     - 355
+     - 355
+     - 2
+   * - ``cov_tready``
+     - in
+     - ``core_clk``
+     - 445
+     - 445
+     -
+   * - ``cov_tvalid``, ``cov_tdata``, ``cov_tuser``, ``cov_tlast``
+     - out
+     - ``core_clk``
+     - 445
+     - 445
+     - 4
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``
+     - in
+     - ``apb_clk``
+     - 5,000
+     - 5,000
+     -
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - out
+     - ``apb_clk``
+     - 5,000
+     - 5,000
+     - 2
+   * - ``scan_in[6:0]``
+     - in
+     - ``core_clk``
+     - 266.67
+     - 3,000
+     -
+   * - ``scan_out[6:0]``
+     - out
+     - ``core_clk``
+     - 266.67
+     - 3,000
+     - 2
+   * - ``scan_in[7]``
+     - in
+     - ``apb_clk``
+     - 3,000
+     - 3,000
+     -
+   * - ``scan_out[7]``
+     - out
+     - ``apb_clk``
+     - 3,000
+     - 3,000
+     - 2
+   * - ``scan_en``
+     - in
+     - ``core_clk``
+     - 0 (held at 0)
+     - 0 (held at 1)
+     -
+
+The scan budgets are 30% of the chain's clock period. ``scan_en`` is held
+constant in both modes and has no budget of its own, so it must settle
+between shift and capture, which no mode times. In ``shift``, the crossings
+and reset bounds of `Clocks`_ and `Resets`_ grow to 10 ns (15 ns from
+``apb_rst_n`` to ``apb_pready`` and ``apb_pslverr``).
+
+Scan chains
+-----------
+
+The block has eight scan chains of SDFHx1 flops, stitched by location. A chain
+never crosses a clock domain, and no synchronizer flop is scanned. Set
+``scan_en`` to 1 and run both clocks at 10 ns to shift. SDFHx1 has only a QN
+output, so every stage inverts and a chain of odd length gives its pattern out
+inverted. The lengths are those of the first pass and include the spare flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Input
+     - Output
+     - Clock
+     - Flops
+     - Output
+   * - 0
+     - ``scan_in[0]``
+     - ``scan_out[0]``
+     - ``clk``
+     - 1,678
+     - as shifted in
+   * - 1 to 6
+     - ``scan_in[1]`` to ``scan_in[6]``
+     - ``scan_out[1]`` to ``scan_out[6]``
+     - ``clk``
+     - 1,679 each
+     - inverted
+   * - 7
+     - ``scan_in[7]``
+     - ``scan_out[7]``
+     - ``apb_clk``
+     - 58
+     - as shifted in
+
+Loading the longest chain takes 1,679 cycles, 16.8 us at 10 ns. In functional
+operation hold ``scan_en`` low and tie ``scan_in`` low.
+
+Revision B
+----------
+
+Revision B is a metal-only change of revision A. It gates the lanes' decay
+enable with the repeat bit of ``est_tuser`` and makes STATUS[2] a sticky
+accumulator-saturation flag (see *Pasodoble-SCA interface*). Each change uses
+spare cells only, and no cell is added, moved or resized. The outline, the
+pins, the abstract and the supply straps are therefore the same in both
+revisions, and so are the port budgets. The GDS, both netlists, the SPEF
+and the timing models differ, and you must take all of them from
+``build/handoff/revb/``. The revision B insertion points keep at least 100 ps
+of setup slack inside the block, so its port timing is expected to match
+revision A's, and the view check judges each revision on its own.
+
+Known misses
+------------
+
+The block is not signed off yet. The list below is replaced by the misses of
+the run that signs it off, from its sign-off report and ``signoff/pending``.
+
+The misses open at this release are listed in ``signoff/pending``, each with
+its figure. In the closure pass the supply grid was rebuilt (the DRC markers at
+the via stacks are gone on the floorplan), the scan enable got a buffer tree,
+the SRAM clocks and port registers were moved on the tree, and the RTL was
+changed at the slow paths, but that pass had not reached routing and sign-off
+when this document was written.
+
+On the first pass the misses were: setup 55.2 ps short at the slow corner
+inside the block (export group counter to bank 3's macro enables), hold
+4.9 ps short at the fast corner on scan inputs, slew of up to 751 ps on the
+``scan_en`` nets against 320 ps, two port registers up to 4.4 ps outside the
+port skew window, SRAM clock pins up to 55 ps late against the plan's target,
+and DRC markers (M6.W.2 and V7.M7.EN.1) at the supply grid's via stacks under
+the M8 straps. None of them changes a pin, a budget or a view format.
