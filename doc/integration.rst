@@ -510,8 +510,7 @@ sign-off. The minimum delay of every port is 0 ps.
 The scan budgets are 30% of the chain's clock period. ``scan_en`` is held
 constant in both modes and has no budget of its own, so it must settle
 between shift and capture, which no mode times. In ``shift``, the crossings
-and reset bounds of `Clocks`_ and `Resets`_ grow to 10 ns (15 ns from
-``apb_rst_n`` to ``apb_pready`` and ``apb_pslverr``).
+and reset bounds of `Clocks`_ and `Resets`_ grow to 10 ns.
 
 Scan chains
 -----------

@@ -216,9 +216,9 @@ reset through two flops and then a third, so both assertion and release are
 synchronous to the domain's clock. The ports close at the second flop
 (``port_rst_n``), one cycle before the third flop resets the logic, and reopen
 with the release. In the core domain this drops ``est_tready`` and
-``cov_tvalid`` before the logic behind them is reset. In the APB domain
-``apb_pready`` and ``apb_pslverr`` are also gated by ``apb_rst_n`` itself, so
-they are low for the whole reset. Every other flop has a synchronous reset,
+``cov_tvalid`` before the logic behind them is reset. Both are register
+outputs, and so are ``apb_pready``, ``apb_pslverr`` and ``apb_prdata``, which
+fall within two ``apb_clk`` cycles of ``apb_rst_n`` falling. Every other flop has a synchronous reset,
 because no ASAP7 scan flop has an asynchronous one.
 
 Both resets must be low for at least 40 ns with both clocks running, which is
@@ -747,13 +747,18 @@ The RTL is frozen as it stands in commit c57661d (``rtl/`` is unchanged since).
 After the freeze an RTL change needs a reason from a report, a review finding or
 a failing test, and its commit message gives that reason.
 
-The first full pass called for no RTL change. Two weaknesses are known and
-were left in. The bridge also gates ``apb_pready`` and ``apb_pslverr`` with the
-raw ``apb_rst_n`` pin, a path from an input to outputs that the crossing check
-does not judge and that the SDC bounds to 5,888.9 ps. The enables of the export
-FIFO's clock gates follow ``cov_tready`` through four gates, and the gates are
-clocked about 200 ps before the flops, which made these the worst setup paths
-at global route.
+The first full pass called for no RTL change. Its sign-off and slack reports
+then called for five, made in commit d4b50bf with the reports named in its
+message. The export decides each bank read a cycle early from registered state,
+a skid register keeps ``cov_tready`` off the export FIFO's clock-gate enables,
+``est_tdata`` is captured every cycle under a registered valid, every port
+output comes from a register (the bridge no longer gates ``apb_pready`` and
+``apb_pslverr`` with the raw ``apb_rst_n`` pin), and the lane arrays are plain
+registers, so that equivalence pairs each of them by name. The reset
+synchronizers' second stage now clocks on the falling edge, so that the port
+flops can be cleared a cycle ahead of the logic and still meet the three-cycle
+limit. The path from the bank-port scheduling in the issue unit to the bank
+macro registers is still decided in one cycle.
 
 Reference model
 ---------------

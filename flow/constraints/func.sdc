@@ -104,12 +104,8 @@ set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 # Bound apb_rst_n into the APB reset synchronizer to one core period
 set_max_delay -ignore_clock_latency $core_period -from [get_ports apb_rst_n]
-# Check no hold on apb_rst_n, which only a synchronizer and the response gating sample
+# Check no hold on apb_rst_n, which only a synchronizer samples
 set_false_path -hold -from [get_ports apb_rst_n]
-# Bound the bridge's gating of apb_pready and apb_pslverr by apb_rst_n to one core period too.
-# OpenSTA takes the output delay off a maximum delay to a port, so the APB budget is added back.
-set_max_delay -ignore_clock_latency [expr {$core_period + 5000}] -from [get_ports apb_rst_n] \
-  -to [get_ports {apb_pready apb_pslverr}]
 
 # Crossings
 # Bound core-to-APB paths to one core period. Each ends in a synchronizer or on data that the
