@@ -90,6 +90,44 @@ the slice still carries about twice the worst-case sounding load, since four
 lanes carry about four times. The first placement of the two-lane netlist holds
 79,567 cells and 10,248 flops in 10,375 um² of cell area.
 
+The planned 50,000 placed cells did not hold. Logic from synthesis alone is
+about 62,000 cells, and the flow adds buffers of several kinds. The table gives
+the count by kind at the end of the first full pass and at global route of the
+closure pass (run record Closure pass), the planned size of the block from now
+on. Most of the difference between the two passes is hold buffers, which
+fell once the scan chains were reordered by clock leaf.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - First full pass, final
+     - Closure pass, global route
+   * - Logic from synthesis, scan flops included
+     - 60,103
+     - 62,108
+   * - Placement and timing repair, port buffers
+     - 8,481
+     - 8,314
+   * - Hold buffers
+     - 16,941
+     - 7,123
+   * - Clock tree buffers and dummy loads
+     - 1,081
+     - 967
+   * - Scan enable tree
+     - 8
+     - 652
+   * - Spare cells and their ties
+     - 2,094
+     - 2,040
+   * - SRAM macros
+     - 17
+     - 17
+   * - Placed cells (taps and fillers left out)
+     - 88,725
+     - 81,221
+
 Each lane has one 768-bit vector register. The next vector's buffer words
 arrive highest first, and each is loaded into the part of the register that the
 ending vector no longer reads, so vectors issue back to back without a bubble.

@@ -90,11 +90,58 @@ columns are empty for the placement runs.
      -
      -
      -
+   * - power_grid_rebuild
+     - d4b50bf
+     - 2
+     - floorplan deck runs and a drop analysis on the first pass's placement
+     -
+     -
+     -
+     -
+     - 0 beyond stock (was 249 M6.W.2, 42 V7.M7.EN.1)
+     -
+     -
+   * - eco_stage_trial
+     - c57661d
+     - 2
+     - timing ECO on a copy of the first pass, routing stopped (DRT-1231)
+     - +0.20 (estimate after repair)
+     -
+     - +5.0 (estimate)
+     -
+     -
+     - +210
+     -
+   * - revb_trial
+     - c57661d
+     - 2
+     - revision B ECO on the first pass, routing unfinished
+     -
+     -
+     -
+     -
+     -
+     - 0 added
+     -
+   * - closure_pass
+     - d4b50bf
+     - 2
+     - global route; detailed routing started
+     - +3.7 (global route)
+     - 0
+     - +6.8 (global route)
+     - 0
+     -
+     - 81,221
+     - 11,127
 
 The records of the runs that decided something are in this folder:
 `first_placement.rst` (lane count and the paths that the RTL then
 re-pipelined), `placement_diverged.rst`, `repipelined_placement.rst` and
-`first_full_pass.rst` (clock tree, routing and the first whole sign-off run).
+`first_full_pass.rst` (clock tree, routing and the first whole sign-off run),
+`power_grid_rebuild.rst`, `eco_stage_trial.rst`, `revb_trial.rst` and
+`closure_pass.rst`. ``closure_placement.png`` is the flow's placement picture
+of the closure pass.
 ``placement.png`` is the flow's placement picture of the re-pipelined run
 (``flow/scripts/save_images.tcl``). ``layout.png``, ``congestion.png`` and
 ``ir_drop.png`` are the flow's final-report pictures of the first full pass,
