@@ -113,7 +113,42 @@ if { $step == "repair" } {
   puts "eco_timing: cells new [dict get $counts new] moved [dict get $counts moved]\
     of another master [dict get $counts master]"
 
-  # Take the wires off every net whose pins changed or whose cells changed
+  # Find the neighbours of the changed cells, within 1 um in their row and the rows above and
+  # below. A new neighbour can take a kept pin's only access
+  # point, and the router then stops on that pin's wire (DRT-1231), so their nets are rerouted too.
+  set units [$block getDbUnitsPerMicron]
+  set reach_x [expr { $units }]
+  set reach_y [expr { $units / 10 }]
+  set pitch [expr { 10 * $units }]
+  set zones {}
+  foreach name [dict keys $changed] {
+    set box [[$block findInst $name] getBBox]
+    set zone [list [expr { [$box xMin] - $reach_x }] [expr { [$box yMin] - $reach_y }] \
+      [expr { [$box xMax] + $reach_x }] [expr { [$box yMax] + $reach_y }]]
+    for {set x [expr { [lindex $zone 0] / $pitch }]} {$x <= [lindex $zone 2] / $pitch} {incr x} {
+      for {set y [expr { [lindex $zone 1] / $pitch }]} {$y <= [lindex $zone 3] / $pitch} {incr y} {
+        dict lappend zones "$x,$y" $zone
+      }
+    }
+  }
+  set neighbours {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set key "[expr { [$box xMin] / $pitch }],[expr { [$box yMin] / $pitch }]"
+    if { ![dict exists $zones $key] } {
+      continue
+    }
+    foreach zone [dict get $zones $key] {
+      if { [$box xMax] > [lindex $zone 0] && [$box xMin] < [lindex $zone 2]
+           && [$box yMax] > [lindex $zone 1] && [$box yMin] < [lindex $zone 3] } {
+        dict set neighbours [$inst getName] 1
+        break
+      }
+    }
+  }
+  puts "eco_timing: [dict size $neighbours] cells beside a changed cell or in the rows next to it"
+
+  # Take the wires off every net whose pins changed or whose cells or their neighbours changed
   set destroyed 0
   foreach net [$block getNets] {
     if { [$net isSpecial] || [$net getWire] == "NULL" } {
@@ -122,7 +157,8 @@ if { $step == "repair" } {
     set name [$net getName]
     set spoiled [expr { ![dict exists $pins_of $name] || [dict get $pins_of $name] != [net_pins $net] }]
     foreach iterm [$net getITerms] {
-      if { [dict exists $changed [[$iterm getInst] getName]] } {
+      set cell [[$iterm getInst] getName]
+      if { [dict exists $changed $cell] || [dict exists $neighbours $cell] } {
         set spoiled 1
       }
     }
