@@ -142,6 +142,12 @@ the README's target table still comes from the first full pass. The issue-unit
 path into the bank macro registers is still decided in one cycle, and it was
 the worst path after the first pass's routing. The spare flops hang straight on
 their nearest leaf nets, and the global-route report shows one spare flop at
-714.7 ps of clock latency against 372.9 ps at the earliest register, so the
-leaves that took a distant spare may be slow; the clock-tree slew check on the
-routed layout is needed.
+714.7 ps of clock latency against 372.9 ps at the earliest register. On the
+global-route database the spare flops stand a median 35 um and up to 197 um
+from the leaf buffer they hang on, and one leaf took 49 spares. Many spares
+stand where every nearby register is behind a clock gate, and gated leaves are
+not offered, so choosing the leaf by its nearest register instead gave up to
+189 um, and a cap of three spares a leaf pushed the farthest to 464 um (both
+tried on a copy of that database, not kept). The spares need leaf buffers of
+their own, placed beside their groups; until then the clock-tree slew on the
+routed layout decides whether this passes.
