@@ -621,7 +621,11 @@ The macros are disconnected from the clock net before the tree is built
 flops (review item R10). The spare flops are also held off the tree while it is
 built, because a leaf of spares alone got its buffer between two abutting
 macros, where no row is in reach, and the tree step's legalization failed
-(DPL-0036). After the tree each spare flop joins its nearest leaf.
+(DPL-0036). After the tree the spares get buffers of their own, a BUFx4 for
+each group of up to eight within 30 um, tapped from the nearest net of the
+ungated tree. Hung on the nearest ungated leaf instead, they stretched it by up
+to 200 um, because many stand where every nearby register is behind a clock
+gate.
 
 The clock gates sit about 150 ps earlier on the tree than the flops, so an
 enable path has that much less than a cycle. Sign-off holds every port register

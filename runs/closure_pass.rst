@@ -148,6 +148,9 @@ from the leaf buffer they hang on, and one leaf took 49 spares. Many spares
 stand where every nearby register is behind a clock gate, and gated leaves are
 not offered, so choosing the leaf by its nearest register instead gave up to
 189 um, and a cap of three spares a leaf pushed the farthest to 464 um (both
-tried on a copy of that database, not kept). The spares need leaf buffers of
-their own, placed beside their groups; until then the clock-tree slew on the
-routed layout decides whether this passes.
+tried on a copy of that database, not kept). The tree step now gives the spares
+buffers of their own, one BUFx4 for each group of up to eight within 30 um,
+tapped from the nearest net of the ungated tree. On the same copy that gave 115
+buffers, every spare within 27 um of its buffer (median 11.7 um) and every tap
+within 74.8 um, and the buffers legalized. This pass's routing still carries
+the long hookups, so its clock-tree slew decides whether it passes.

@@ -95,27 +95,68 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Hang each spare flop on the nearest leaf of its own tree
-set spares 0
-foreach entry $::spare_clock_pins {
-  lassign $entry inst net_name
-  if { ![dict exists $leaves $net_name] } {
-    utl::error FLW 955 "post_cts: no leaf of the $net_name tree for [$inst getName]"
+# Give the spare flops buffers of their own, one for each group of up to eight within 30 um,
+# driven from the nearest net of the ungated tree. Many spares stand where every register near
+# them is behind a clock gate, and hung on the nearest ungated leaf they stretched it by up to
+# 200 um.
+set spare_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set group_reach [expr { 30 * $units }]
+set waiting $::spare_clock_pins
+set groups 0
+set farthest 0.0
+while { [llength $waiting] > 0 } {
+  lassign [lindex $waiting 0] seed net_name
+  if { ![dict exists $tree_nets $net_name] } {
+    utl::error FLW 955 "post_cts: no tree from $net_name for [$seed getName]"
   }
-  lassign [$inst getLocation] x y
-  set nearest {}
-  foreach leaf [dict get $leaves $net_name] {
-    lassign [$leaf getLocation] leaf_x leaf_y
-    set distance [expr { abs($leaf_x - $x) + abs($leaf_y - $y) }]
-    if { $nearest == {} || $distance < $best } {
-      set nearest $leaf
+  lassign [$seed getLocation] seed_x seed_y
+  set members {}
+  set rest {}
+  foreach entry $waiting {
+    lassign $entry inst name
+    lassign [$inst getLocation] x y
+    if { $name == $net_name && [llength $members] < 8
+         && abs($x - $seed_x) + abs($y - $seed_y) <= $group_reach } {
+      lappend members $inst
+    } else {
+      lappend rest $entry
+    }
+  }
+  set waiting $rest
+
+  # Place the buffer at the group's centre and tap the nearest tree net there
+  set sum_x 0
+  set sum_y 0
+  foreach inst $members {
+    lassign [$inst getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set center_x [expr { $sum_x / [llength $members] }]
+  set center_y [expr { $sum_y / [llength $members] }]
+  set tap {}
+  foreach net [dict get $tree_nets $net_name] {
+    set distance [distance_to_net $net $center_x $center_y]
+    if { $tap == {} || $distance < $best } {
+      set tap $net
       set best $distance
     }
   }
-  [$inst findITerm CLK] connect [[$nearest findITerm Y] getNet]
-  incr spares
+  set farthest [expr { max($farthest, $best) }]
+  set buffer [odb::dbInst_create $block $spare_master "spare_clock_buffer_$groups"]
+  set output [odb::dbNet_create $block "spare_clock_$groups"]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $tap
+  [$buffer findITerm Y] connect $output
+  foreach inst $members {
+    [$inst findITerm CLK] connect $output
+  }
+  $buffer setLocation $center_x $center_y
+  $buffer setPlacementStatus PLACED
+  incr groups
 }
-puts "post_cts: $spares spare flops hung on their nearest leaves"
+puts "post_cts: [llength $::spare_clock_pins] spare flops on $groups buffers of their own,\
+  farthest tap [format %.1f $farthest] um"
 
 # Place each SRAM clock buffer against its macro's clock pin, half a micron outside the halo
 # (2 um from macro placement where the macro keeps none), and drive it first from the input

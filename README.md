@@ -79,7 +79,7 @@ Open, each with its figure in `signoff/pending`:
 - Slew on the scan enable nets (first pass: up to 751 ps against 320 ps). The closure pass builds a buffer tree by region (134.7 ps worst on a placement estimate); the routed figure is not read yet.
 - Port-register skew (first pass: 48.8 ps against 44.4 ps, a spare flop heading chain 4). Spare flops are now kept off chain ends.
 - SRAM clock offset (review R10): bank 3's macros stay up to 90 ps late at the closure pass's tree, because no tap within 60 um is early enough.
-- Spare flops hang straight on the nearest ungated leaf, up to 197 um away (one leaf took 49 of them, and one spare shows 714.7 ps of clock latency at global route), because many stand where every nearby register is behind a clock gate. They need leaf buffers of their own; the clock-tree slew of those leaves must be read on the routed layout.
+- Spare flops hang straight on the nearest ungated leaf, up to 197 um away (one leaf took 49 of them, and one spare shows 714.7 ps of clock latency at global route), because many stand where every nearby register is behind a clock gate. The tree step now gives them buffers of their own (on a copy: every spare within 27 um of its buffer), but the closure pass's routing still carries the long hookups, so its clock-tree slew must be read.
 - Revision B: no routed database, GDS, timing or layer comparison yet.
 - Drop with the top's bumps is read by a separate run, not by the sign-off configuration, which still feeds the grid over all M9 pins.
 - One mutant survives (a lost reset of the tracker's registered slot strobe, which matters only for a strobe in the last internal reset cycle and cannot be placed from the ports). It is listed as a known miss. The mutant score stays above both bars.
