@@ -594,9 +594,9 @@ the block's coordinates. Each bump has a 16 um pad whose V9 cuts
 land only on the M9 straps of its own net under the pad. Straps of one net are
 10.8 um apart, so every pad covers at least one of them and often two. Sign-off
 models each pad as three feed points on each of those straps, at the bump's
-height and 5.4 um above and below it. The sign-off configuration still feeds
-the grid over all its M9 pins, so the bump figures above come from a separate
-run with those points as sources.
+height and 5.4 um above and below it. ``flow/scripts/power_sources.py`` writes
+these points from the grid's M9 straps into the sign-off configuration as
+``power.sources``, so sign-off reads the drop from the bumps.
 
 The top's own drop (package, bumps and its redistribution) adds to the block's.
 Under these bumps the block takes at most 1.46% (10.2 mV, on VSS beside the

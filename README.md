@@ -81,7 +81,7 @@ Open, each with its figure in `signoff/pending`:
 - SRAM clock offset (review R10): bank 3's macros stay up to 90 ps late at the closure pass's tree, because no tap within 60 um is early enough.
 - Spare flops hang straight on the nearest ungated leaf, up to 197 um away (one leaf took 49 of them, and one spare shows 714.7 ps of clock latency at global route), because many stand where every nearby register is behind a clock gate. The tree step now gives them buffers of their own (on a copy: every spare within 27 um of its buffer), but the closure pass's routing still carries the long hookups, so its clock-tree slew must be read.
 - Revision B: no routed database, GDS, timing or layer comparison yet.
-- Drop with the top's bumps is read by a separate run, not by the sign-off configuration, which still feeds the grid over all M9 pins.
+- Sign-off now reads the drop from the planned bump positions (465 feed points, written by `flow/scripts/power_sources.py`); the 1.06% and 1.46% figures come from the first pass's placement with the grid rebuilt, and the closure pass's routed figure is not read yet.
 - One mutant survives (a lost reset of the tracker's registered slot strobe, which matters only for a strobe in the last internal reset cycle and cannot be placed from the ports). It is listed as a known miss. The mutant score stays above both bars.
 - The SRAM views are typical only, so paths through the macros and their power are estimates.
 - An event in the same cycle as a STATUS[2] clear cannot be told from the ports (a clear-wins design only moves the switch point by one cycle), so only equivalence covers that rule of revision B.
