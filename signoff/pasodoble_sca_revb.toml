@@ -179,3 +179,476 @@ names = [
   "apb_pwdata[31]",
 ]
 reason = "The bridge ignores address bits 1:0, and no register field uses write data bits 7:4 or 31:16, so the flow removes their holding flops."
+
+# power sources: written by flow/scripts/power_sources.py, do not edit by hand
+[power]
+sources.VDD = [
+  ["M9", 22.252, 19.6],
+  ["M9", 22.252, 25.0],
+  ["M9", 22.252, 30.4],
+  ["M9", 33.052, 19.6],
+  ["M9", 33.052, 25.0],
+  ["M9", 33.052, 30.4],
+  ["M9", 22.252, 69.6],
+  ["M9", 22.252, 75.0],
+  ["M9", 22.252, 80.4],
+  ["M9", 33.052, 69.6],
+  ["M9", 33.052, 75.0],
+  ["M9", 33.052, 80.4],
+  ["M9", 22.252, 119.6],
+  ["M9", 22.252, 125.0],
+  ["M9", 22.252, 130.4],
+  ["M9", 33.052, 119.6],
+  ["M9", 33.052, 125.0],
+  ["M9", 33.052, 130.4],
+  ["M9", 22.252, 169.6],
+  ["M9", 22.252, 175.0],
+  ["M9", 22.252, 180.4],
+  ["M9", 33.052, 169.6],
+  ["M9", 33.052, 175.0],
+  ["M9", 33.052, 180.4],
+  ["M9", 22.252, 219.6],
+  ["M9", 22.252, 225.0],
+  ["M9", 22.252, 230.4],
+  ["M9", 33.052, 219.6],
+  ["M9", 33.052, 225.0],
+  ["M9", 33.052, 230.4],
+  ["M9", 22.252, 269.6],
+  ["M9", 22.252, 273.959],
+  ["M9", 22.252, 273.959],
+  ["M9", 33.052, 269.6],
+  ["M9", 33.052, 273.959],
+  ["M9", 33.052, 273.959],
+  ["M9", 76.252, 19.6],
+  ["M9", 76.252, 25.0],
+  ["M9", 76.252, 30.4],
+  ["M9", 76.252, 69.6],
+  ["M9", 76.252, 75.0],
+  ["M9", 76.252, 80.4],
+  ["M9", 76.252, 119.6],
+  ["M9", 76.252, 125.0],
+  ["M9", 76.252, 130.4],
+  ["M9", 76.252, 169.6],
+  ["M9", 76.252, 175.0],
+  ["M9", 76.252, 180.4],
+  ["M9", 76.252, 219.6],
+  ["M9", 76.252, 225.0],
+  ["M9", 76.252, 230.4],
+  ["M9", 76.252, 269.6],
+  ["M9", 76.252, 273.959],
+  ["M9", 76.252, 273.959],
+  ["M9", 119.452, 19.6],
+  ["M9", 119.452, 25.0],
+  ["M9", 119.452, 30.4],
+  ["M9", 130.252, 19.6],
+  ["M9", 130.252, 25.0],
+  ["M9", 130.252, 30.4],
+  ["M9", 119.452, 69.6],
+  ["M9", 119.452, 75.0],
+  ["M9", 119.452, 80.4],
+  ["M9", 130.252, 69.6],
+  ["M9", 130.252, 75.0],
+  ["M9", 130.252, 80.4],
+  ["M9", 119.452, 119.6],
+  ["M9", 119.452, 125.0],
+  ["M9", 119.452, 130.4],
+  ["M9", 130.252, 119.6],
+  ["M9", 130.252, 125.0],
+  ["M9", 130.252, 130.4],
+  ["M9", 119.452, 169.6],
+  ["M9", 119.452, 175.0],
+  ["M9", 119.452, 180.4],
+  ["M9", 130.252, 169.6],
+  ["M9", 130.252, 175.0],
+  ["M9", 130.252, 180.4],
+  ["M9", 119.452, 219.6],
+  ["M9", 119.452, 225.0],
+  ["M9", 119.452, 230.4],
+  ["M9", 130.252, 219.6],
+  ["M9", 130.252, 225.0],
+  ["M9", 130.252, 230.4],
+  ["M9", 119.452, 269.6],
+  ["M9", 119.452, 273.959],
+  ["M9", 119.452, 273.959],
+  ["M9", 130.252, 269.6],
+  ["M9", 130.252, 273.959],
+  ["M9", 130.252, 273.959],
+  ["M9", 173.452, 19.6],
+  ["M9", 173.452, 25.0],
+  ["M9", 173.452, 30.4],
+  ["M9", 173.452, 69.6],
+  ["M9", 173.452, 75.0],
+  ["M9", 173.452, 80.4],
+  ["M9", 173.452, 119.6],
+  ["M9", 173.452, 125.0],
+  ["M9", 173.452, 130.4],
+  ["M9", 173.452, 169.6],
+  ["M9", 173.452, 175.0],
+  ["M9", 173.452, 180.4],
+  ["M9", 173.452, 219.6],
+  ["M9", 173.452, 225.0],
+  ["M9", 173.452, 230.4],
+  ["M9", 173.452, 269.6],
+  ["M9", 173.452, 273.959],
+  ["M9", 173.452, 273.959],
+  ["M9", 216.652, 19.6],
+  ["M9", 216.652, 25.0],
+  ["M9", 216.652, 30.4],
+  ["M9", 227.452, 19.6],
+  ["M9", 227.452, 25.0],
+  ["M9", 227.452, 30.4],
+  ["M9", 216.652, 69.6],
+  ["M9", 216.652, 75.0],
+  ["M9", 216.652, 80.4],
+  ["M9", 227.452, 69.6],
+  ["M9", 227.452, 75.0],
+  ["M9", 227.452, 80.4],
+  ["M9", 216.652, 119.6],
+  ["M9", 216.652, 125.0],
+  ["M9", 216.652, 130.4],
+  ["M9", 227.452, 119.6],
+  ["M9", 227.452, 125.0],
+  ["M9", 227.452, 130.4],
+  ["M9", 216.652, 169.6],
+  ["M9", 216.652, 175.0],
+  ["M9", 216.652, 180.4],
+  ["M9", 227.452, 169.6],
+  ["M9", 227.452, 175.0],
+  ["M9", 227.452, 180.4],
+  ["M9", 216.652, 219.6],
+  ["M9", 216.652, 225.0],
+  ["M9", 216.652, 230.4],
+  ["M9", 227.452, 219.6],
+  ["M9", 227.452, 225.0],
+  ["M9", 227.452, 230.4],
+  ["M9", 216.652, 269.6],
+  ["M9", 216.652, 273.959],
+  ["M9", 216.652, 273.959],
+  ["M9", 227.452, 269.6],
+  ["M9", 227.452, 273.959],
+  ["M9", 227.452, 273.959],
+  ["M9", 270.652, 19.6],
+  ["M9", 270.652, 25.0],
+  ["M9", 270.652, 30.4],
+  ["M9", 281.452, 19.6],
+  ["M9", 281.452, 25.0],
+  ["M9", 281.452, 30.4],
+  ["M9", 270.652, 69.6],
+  ["M9", 270.652, 75.0],
+  ["M9", 270.652, 80.4],
+  ["M9", 281.452, 69.6],
+  ["M9", 281.452, 75.0],
+  ["M9", 281.452, 80.4],
+  ["M9", 270.652, 119.6],
+  ["M9", 270.652, 125.0],
+  ["M9", 270.652, 130.4],
+  ["M9", 281.452, 119.6],
+  ["M9", 281.452, 125.0],
+  ["M9", 281.452, 130.4],
+  ["M9", 270.652, 169.6],
+  ["M9", 270.652, 175.0],
+  ["M9", 270.652, 180.4],
+  ["M9", 281.452, 169.6],
+  ["M9", 281.452, 175.0],
+  ["M9", 281.452, 180.4],
+  ["M9", 270.652, 219.6],
+  ["M9", 270.652, 225.0],
+  ["M9", 270.652, 230.4],
+  ["M9", 281.452, 219.6],
+  ["M9", 281.452, 225.0],
+  ["M9", 281.452, 230.4],
+  ["M9", 270.652, 269.6],
+  ["M9", 270.652, 273.959],
+  ["M9", 270.652, 273.959],
+  ["M9", 281.452, 269.6],
+  ["M9", 281.452, 273.959],
+  ["M9", 281.452, 273.959],
+  ["M9", 324.652, 19.6],
+  ["M9", 324.652, 25.0],
+  ["M9", 324.652, 30.4],
+  ["M9", 324.652, 69.6],
+  ["M9", 324.652, 75.0],
+  ["M9", 324.652, 80.4],
+  ["M9", 324.652, 119.6],
+  ["M9", 324.652, 125.0],
+  ["M9", 324.652, 130.4],
+  ["M9", 324.652, 169.6],
+  ["M9", 324.652, 175.0],
+  ["M9", 324.652, 180.4],
+  ["M9", 324.652, 219.6],
+  ["M9", 324.652, 225.0],
+  ["M9", 324.652, 230.4],
+  ["M9", 324.652, 269.6],
+  ["M9", 324.652, 273.959],
+  ["M9", 324.652, 273.959],
+  ["M9", 367.852, 19.6],
+  ["M9", 367.852, 25.0],
+  ["M9", 367.852, 30.4],
+  ["M9", 378.652, 19.6],
+  ["M9", 378.652, 25.0],
+  ["M9", 378.652, 30.4],
+  ["M9", 367.852, 69.6],
+  ["M9", 367.852, 75.0],
+  ["M9", 367.852, 80.4],
+  ["M9", 378.652, 69.6],
+  ["M9", 378.652, 75.0],
+  ["M9", 378.652, 80.4],
+  ["M9", 367.852, 119.6],
+  ["M9", 367.852, 125.0],
+  ["M9", 367.852, 130.4],
+  ["M9", 378.652, 119.6],
+  ["M9", 378.652, 125.0],
+  ["M9", 378.652, 130.4],
+  ["M9", 367.852, 169.6],
+  ["M9", 367.852, 175.0],
+  ["M9", 367.852, 180.4],
+  ["M9", 378.652, 169.6],
+  ["M9", 378.652, 175.0],
+  ["M9", 378.652, 180.4],
+  ["M9", 367.852, 219.6],
+  ["M9", 367.852, 225.0],
+  ["M9", 367.852, 230.4],
+  ["M9", 378.652, 219.6],
+  ["M9", 378.652, 225.0],
+  ["M9", 378.652, 230.4],
+  ["M9", 367.852, 269.6],
+  ["M9", 367.852, 273.959],
+  ["M9", 367.852, 273.959],
+  ["M9", 378.652, 269.6],
+  ["M9", 378.652, 273.959],
+  ["M9", 378.652, 273.959],
+  ["M9", 421.852, 19.6],
+  ["M9", 421.852, 25.0],
+  ["M9", 421.852, 30.4],
+  ["M9", 432.652, 19.6],
+  ["M9", 432.652, 25.0],
+  ["M9", 432.652, 30.4],
+  ["M9", 421.852, 69.6],
+  ["M9", 421.852, 75.0],
+  ["M9", 421.852, 80.4],
+  ["M9", 432.652, 69.6],
+  ["M9", 432.652, 75.0],
+  ["M9", 432.652, 80.4],
+  ["M9", 421.852, 119.6],
+  ["M9", 421.852, 125.0],
+  ["M9", 421.852, 130.4],
+  ["M9", 432.652, 119.6],
+  ["M9", 432.652, 125.0],
+  ["M9", 432.652, 130.4],
+  ["M9", 421.852, 169.6],
+  ["M9", 421.852, 175.0],
+  ["M9", 421.852, 180.4],
+  ["M9", 432.652, 169.6],
+  ["M9", 432.652, 175.0],
+  ["M9", 432.652, 180.4],
+  ["M9", 421.852, 219.6],
+  ["M9", 421.852, 225.0],
+  ["M9", 421.852, 230.4],
+  ["M9", 432.652, 219.6],
+  ["M9", 432.652, 225.0],
+  ["M9", 432.652, 230.4],
+  ["M9", 421.852, 269.6],
+  ["M9", 421.852, 273.959],
+  ["M9", 421.852, 273.959],
+  ["M9", 432.652, 269.6],
+  ["M9", 432.652, 273.959],
+  ["M9", 432.652, 273.959],
+]
+sources.VSS = [
+  ["M9", 49.252, 44.6],
+  ["M9", 49.252, 50.0],
+  ["M9", 49.252, 55.4],
+  ["M9", 49.252, 94.6],
+  ["M9", 49.252, 100.0],
+  ["M9", 49.252, 105.4],
+  ["M9", 49.252, 144.6],
+  ["M9", 49.252, 150.0],
+  ["M9", 49.252, 155.4],
+  ["M9", 49.252, 194.6],
+  ["M9", 49.252, 200.0],
+  ["M9", 49.252, 205.4],
+  ["M9", 49.252, 244.6],
+  ["M9", 49.252, 250.0],
+  ["M9", 49.252, 255.4],
+  ["M9", 92.452, 44.6],
+  ["M9", 92.452, 50.0],
+  ["M9", 92.452, 55.4],
+  ["M9", 103.252, 44.6],
+  ["M9", 103.252, 50.0],
+  ["M9", 103.252, 55.4],
+  ["M9", 92.452, 94.6],
+  ["M9", 92.452, 100.0],
+  ["M9", 92.452, 105.4],
+  ["M9", 103.252, 94.6],
+  ["M9", 103.252, 100.0],
+  ["M9", 103.252, 105.4],
+  ["M9", 92.452, 144.6],
+  ["M9", 92.452, 150.0],
+  ["M9", 92.452, 155.4],
+  ["M9", 103.252, 144.6],
+  ["M9", 103.252, 150.0],
+  ["M9", 103.252, 155.4],
+  ["M9", 92.452, 194.6],
+  ["M9", 92.452, 200.0],
+  ["M9", 92.452, 205.4],
+  ["M9", 103.252, 194.6],
+  ["M9", 103.252, 200.0],
+  ["M9", 103.252, 205.4],
+  ["M9", 92.452, 244.6],
+  ["M9", 92.452, 250.0],
+  ["M9", 92.452, 255.4],
+  ["M9", 103.252, 244.6],
+  ["M9", 103.252, 250.0],
+  ["M9", 103.252, 255.4],
+  ["M9", 146.452, 44.6],
+  ["M9", 146.452, 50.0],
+  ["M9", 146.452, 55.4],
+  ["M9", 157.252, 44.6],
+  ["M9", 157.252, 50.0],
+  ["M9", 157.252, 55.4],
+  ["M9", 146.452, 94.6],
+  ["M9", 146.452, 100.0],
+  ["M9", 146.452, 105.4],
+  ["M9", 157.252, 94.6],
+  ["M9", 157.252, 100.0],
+  ["M9", 157.252, 105.4],
+  ["M9", 146.452, 144.6],
+  ["M9", 146.452, 150.0],
+  ["M9", 146.452, 155.4],
+  ["M9", 157.252, 144.6],
+  ["M9", 157.252, 150.0],
+  ["M9", 157.252, 155.4],
+  ["M9", 146.452, 194.6],
+  ["M9", 146.452, 200.0],
+  ["M9", 146.452, 205.4],
+  ["M9", 157.252, 194.6],
+  ["M9", 157.252, 200.0],
+  ["M9", 157.252, 205.4],
+  ["M9", 146.452, 244.6],
+  ["M9", 146.452, 250.0],
+  ["M9", 146.452, 255.4],
+  ["M9", 157.252, 244.6],
+  ["M9", 157.252, 250.0],
+  ["M9", 157.252, 255.4],
+  ["M9", 200.452, 44.6],
+  ["M9", 200.452, 50.0],
+  ["M9", 200.452, 55.4],
+  ["M9", 200.452, 94.6],
+  ["M9", 200.452, 100.0],
+  ["M9", 200.452, 105.4],
+  ["M9", 200.452, 144.6],
+  ["M9", 200.452, 150.0],
+  ["M9", 200.452, 155.4],
+  ["M9", 200.452, 194.6],
+  ["M9", 200.452, 200.0],
+  ["M9", 200.452, 205.4],
+  ["M9", 200.452, 244.6],
+  ["M9", 200.452, 250.0],
+  ["M9", 200.452, 255.4],
+  ["M9", 243.652, 44.6],
+  ["M9", 243.652, 50.0],
+  ["M9", 243.652, 55.4],
+  ["M9", 254.452, 44.6],
+  ["M9", 254.452, 50.0],
+  ["M9", 254.452, 55.4],
+  ["M9", 243.652, 94.6],
+  ["M9", 243.652, 100.0],
+  ["M9", 243.652, 105.4],
+  ["M9", 254.452, 94.6],
+  ["M9", 254.452, 100.0],
+  ["M9", 254.452, 105.4],
+  ["M9", 243.652, 144.6],
+  ["M9", 243.652, 150.0],
+  ["M9", 243.652, 155.4],
+  ["M9", 254.452, 144.6],
+  ["M9", 254.452, 150.0],
+  ["M9", 254.452, 155.4],
+  ["M9", 243.652, 194.6],
+  ["M9", 243.652, 200.0],
+  ["M9", 243.652, 205.4],
+  ["M9", 254.452, 194.6],
+  ["M9", 254.452, 200.0],
+  ["M9", 254.452, 205.4],
+  ["M9", 243.652, 244.6],
+  ["M9", 243.652, 250.0],
+  ["M9", 243.652, 255.4],
+  ["M9", 254.452, 244.6],
+  ["M9", 254.452, 250.0],
+  ["M9", 254.452, 255.4],
+  ["M9", 297.652, 44.6],
+  ["M9", 297.652, 50.0],
+  ["M9", 297.652, 55.4],
+  ["M9", 308.452, 44.6],
+  ["M9", 308.452, 50.0],
+  ["M9", 308.452, 55.4],
+  ["M9", 297.652, 94.6],
+  ["M9", 297.652, 100.0],
+  ["M9", 297.652, 105.4],
+  ["M9", 308.452, 94.6],
+  ["M9", 308.452, 100.0],
+  ["M9", 308.452, 105.4],
+  ["M9", 297.652, 144.6],
+  ["M9", 297.652, 150.0],
+  ["M9", 297.652, 155.4],
+  ["M9", 308.452, 144.6],
+  ["M9", 308.452, 150.0],
+  ["M9", 308.452, 155.4],
+  ["M9", 297.652, 194.6],
+  ["M9", 297.652, 200.0],
+  ["M9", 297.652, 205.4],
+  ["M9", 308.452, 194.6],
+  ["M9", 308.452, 200.0],
+  ["M9", 308.452, 205.4],
+  ["M9", 297.652, 244.6],
+  ["M9", 297.652, 250.0],
+  ["M9", 297.652, 255.4],
+  ["M9", 308.452, 244.6],
+  ["M9", 308.452, 250.0],
+  ["M9", 308.452, 255.4],
+  ["M9", 351.652, 44.6],
+  ["M9", 351.652, 50.0],
+  ["M9", 351.652, 55.4],
+  ["M9", 351.652, 94.6],
+  ["M9", 351.652, 100.0],
+  ["M9", 351.652, 105.4],
+  ["M9", 351.652, 144.6],
+  ["M9", 351.652, 150.0],
+  ["M9", 351.652, 155.4],
+  ["M9", 351.652, 194.6],
+  ["M9", 351.652, 200.0],
+  ["M9", 351.652, 205.4],
+  ["M9", 351.652, 244.6],
+  ["M9", 351.652, 250.0],
+  ["M9", 351.652, 255.4],
+  ["M9", 394.852, 44.6],
+  ["M9", 394.852, 50.0],
+  ["M9", 394.852, 55.4],
+  ["M9", 405.652, 44.6],
+  ["M9", 405.652, 50.0],
+  ["M9", 405.652, 55.4],
+  ["M9", 394.852, 94.6],
+  ["M9", 394.852, 100.0],
+  ["M9", 394.852, 105.4],
+  ["M9", 405.652, 94.6],
+  ["M9", 405.652, 100.0],
+  ["M9", 405.652, 105.4],
+  ["M9", 394.852, 144.6],
+  ["M9", 394.852, 150.0],
+  ["M9", 394.852, 155.4],
+  ["M9", 405.652, 144.6],
+  ["M9", 405.652, 150.0],
+  ["M9", 405.652, 155.4],
+  ["M9", 394.852, 194.6],
+  ["M9", 394.852, 200.0],
+  ["M9", 394.852, 205.4],
+  ["M9", 405.652, 194.6],
+  ["M9", 405.652, 200.0],
+  ["M9", 405.652, 205.4],
+  ["M9", 394.852, 244.6],
+  ["M9", 394.852, 250.0],
+  ["M9", 394.852, 255.4],
+  ["M9", 405.652, 244.6],
+  ["M9", 405.652, 250.0],
+  ["M9", 405.652, 255.4],
+]
+# power sources: end
