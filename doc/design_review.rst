@@ -66,7 +66,7 @@ Murphi models, and the flow checks are scripts in ``flow/checks``.
      - A macro clock pin (25 fF) added to a balanced leaf that drives 20 flops moves that leaf 34 ps later at the slow corner, more than the setup uncertainty.
      - medium
      - A leaf buffer for each macro, balanced with the lane flops in the same tree.
-     - ``check_macro_skew`` on the final layout (``make signoff``), against the plan's target of 25 ps ahead of the registers' mean within 8 ps (section Clock tree). Open: in the first full pass four macros were 30.4 to 59.0 ps late, because each macro buffer drove up to 82 um of wire to its pin. Each buffer now sits at its macro's clock pin; the closure pass's final figure decides the item.
+     - ``check_macro_skew`` on the final layout (``make signoff``), against the plan's target of 25 ps ahead of the registers' mean within 8 ps (section Clock tree). Open: in the first full pass every macro missed the target (7 to 55 ps late), because each macro buffer drove up to 82 um of wire to its pin. Each buffer now sits at its macro's clock pin, and at the closure pass's tree 8 of 17 macros are within the target while bank 3's are up to 90 ps late; the closure pass's final figure decides the item.
    * - R11
      - The midpoint of the south edge is where banks 1 and 2 abut, so a ``clk`` pin there would cross 84 um of macro.
      - low
