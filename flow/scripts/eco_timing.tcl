@@ -214,6 +214,18 @@ if { [file exists $reroute] } {
   puts "eco_timing: wires taken off $destroyed more nets"
 }
 
+# The last attempt routes every net again from the guides that global routing left
+if { $::env(ECO_ROUTE_ALL) == 1 } {
+  set destroyed 0
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "eco_timing: wires taken off all $destroyed routed nets"
+}
+
 set start [clock seconds]
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1

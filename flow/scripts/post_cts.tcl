@@ -321,13 +321,23 @@ dict for {name entry} $macro_buffers {
   $input connect $net
   $buffer swapMaster $master
 }
+source [file join $script_dir macro_clock_feed.tcl]
 detailed_placement
 estimate_parasitics -placement
 dict for {name entry} $macro_buffers {
   set buffer [lindex $entry 0]
   set offset [expr { [pin_arrival $name/clk] - [dict get $targets $name] + $::macro_clock_offset }]
-  puts [format "post_cts: %s on %s by %s, %+.1f ps from its registers' mean (target %+.1f)" $name \
-    [[[$buffer findITerm A] getNet] getName] [[$buffer getMaster] getName] $offset $::macro_clock_offset]
+  set tap [[$buffer findITerm A] getNet]
+  set via {}
+  foreach iterm [$tap getITerms] {
+    if { [$iterm isOutputSignal] && [string match macro_clock_feed_* [[$iterm getInst] getName]] } {
+      set feed [$iterm getInst]
+      set tap [[$feed findITerm A] getNet]
+      set via " through [$feed getName] ([[$feed getMaster] getName])"
+    }
+  }
+  puts [format "post_cts: %s on %s%s by %s, %+.1f ps from its registers' mean (target %+.1f)" $name \
+    [$tap getName] $via [[$buffer getMaster] getName] $offset $::macro_clock_offset]
 }
 
 # Reorder the scan chains by clock leaf, in a scope of its own so that its variables leave

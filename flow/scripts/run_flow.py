@@ -53,7 +53,7 @@ SUPPORT_FILES = {
     "floorplan": ["scripts/netlist_query.py"],
     "eco": ["scripts/eco_timing.tcl"],
     "gplace": ["scripts/spare_cells.tcl", "scripts/scan_enable_tree.tcl"],
-    "cts": ["scripts/scan_reorder.tcl", "checks/check_macro_skew.py"],
+    "cts": ["scripts/scan_reorder.tcl", "scripts/macro_clock_feed.tcl", "checks/check_macro_skew.py"],
 }
 
 
@@ -112,15 +112,16 @@ def stage_key(previous, stage, names, settings):
     return hasher.hexdigest()
 
 
-def eco_session(overrides, settings, step, attempt=None):
+def eco_session(overrides, settings, step, attempt=None, route_all=False):
     stem = f"5_4_eco_{step}" + (f"_{attempt}" if attempt else "")
     command = make_command(overrides, settings["FLOW_DONT_USE_CELLS"])
     command += ["run", f"RUN_SCRIPT={os.path.join(FLOW_DIR, 'scripts', 'eco_timing.tcl')}",
-                f"RUN_LOG_NAME_STEM={stem}", f"ECO_STEP={step}"]
+                f"RUN_LOG_NAME_STEM={stem}", f"ECO_STEP={step}", f"ECO_ROUTE_ALL={int(route_all)}"]
     if step == "route" and settings["ECO_ROUTE_LOCK"]:
         command = ["flock", settings["ECO_ROUTE_LOCK"]] + command
-    print(f"run_flow: eco {step}" + (f", attempt {attempt}" if attempt else ""), flush=True)
-    environment = dict(os.environ, ECO_STEP=step)
+    print(f"run_flow: eco {step}" + (f", attempt {attempt}" if attempt else "")
+          + (", every net from its guides" if route_all else ""), flush=True)
+    environment = dict(os.environ, ECO_STEP=step, ECO_ROUTE_ALL=str(int(route_all)))
     succeeded = subprocess.run(command, env=environment).returncode == 0
     return succeeded, os.path.join(settings["LOG_DIR"], f"{stem}.log")
 
@@ -135,7 +136,8 @@ def broken_routes(log):
 
 
 # Repair on the routed design, then route the changed nets. A detailed routing that stops on a
-# pin without access or a broken net is run again with those nets' wires taken off too.
+# pin without access or a broken net is run again with those nets' wires taken off too. The last
+# attempt takes every net's wires off and routes the whole design again from its guides.
 def run_eco(overrides, settings):
     reroute = os.path.join(settings["RESULTS_DIR"], "5_4_eco_reroute.txt")
     if os.path.exists(reroute):
@@ -145,15 +147,21 @@ def run_eco(overrides, settings):
             return False
     attempts = int(settings["ECO_ROUTE_ATTEMPTS"])
     tried = set()
-    for attempt in range(1, attempts + 1):
-        succeeded, log = eco_session(overrides, settings, "route", attempt)
+    attempt = 0
+    while attempt < attempts:
+        attempt += 1
+        route_all = attempts > 1 and attempt == attempts
+        succeeded, log = eco_session(overrides, settings, "route", attempt, route_all)
         if succeeded:
             return True
+        if route_all:
+            return False
         names = [name for name in (broken_routes(log) if os.path.exists(log) else []) if name not in tried]
         print(f"run_flow: eco routing attempt {attempt} failed, {len(names)} new nets or pins to reroute",
               flush=True)
         if not names:
-            return False
+            attempt = attempts - 1
+            continue
         tried.update(names)
         with open(reroute, "a") as file:
             file.write("".join(f"{name}\n" for name in names))
