@@ -18,11 +18,12 @@ REVB_SYNTH := $(abspath $(REVB_DIR))/synth
 REVB_NETLIST := $(REVB_SYNTH)/results/asap7/$(DESIGN)/base/1_2_yosys.v
 REVB_CONFIG ?= signoff/$(DESIGN)_revb.toml
 REVB_REROUTE := $(REVB_RESULTS)/6_0_revb_reroute.txt
+REVB_ROUTE_ALL ?= 0
 
 # Detailed routing takes a shared lock, since only one may run on this machine at a time,
 # and every openroad session waits for 12 GB of free memory once it holds the lock
 REVB_ROUTE_LOCK ?= build/route.lock
-REVB_THREADS ?= 4
+REVB_THREADS ?= 8
 REVB_FREE_GB ?= 12
 WAIT_FOR_MEMORY = until [ $$(free -g | awk '/^Mem:/ { print $$7 }') -ge $(REVB_FREE_GB) ]; do \
   echo "revb: waiting for $(REVB_FREE_GB) GB of free memory"; sleep 60; done
@@ -75,14 +76,16 @@ $(REVB_NETLIST): $(REVB_DIR)/rtl/patched
 
 # Spare-cell ECO on revision A's final database, written as the fill stage of the revb variant.
 # The final report and the GDS then come from the flow's own steps. A detailed routing that stops
-# on pins without access is run again with their nets' wires taken off too.
+# on pins without access is run again with their nets' wires taken off too, and the third attempt
+# takes every net's wires off and routes the whole layout again from its guides.
 $(REVB_RESULTS)/6_1_fill.odb: $(REVB_BASE)/6_final.odb $(REVB_BASE)/6_final.sdc flow/scripts/revb_eco.tcl
 	mkdir -p $(REVB_RESULTS) $(REVB_LOGS)
 	cp $(REVB_BASE)/6_final.sdc $(REVB_RESULTS)/6_1_fill.sdc
 	cp $(REVB_BASE)/6_final.sdc $(REVB_RESULTS)/6_final.sdc
 	if [ $(REVB_BASE)/6_final.odb -nt $(REVB_REROUTE) ]; then rm -f $(REVB_REROUTE); fi
 	for attempt in 1 2 3; do \
-	  flock $(REVB_ROUTE_LOCK) $(MAKE) --no-print-directory -f flow/revb.mk revb-eco-session REVB_ATTEMPT=$$attempt; \
+	  flock $(REVB_ROUTE_LOCK) $(MAKE) --no-print-directory -f flow/revb.mk revb-eco-session \
+	    REVB_ATTEMPT=$$attempt REVB_ROUTE_ALL=$$([ $$attempt = 3 ] && echo 1 || echo 0); \
 	  log=$(REVB_LOGS)/6_0_revb_eco_$$attempt.log; \
 	  if grep -q "^revb_eco: done" $$log; then exit 0; fi; \
 	  grep -o "Pin [^ ]* does not have access point" $$log | cut -d" " -f2 >> $(REVB_REROUTE); \
@@ -93,7 +96,7 @@ $(REVB_RESULTS)/6_1_fill.odb: $(REVB_BASE)/6_final.odb $(REVB_BASE)/6_final.sdc 
 # One ECO session, run under the routing lock
 revb-eco-session:
 	$(WAIT_FOR_MEMORY)
-	REVB_START=$(abspath $(REVB_BASE))/6_final.odb $(REVB_ORFS) run \
+	REVB_START=$(abspath $(REVB_BASE))/6_final.odb REVB_ROUTE_ALL=$(REVB_ROUTE_ALL) $(REVB_ORFS) run \
 	  RUN_SCRIPT=$(abspath flow/scripts/revb_eco.tcl) RUN_LOG_NAME_STEM=6_0_revb_eco_$(REVB_ATTEMPT)
 
 $(REVB_RESULTS)/6_final.gds: $(REVB_RESULTS)/6_1_fill.odb

@@ -227,6 +227,18 @@ if { [file exists $reroute] } {
 }
 global_route -end_incremental
 
+# The last attempt routes every net again from the guides
+if { [info exists ::env(REVB_ROUTE_ALL)] && $::env(REVB_ROUTE_ALL) == 1 } {
+  set destroyed 0
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "revb_eco: wires taken off all $destroyed routed nets"
+}
+
 set arguments {}
 append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
