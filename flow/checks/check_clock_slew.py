@@ -168,14 +168,15 @@ def main():
     if arguments.corner:
         measure(arguments)
 
-    # Skip the timing sessions when the constraints never call set_max_transition
+    # Constraints that never call set_max_transition give this check nothing to hold the tree to,
+    # which is a failure rather than a pass
     print(f"{NAME}: {arguments.odb}, constraints {arguments.sdc}", flush=True)
     text = open(arguments.sdc).read()
     if not re.search(r"^[^#\n]*\bset_max_transition\b", text, re.M):
-        print(f"info  {os.path.basename(arguments.sdc)} sets no set_max_transition, so no clock-path slew"
-              " limit applies")
-        print(f"{NAME}: PASS (no clock-path limit)")
-        sys.exit(0)
+        print(f"FAIL  {os.path.basename(arguments.sdc)} sets no set_max_transition, so no clock-path slew"
+              " limit can be checked")
+        print(f"{NAME}: FAIL (no clock-path limit)")
+        sys.exit(1)
     passed = ["--sdc", arguments.sdc]
     if arguments.spef:
         passed += ["--spef", arguments.spef]

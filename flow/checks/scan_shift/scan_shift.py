@@ -275,12 +275,14 @@ def write_simulation_netlist(netlist, build, instances, ports):
     with open(wrappers, "w") as file:
         file.write("`timescale 1ps/1ps\n\n")
         for model in flops:
-            inputs = [port for port in ports[model] if port != "QN"]
-            file.write(f"module {model}_delayed (QN, {', '.join(inputs)});\n")
-            file.write(f"  output QN;\n  input {', '.join(inputs)};\n  wire QN_undelayed;\n")
-            connections = ", ".join([".QN(QN_undelayed)"] + [f".{port}({port})" for port in inputs])
+            # Scan flops and most plain flops have QN; the falling-edge DFFLQ has Q
+            output = "QN" if "QN" in ports[model] else "Q"
+            inputs = [port for port in ports[model] if port != output]
+            file.write(f"module {model}_delayed ({output}, {', '.join(inputs)});\n")
+            file.write(f"  output {output};\n  input {', '.join(inputs)};\n  wire {output}_undelayed;\n")
+            connections = ", ".join([f".{output}({output}_undelayed)"] + [f".{port}({port})" for port in inputs])
             file.write(f"  {model} flop ({connections});\n")
-            file.write("  assign #1 QN = QN_undelayed;\nendmodule\n\n")
+            file.write(f"  assign #1 {output} = {output}_undelayed;\nendmodule\n\n")
 
     def rename(match):
         cell = match.group(1)
