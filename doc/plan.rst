@@ -704,12 +704,33 @@ register tree within 60 um of the buffer and eight buffer sizes. It keeps the
 tap and size whose arrival, estimated from placement, is nearest the target.
 ``check_macro_skew`` holds every macro to the target at both corners, and
 ``flow/checks/check_macro_skew.py`` holds both figures for the script and the
-check. On the closure pass's tree no tap within 60 um gave bank 3's macros an
-early enough arrival, and they stayed up to 90 ps late. A reach of 150 um made
-it worse (up to 143 ps late), because the long input wire of a far tap is not
-in the estimate that ranks the taps. The offset also shrinks from the slow to
-the fast corner, because a macro's short buffer path scales less than the
-flops' deeper tree, and the search aims at the slow corner only.
+check.
+
+The macros along the core's top edge sit where every ungated tree net within
+60 um arrives late. On the closure pass's tree nine of them stayed 45 to 115 ps
+from the target even with the fastest buffer, and a reach of 150 um made it
+worse (up to 143 ps late), because the long input wire of a far tap is not in
+the estimate that ranks the taps. Such a macro's buffer now gets a feed
+(``flow/scripts/macro_clock_feed.tcl``): a second buffer on an earlier net
+within 150 um, which drives the long wire to the macro's buffer. Each round
+taps the net whose arrival, plus the delay through the feed last measured,
+comes nearest the target, and then measures that delay again, since it grows
+with the feed's wire; twelve rounds and both buffers' sizes are tried, and a
+feed is kept only where it beats the best direct tap. Replayed on the closure
+pass's tree, 13 of the 16 bank macros came within the tolerance or within
+2 ps of it, against 8 of 17 before. In the second closure pass's tree step
+seven buffers took a feed, and 15 of the 17 macros were within the tolerance on
+the placement estimate; bank 2's macro 2 (-7.2 ps, on a net that feeds of
+other macros then loaded) and the vector buffer's macro (-16.3 ps) were not
+(run record Second closure pass). On that pass's routed and extracted final
+database the picture changed: 10 of the 17 macros missed at SS, all early
+(-34.3 to -55.8 ps), and 7 at FF (-7.5 to -48.6 ps), because the feeds' and
+buffers' long wires are faster routed than the placement estimate that ranked
+the taps. The offset also shrinks from the slow to the fast corner, because a
+macro's short buffer path scales less than the flops' deeper tree, and the
+search aims at the slow corner only. The target therefore still fails
+``check_macro_skew``; aiming at both corners, and retuning the buffers on
+extracted parasitics after routing, are the next steps.
 
 Scan
 ----

@@ -134,16 +134,29 @@ columns are empty for the placement runs.
      -
      - 81,221
      - 11,127
+   * - closure_pass2
+     - d4b50bf
+     - 2
+     - GDS, whole sign-off run (flow bca6525)
+     - +4.0
+     - 0
+     - +3.1
+     - 0
+     - 0 beyond stock
+     - 80,992
+     - 11,122
 
 The records of the runs that decided something are in this folder:
 `first_placement.rst` (lane count and the paths that the RTL then
 re-pipelined), `placement_diverged.rst`, `repipelined_placement.rst` and
 `first_full_pass.rst` (clock tree, routing and the first whole sign-off run),
-`power_grid_rebuild.rst`, `eco_stage_trial.rst`, `revb_trial.rst` and
-`closure_pass.rst`. ``closure_placement.png`` is the flow's placement picture
-of the closure pass.
+`power_grid_rebuild.rst`, `eco_stage_trial.rst`, `revb_trial.rst`,
+`closure_pass.rst` and `closure_pass2.rst` (the second closure pass through
+GDS and its whole sign-off run). ``closure_placement.png`` is the flow's
+placement picture of the closure pass.
 ``placement.png`` is the flow's placement picture of the re-pipelined run
-(``flow/scripts/save_images.tcl``). ``layout.png``, ``congestion.png`` and
-``ir_drop.png`` are the flow's final-report pictures of the first full pass,
+(``flow/scripts/save_images.tcl``). ``layout.png`` and ``closure2_clocks.png`` are the flow's final-report
+pictures (all layers, clock nets) of the second closure pass, and
+``congestion.png`` and ``ir_drop.png`` those of the first full pass, each
 scaled to 800 pixels wide. ``signoff.csv`` is written by ``signoff run
 --record``.

@@ -154,3 +154,8 @@ tapped from the nearest net of the ungated tree. On the same copy that gave 115
 buffers, every spare within 27 um of its buffer (median 11.7 um) and every tap
 within 74.8 um, and the buffers legalized. This pass's routing still carries
 the long hookups, so its clock-tree slew decides whether it passes.
+
+The detailed routing started on this pass's global-route database ended with
+the working session in its second iteration and left no database. The second
+closure pass (run record Second closure pass) rebuilt the block from this
+pass's placement through GDS instead.
