@@ -7,19 +7,19 @@
 # a feed buffer at the earlier net, which drives the long wire to the macro's buffer. The feed is
 # kept only where it brings the macro nearer its target than the best direct tap.
 #
-# Uses from post_cts.tcl: macro_buffers, results, targets, tree_nets, block, and the procedures
-# pin_arrival, nearest_pin and distance_to_net.
+# Uses from post_cts.tcl: macro_buffers, results, targets (slow corner), corner_targets, tree_nets,
+# block, and the procedures pin_arrival, macro_error, nearest_pin and distance_to_net.
 
 set feed_reach 150.0
 set feed_sizes {BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f BUFx24}
 
 # Measure each fed macro's arrival, and keep its best feed setting so far
-proc measure_feeds { feeds targets feed_results } {
+proc measure_feeds { feeds corner_targets feed_results } {
   estimate_parasitics -placement
   dict for {name feed} $feeds {
     lassign $feed repeater buffer
     set arrival [pin_arrival $name/clk]
-    set error [expr { abs($arrival - [dict get $targets $name]) }]
+    set error [macro_error $name $corner_targets]
     if { ![dict exists $feed_results $name] || $error < [lindex [dict get $feed_results $name] 0] } {
       dict set feed_results $name [list $error [[$repeater findITerm A] getNet] \
         [$repeater getLocation] [$repeater getMaster] [$buffer getMaster] $arrival]
@@ -108,7 +108,7 @@ for {set round 0} {$round < 12} {incr round} {
       dict set tapped $name $tap_arrival
     }
   }
-  set feed_results [measure_feeds $feeds $targets $feed_results]
+  set feed_results [measure_feeds $feeds $corner_targets $feed_results]
   dict for {name tap_arrival} $tapped {
     dict set feed_through $name [expr { [pin_arrival $name/clk] - $tap_arrival }]
   }
@@ -127,7 +127,7 @@ foreach stage {0 1} {
     dict for {name feed} $feeds {
       [lindex $feed $stage] swapMaster $size_master
     }
-    set feed_results [measure_feeds $feeds $targets $feed_results]
+    set feed_results [measure_feeds $feeds $corner_targets $feed_results]
   }
   dict for {name feed} $feeds {
     [lindex $feed $stage] swapMaster [lindex [dict get $feed_results $name] [expr { 3 + $stage }]]

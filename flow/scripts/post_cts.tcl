@@ -35,8 +35,28 @@ proc pin_arrival { name } {
   return [get_property [get_pins $name] arrival_max_rise]
 }
 
-# Mean arrival at the clock pins of the registers that feed an SRAM or take its outputs
-proc macro_register_mean { macro_name } {
+# Late arrival of a pin's rising clock at each corner, in ps, from the paths at the pin, whose
+# tags name the scene, the clock and the clock's edge. Empty where no rising clock edge arrives.
+proc corner_arrivals { pin } {
+  get_property $pin arrival_max_rise
+  set found {}
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while { [$paths has_next] } {
+    set path [$paths next]
+    if { ![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> corner clock] } {
+      continue
+    }
+    set time [sta::time_sta_ui [expr { [$path arrival] - [[sta::find_clock $clock] time rise] }]]
+    if { ![dict exists $found $corner] || $time > [dict get $found $corner] } {
+      dict set found $corner $time
+    }
+  }
+  $paths finish
+  return $found
+}
+
+# Registers that feed an SRAM or take its outputs
+proc macro_registers { macro_name } {
   set data {}
   foreach pin [get_pins -of_objects [get_cells $macro_name] -filter "direction == input"] {
     if { ![get_property $pin is_clock] } {
@@ -44,22 +64,60 @@ proc macro_register_mean { macro_name } {
     }
   }
   set outputs [get_pins -of_objects [get_cells $macro_name] -filter "direction == output"]
-  set sum 0.0
-  set count 0
+  set pins {}
   foreach cell [concat [get_fanin -to $data -startpoints_only -only_cells] \
                   [get_fanout -from $outputs -endpoints_only -only_cells]] {
     if { [get_property $cell is_memory] } {
       continue
     }
     foreach pin [get_pins -of_objects $cell -filter "is_register_clock == 1"] {
-      set sum [expr { $sum + [get_property $pin arrival_max_rise] }]
-      incr count
+      lappend pins $pin
     }
   }
-  if { $count == 0 } {
+  if { [llength $pins] == 0 } {
     utl::error FLW 953 "post_cts: no registers exchange data with $macro_name"
   }
-  return [expr { $sum / $count }]
+  return $pins
+}
+
+# Mean late arrival at those registers' clock pins
+proc macro_register_mean { macro_name } {
+  set sum 0.0
+  set pins [macro_registers $macro_name]
+  foreach pin $pins {
+    set sum [expr { $sum + [get_property $pin arrival_max_rise] }]
+  }
+  return [expr { $sum / [llength $pins] }]
+}
+
+# The target at each corner: the registers' mean there plus the offset
+proc macro_corner_targets { macro_name } {
+  set sums {}
+  set pins [macro_registers $macro_name]
+  set counts {}
+  foreach pin $pins {
+    dict for {corner arrival} [corner_arrivals $pin] {
+      if { ![dict exists $sums $corner] } {
+        dict set sums $corner 0.0
+      }
+      dict incr counts $corner
+      dict set sums $corner [expr { [dict get $sums $corner] + $arrival }]
+    }
+  }
+  return [dict map {corner sum} $sums { expr { $sum / [dict get $counts $corner] + $::macro_clock_offset } }]
+}
+
+# A macro's worst distance from its target over the corners
+proc macro_error { name corner_targets } {
+  set worst 0.0
+  set arrivals [corner_arrivals [get_pins $name/clk]]
+  if { [dict size $arrivals] != [dict size [dict get $corner_targets $name]] } {
+    utl::error FLW 956 "post_cts: no rising clock arrival at $name/clk at every corner ($arrivals)"
+  }
+  dict for {corner arrival} $arrivals {
+    set worst [expr { max($worst, abs($arrival - [dict get $corner_targets $name $corner])) }]
+  }
+  return $worst
 }
 
 # Read the SRAM clock offset and its tolerance from the skew check, which holds them for both
@@ -239,12 +297,12 @@ proc nearest_pin { net x y } {
 
 # Measure every macro against its target with the taps and buffer sizes in place, and keep each
 # macro's best setting so far
-proc measure_macros { macro_buffers targets results } {
+proc measure_macros { macro_buffers corner_targets results } {
   estimate_parasitics -placement
   dict for {name entry} $macro_buffers {
     set buffer [lindex $entry 0]
     set arrival [pin_arrival $name/clk]
-    set error [expr { abs($arrival - [dict get $targets $name]) }]
+    set error [macro_error $name $corner_targets]
     if { ![dict exists $results $name] || $error < [lindex [dict get $results $name] 0] } {
       dict set results $name [list $error [[$buffer findITerm A] getNet] [$buffer getMaster] $arrival]
     }
@@ -254,10 +312,12 @@ proc measure_macros { macro_buffers targets results } {
 
 # Time the first taps
 set targets {}
+set corner_targets {}
 dict for {name entry} $macro_buffers {
   dict set targets $name [expr { [macro_register_mean $name] + $::macro_clock_offset }]
+  dict set corner_targets $name [macro_corner_targets $name]
 }
-set results [measure_macros $macro_buffers $targets {}]
+set results [measure_macros $macro_buffers $corner_targets {}]
 
 # Rank other taps of the same tree near each buffer by the arrival that they would give, taking
 # the first tap's delay from its nearest pin to the macro pin as the guide. A tap adds only a
@@ -292,7 +352,7 @@ for {set round 0} {$round < 5} {incr round} {
       $input connect [lindex $candidate 1]
     }
   }
-  set results [measure_macros $macro_buffers $targets $results]
+  set results [measure_macros $macro_buffers $corner_targets $results]
 }
 
 # Return each buffer to its best tap, then trim the arrival with the buffer's size
@@ -309,7 +369,7 @@ foreach size {BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f BUFx24} {
   dict for {name entry} $macro_buffers {
     [lindex $entry 0] swapMaster $master
   }
-  set results [measure_macros $macro_buffers $targets $results]
+  set results [measure_macros $macro_buffers $corner_targets $results]
 }
 
 # Keep the best tap and size of each macro
@@ -326,7 +386,11 @@ detailed_placement
 estimate_parasitics -placement
 dict for {name entry} $macro_buffers {
   set buffer [lindex $entry 0]
-  set offset [expr { [pin_arrival $name/clk] - [dict get $targets $name] + $::macro_clock_offset }]
+  set offsets {}
+  dict for {corner arrival} [corner_arrivals [get_pins $name/clk]] {
+    lappend offsets [format "%s %+.1f" $corner \
+      [expr { $arrival - [dict get $corner_targets $name $corner] + $::macro_clock_offset }]]
+  }
   set tap [[$buffer findITerm A] getNet]
   set via {}
   foreach iterm [$tap getITerms] {
@@ -336,8 +400,8 @@ dict for {name entry} $macro_buffers {
       set via " through [$feed getName] ([[$feed getMaster] getName])"
     }
   }
-  puts [format "post_cts: %s on %s%s by %s, %+.1f ps from its registers' mean (target %+.1f)" $name \
-    [$tap getName] $via [[$buffer getMaster] getName] $offset $::macro_clock_offset]
+  puts [format "post_cts: %s on %s%s by %s, %s ps from its registers' mean (target %+.1f)" $name \
+    [$tap getName] $via [[$buffer getMaster] getName] [join $offsets ", "] $::macro_clock_offset]
 }
 
 # Reorder the scan chains by clock leaf, in a scope of its own so that its variables leave
