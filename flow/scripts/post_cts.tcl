@@ -460,6 +460,20 @@ dict for {root insts} $leaves {
 set port_margin 20.0
 set moved 0
 set visited {}
+
+# Keep every leaf within the largest load that the tree builder gave any leaf. Uncapped, the
+# second closure pass moved so many registers onto some leaves that one BUFx24 drove 47 sinks
+# up to 24.9 um away, and 72 clock pins missed the 60 ps clock slew limit at TT.
+proc leaf_sinks { leaf } {
+  return [expr { [llength [[[$leaf findITerm Y] getNet] getITerms]] - 1 }]
+}
+set leaf_limit 0
+dict for {root insts} $leaves {
+  foreach leaf $insts {
+    set leaf_limit [expr { max($leaf_limit, [leaf_sinks $leaf]) }]
+  }
+}
+puts "post_cts: port registers move only onto leaves with fewer than $leaf_limit sinks"
 foreach {group patterns} $port_groups {
   set inputs [get_ports -quiet $patterns -filter "direction == input"]
   set outputs [get_ports -quiet $patterns -filter "direction == output"]
@@ -499,6 +513,9 @@ foreach {group patterns} $port_groups {
         }
         lassign [$leaf getLocation] leaf_x leaf_y
         if { (abs($leaf_x - $cell_x) + abs($leaf_y - $cell_y)) / double($units) > 25.0 } {
+          continue
+        }
+        if { [leaf_sinks $leaf] >= $leaf_limit } {
           continue
         }
         set error [expr { abs([lindex [dict get $leaf_arrival [$leaf getName]] 1] - $mean) }]
