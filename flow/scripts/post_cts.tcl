@@ -161,7 +161,24 @@ set spare_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set group_reach [expr { 30 * $units }]
 set waiting $::spare_clock_pins
 set groups 0
+set feeds 0
 set farthest 0.0
+set spare_feed_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+
+# The pin of a net nearest a point
+proc nearest_tree_pin { net x y } {
+  set best {}
+  set nearest {}
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] cell_x cell_y
+    set distance [expr { abs($cell_x - $x) + abs($cell_y - $y) }]
+    if { $best == {} || $distance < $best } {
+      set best $distance
+      set nearest $iterm
+    }
+  }
+  return $nearest
+}
 while { [llength $waiting] > 0 } {
   lassign [lindex $waiting 0] seed net_name
   if { ![dict exists $tree_nets $net_name] } {
@@ -204,7 +221,24 @@ while { [llength $waiting] > 0 } {
   set buffer [odb::dbInst_create $block $spare_master "spare_clock_buffer_$groups"]
   set output [odb::dbNet_create $block "spare_clock_$groups"]
   $output setSigType CLOCK
-  [$buffer findITerm A] connect $tap
+  # A tap farther than the group's own reach gets a feed buffer at the tap, which drives the
+  # long wire: on the second closure pass, taps up to 77 um away left 7 of these buffers' inputs
+  # at up to 424.6 ps of slew
+  if { $best > 30.0 } {
+    set pin [nearest_tree_pin $tap $center_x $center_y]
+    set feed [odb::dbInst_create $block $spare_feed_master "spare_clock_feed_$feeds"]
+    set fed [odb::dbNet_create $block "spare_clock_fed_$feeds"]
+    $fed setSigType CLOCK
+    [$feed findITerm A] connect $tap
+    [$feed findITerm Y] connect $fed
+    lassign [[$pin getInst] getLocation] feed_x feed_y
+    $feed setLocation $feed_x $feed_y
+    $feed setPlacementStatus PLACED
+    [$buffer findITerm A] connect $fed
+    incr feeds
+  } else {
+    [$buffer findITerm A] connect $tap
+  }
   [$buffer findITerm Y] connect $output
   foreach inst $members {
     [$inst findITerm CLK] connect $output
@@ -214,7 +248,7 @@ while { [llength $waiting] > 0 } {
   incr groups
 }
 puts "post_cts: [llength $::spare_clock_pins] spare flops on $groups buffers of their own,\
-  farthest tap [format %.1f $farthest] um"
+  farthest tap [format %.1f $farthest] um, $feeds fed from a buffer at the tap"
 
 # Place each SRAM clock buffer against its macro's clock pin, half a micron outside the halo
 # (2 um from macro placement where the macro keeps none), and drive it first from the input
