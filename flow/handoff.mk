@@ -37,10 +37,10 @@ LAYOUT := $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_physica
 handoff: handoff-a handoff-b
 
 handoff-a:
-	$(MAKE) -f flow/handoff.mk handoff-check HANDOFF_VARIANT=base HANDOFF_RESULTS=$(HANDOFF_RESULTS_A)
+	$(MAKE) -f flow/handoff.mk handoff-check HANDOFF_VARIANT=base HANDOFF_RESULTS=$(abspath $(HANDOFF_RESULTS_A))
 
 handoff-b:
-	$(MAKE) -f flow/handoff.mk handoff-check HANDOFF_VARIANT=revb HANDOFF_RESULTS=$(HANDOFF_RESULTS_B)
+	$(MAKE) -f flow/handoff.mk handoff-check HANDOFF_VARIANT=revb HANDOFF_RESULTS=$(abspath $(HANDOFF_RESULTS_B))
 
 handoff-views: $(VIEWS)/$(DESIGN).gds $(LAYOUT) $(LIBERTY) $(SDCS)
 
