@@ -306,7 +306,9 @@ not time them as synchronous.
 
 The block's clock trees start at its pins. The insertion delay is the
 latency from the pin to the clock pins of registers, clock gates and macros,
-as the models give it (first pass, rising edge):
+as sign-off's timing gives it on the second closure pass (rising edge, the
+spare flops left out; they stand between 141 and 654 ps at the slow corner,
+because each group of them taps the tree wherever its buffer found a net):
 
 .. list-table::
    :header-rows: 1
@@ -315,21 +317,21 @@ as the models give it (first pass, rising edge):
      - Slow
      - Typical
      - Fast
-   * - ``core_clk``, earliest to latest sink
-     - 354.6 to 463.0 ps
-     - 279.9 to 374.7 ps
-     - 237.6 to 324.2 ps
+   * - ``core_clk``, earliest to latest register
+     - 355.3 to 475.3 ps
+     - 275.2 to 380.5 ps
+     - 229.6 to 326.2 ps
    * - ``core_clk``, mean at the registers
-     - 399.0 ps
+     - 399.3 ps
      - 313.8 ps
-     - 265.4 ps
-   * - ``apb_clk``, earliest to latest sink
-     - 61.0 to 66.6 ps
-     - 46.5 to 51.1 ps
-     - 38.4 to 42.2 ps
+     - 265.3 ps
+   * - ``apb_clk``, earliest to latest register
+     - 72.4 to 77.8 ps
+     - 54.7 to 57.1 ps
+     - 44.3 to 46.1 ps
    * - ``apb_clk``, mean at the registers
-     - 72.8 ps
-     - 55.2 ps
+     - 73.1 ps
+     - 55.3 ps
      - 45.0 ps
 
 The mean arrival includes the delay of the sign-off driver at the clock pin.
@@ -393,9 +395,9 @@ each VDD strap.
      - 431.852 to 433.452
      - 10.8
 
-On the first pass the block took 167.9 mW on the workload run at the typical
-corner, 136.7 mW of it in the SRAM macros (an estimate from their typical
-views), or about 240 mA at 0.7 V.
+On the second closure pass the block took 167.2 mW on the workload run at the
+typical corner (first pass 167.9 mW, 136.7 mW of it in the SRAM macros, an
+estimate from their typical views), or about 240 mA at 0.7 V.
 
 The specification limits the static drop to 3% per rail, divided between the
 block and your top, since the two drops add. The block's own share is:
@@ -406,20 +408,20 @@ block and your top, since the two drops add. The block's own share is:
    * - Rail
      - Drop inside the block
    * - VDD
-     - 7.4 mV (1.06%)
+     - 7.06 mV (1.01%)
    * - VSS
-     - 10.2 mV (1.46%)
+     - 10.6 mV (1.52%)
 
 These figures were read by sign-off's drop analysis at the typical corner on the
-first pass's placement with the present grid built in (run record Power grid
-rebuild), fed from micro-bumps on a 50 um grid for each net, offset by 25 um
-between the nets. VDD bump centres are at (25 + 50i, 25 + 50j) um and VSS at
-(50 + 50i, 50 + 50j) um in the block's coordinates, each with a 16 um pad whose
-cuts land on the M9 straps of its own net. Place the block so that a VDD bump
-falls at (25, 25) um, and keep your own drop within 1.5% (10.5 mV) on each rail.
-Fed over the whole length of all 40 straps instead, the block takes 0.74% on
-VDD and 0.72% on VSS. M9 is thin, so feed points far from these positions add a
-drop along the straps that your top must count in its own share.
+second closure pass's final layout (run record Second closure pass), fed from
+micro-bumps on a 50 um grid for each net, offset by 25 um between the nets.
+VDD bump centres are at (25 + 50i, 25 + 50j) um and VSS at (50 + 50i, 50 + 50j)
+um in the block's coordinates, each with a 16 um pad whose cuts land on the M9
+straps of its own net. Place the block so that a VDD bump falls at (25, 25) um,
+and keep your own drop within 1.48% (10.4 mV) on each rail. Fed over the whole
+length of all 40 straps instead, the block took 0.74% on VDD and 0.72% on VSS on
+the first pass's placement. M9 is thin, so feed points far from these positions
+add a drop along the straps that your top must count in its own share.
 
 Port budgets
 ------------
@@ -572,12 +574,16 @@ Known misses
 The block is not signed off yet. The list below is replaced by the misses of
 the run that signs it off, from its sign-off report and ``signoff/pending``.
 
-The misses open at this release are listed in ``signoff/pending``, each with
-its figure. In the closure pass the supply grid was rebuilt (the DRC markers at
-the via stacks are gone on the floorplan), the scan enable got a buffer tree,
-the SRAM clocks and port registers were moved on the tree, and the RTL was
-changed at the slow paths, but that pass had not reached routing and sign-off
-when this document was written.
+The misses open are listed in ``signoff/pending``, each with its figure. On
+the second closure pass, setup and hold are met at every corner in both modes,
+DRC finds nothing beyond a stock block's rules and the drop is within its
+limit. Still open there: register clock-pin slew at the typical corner (72
+pins up to 90.6 ps against 60 ps), port-register skew (16 of 814 registers,
+the worst 60.6 ps from the mean against 44.4 ps, so port timing at your top
+can differ from the budgets by up to 16 ps), slew at the inputs of 7 spare
+clock buffers (up to 424.6 ps against 320 ps), and the SRAM clock offset of
+the plan (10 of 17 macros early at the slow corner). None of them changes a
+pin, a budget or a view format.
 
 On the first pass the misses were: setup 55.2 ps short at the slow corner
 inside the block (export group counter to bank 3's macro enables), hold

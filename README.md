@@ -49,7 +49,7 @@ The project needs these installed tools, and nothing from outside its own checko
 | Command | What it does |
 |---|---|
 | `make ci` | What CI runs: lock, design, bench, coverage and mutants through `signoff`, the model's tests, the four-state simulation, the flow through detailed placement (in the background, beside the function checks), the revision B hook check as soon as synthesis is done, then side by side the placed-design checks (floorplan and scan plan, `check_setup`, constraints that match nothing, `signoff run --early`), the layout checks (spare cells, SLVT share and outline) and the revision B slack reserve. The test command. The floorplan check needs legal cells and connected supplies, so the flow cannot stop at global placement. It took 21.4 minutes from a clean clone at commit 80c6654 (placement 16.6 of them) while the flow's tree and global-route stages ran on the same machine, against an aim of 20; it has not been timed on an idle machine. |
-| `make signoff` | Builds every stage through GDS (`make final`), then runs the whole `signoff` and the project's own checks on the final layout: spare cells, SLVT share, outline, SRAM clock skew, clock-tree slew, scan shift, the revision B reserve and the four-state simulation. It fails if any of them fails. The first full pass took about 2.5 hours for the flow on 8 threads and about 25 minutes for the checks. |
+| `make signoff` | Builds every stage through GDS (`make final`), then runs the whole `signoff` and the project's own checks on the final layout: spare cells, SLVT share, outline, SRAM clock skew, clock-tree slew, scan shift, the revision B reserve and the four-state simulation. It fails if any of them fails. The second closure pass took 3.5 hours for the flow on 8 threads from placement (detailed routing 89 min, timing ECO 73 min) and 42 minutes for `signoff run` with 6 jobs. |
 | `make bench` | The 12 bench runs through `signoff`. |
 | `make four-state` | The four-state reset simulation in Icarus. |
 | `make model` | The two Murphi models (outside CI, under two minutes). |
@@ -82,6 +82,7 @@ Open, each with its figure in `signoff/pending`:
 - Slew at the inputs of 7 of the spare flops' own clock buffers (up to 424.6 ps against 320 ps). Each buffer taps the nearest ungated tree net wherever it lies, up to 77 um away, and the ECO's repair leaves clock nets alone. The scan-enable slew of the first pass is gone.
 - SRAM clock offset (review R10): 10 of 17 macros miss at SS, all early (-34.3 to -55.8 ps), and 7 at FF. The tree step tunes the taps on placement estimates and at the slow corner only; routed, the long feed wires are faster than estimated. A version that aims at both corners is written but has not run in a flow.
 - `check_clock_slew` fails: the flow's constraints set no clock-path slew limit, so it has nothing to check (it used to pass with nothing checked).
+- Hand-off views of revision A from the second closure pass (`make -f flow/handoff.mk handoff-a`): GDS, LEF, Liberty and early Liberty per corner, SPEF per corner, netlists and mode SDCs were written, but `check_views` fails on 9 arcs at two scan ports (scan_in[4] up to 16.7 ps and scan_out[6] up to 10.8 ps between the Liberty model and the block, against a 10 ps margin); the cause is not diagnosed.
 - The timing ECO's detailed routing stops once on a pin without access (DRT-1231) at a scan-enable pin of a flop it did not touch; its second attempt, with that net's wires taken off too, routed clean on the second closure pass.
 - Revision B: its ECO found 4 spare gates for the decay gating and 1 for the sticky flag on the second closure pass's final database and was routing when this was written; no revision B GDS, timing, sign-off or layer comparison on this database yet.
 - Two mutants survive: the tracker's registered slot strobe losing its reset (matters only for a strobe in the last internal reset cycle) and the vector buffer's head marker register with bit 1 of its reset value inverted (loaded from the marker array on the first edge after reset, before any vector can be pushed). Neither shows at the ports by this reasoning, which no tool has proved; both are listed as known misses. The mutant score stays above both bars.
