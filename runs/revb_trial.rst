@@ -54,3 +54,43 @@ revision B GDS. About 200 um of new wire now hangs on
 ``u_registers/saturation_any_q``, driven by one INVx1, so its slew and setup
 must be read on the routed result. The same DRT-1231 at scan-enable pins
 stopped the timing ECO's routing (run record Timing ECO trial).
+
+On the second closure pass
+--------------------------
+
+``make revb`` then ran on the second closure pass's final database (flow of
+commit bca6525, revision B scripts of commit db43d46, 8 threads). A
+first try beside revision A's sign-off run was killed for memory (exit 137)
+and was started again alone. The ECO found its spares by query::
+
+    revb_eco: decay gating uses 4 spare gates in 2 lanes
+    revb_eco: sticky saturation uses 1 spare gates
+    revb_eco: wires taken off 7 of 13 touched nets
+    revb_eco: detailed routing took 52.8 min
+    revb_eco: done, 5 spare gates
+
+Each lane's decay gate is now an INVx1 and a NOR2x1 (0.4 to 1.7 um from its
+``decay_enable_q``), and the sticky flag one AO22x1 (1.9 um). The first routing
+attempt met no pin without access this time, and ended with 0 violations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``layer_xor.py``, revision A's GDS against revision B's
+     - PASS, 16 layers below M1 identical
+   * - ``spare_report.py``
+     - PASS, decay 4 spare gates and status 1, bound 30 each
+   * - ``revb_rtl.py --check``
+     - PASS, the patch applies
+   * - ``signoff run signoff/pasodoble_sca_revb.toml`` (items finished when work landed)
+     - PASS lock, size, structure, placement, crossings, equiv (6 of 6 against the resynthesized patched RTL), design, coverage, frozen (placement, base layers, pins, outline and ports kept), grid, parasitics, corners; bench 16 of 16 runs pass (the item fails only on its stale pending row); slack met at every corner (likewise); electrical fails on slew
+
+The saturation flag's new wire is the slew miss that the first trial
+predicted: ``u_registers/saturation_any_q`` drives about 200 um to the status
+register's AO22 spare, 584.6 ps at ``spare_revb_status_ao22/B2`` and 498 ps at
+the driving gate's output at SS, against 320 ps. Revision A's seven spare clock
+buffer inputs are the other slew misses. The drc, lvs, routing, power, ir and
+the remaining items were still running when work landed, so revision B has no
+verdict yet.

@@ -6,7 +6,7 @@ Pasodoble-SCA is one slice of the SRS covariance assembler of a 64T64R massive-M
 
 The picture is the final layout of the second closure pass (runs/closure_pass2.rst): 16 bank macros in two rows with a lane channel in each bank, the vector buffer macro at the west edge, the logic in the central channel, and the M8 and M9 supply mesh over everything.
 
-The block is **not signed off**, and neither revision has a SIGNOFF PASS. The second closure pass (flow of commit bca6525, RTL of d4b50bf) took the block to GDS, and `signoff run signoff/pasodoble_sca.toml --record` on it ends in SIGNOFF FAIL. Setup and hold are met at every corner in both modes, DRC finds nothing beyond a stock block's rules and IR drop is within its limit; what fails is clock-pin slew at TT, port-register skew and slew at seven spare clock buffer inputs (items clocks and electrical), and the slack item fails only because its three pending rows (from the first pass) no longer match a miss and have since been removed. Revision B is scripted and proved equivalent on the unrouted first-pass database; its run on the second closure pass's final database is not finished.
+The block is **not signed off**, and neither revision has a SIGNOFF PASS. The second closure pass (flow of commit bca6525, RTL of d4b50bf) took the block to GDS, and `signoff run signoff/pasodoble_sca.toml --record` on it ends in SIGNOFF FAIL. Setup and hold are met at every corner in both modes, DRC finds nothing beyond a stock block's rules and IR drop is within its limit; what fails is clock-pin slew at TT, port-register skew and slew at seven spare clock buffer inputs (items clocks and electrical), and the slack item fails only because its three pending rows (from the first pass) no longer match a miss and have since been removed. Revision B on the second closure pass's database is routed, its layers below M1 match revision A's and it passes equivalence, but its sign-off fails slew on one new wire and had not finished when this was written.
 
 ## Targets and measured results
 
@@ -32,7 +32,7 @@ Figures marked "closure 2" come from `signoff run signoff/pasodoble_sca.toml --r
 | Spare cells | about 2%, each kind within 20 um | 1,700 spares and 340 ties (2.10%), farthest logic cell 16.0 um | check_spares, closure 2 |
 | SRAM clock offset (review R10) | 25 ps ahead of the registers' mean within 8 ps (plan, Clock tree) | **fails**: 10 of 17 off at SS (all early, -34.3 to -55.8 ps), 7 at FF | check_macro_skew, closure 2 |
 | Scan | every chain shifts | 8 chains pass | scan_shift on 6_final.odb, closure 2 |
-| Revision B | two ECOs from spare cells, at most 30 gates each | 4 and 1 spare gates on the closure 2 database; equivalence passes on the unrouted first-pass database; not routed yet | revb_eco log, run record Revision B trial |
+| Revision B | two ECOs from spare cells, at most 30 gates each | 4 and 1 spare gates on the closure 2 database, routed clean; layer comparison below M1 passes (16 layers identical); sign-off passes equivalence, frozen, bench and slack, **fails** slew on the saturation wire (584.6 ps); drc and lvs not finished | make revb and revb-checks, revision B signoff (partial), run record Revision B trial |
 | Line and branch coverage | 90% | 100% and 100% | signoff coverage, closure 2 |
 | Mutants | 85% of 30, 70% of 20 | passes; survivors 6 and 22, both judged unobservable at the ports | signoff mutants, closure 2 |
 
@@ -48,7 +48,7 @@ The project needs these installed tools, and nothing from outside its own checko
 
 | Command | What it does |
 |---|---|
-| `make ci` | What CI runs: lock, design, bench, coverage and mutants through `signoff`, the model's tests, the four-state simulation, the flow through detailed placement (in the background, beside the function checks), the revision B hook check as soon as synthesis is done, then side by side the placed-design checks (floorplan and scan plan, `check_setup`, constraints that match nothing, `signoff run --early`), the layout checks (spare cells, SLVT share and outline) and the revision B slack reserve. The test command. The floorplan check needs legal cells and connected supplies, so the flow cannot stop at global placement. It took 21.4 minutes from a clean clone at commit 80c6654 (placement 16.6 of them) while the flow's tree and global-route stages ran on the same machine, against an aim of 20; it has not been timed on an idle machine. |
+| `make ci` | What CI runs: lock, design, bench, coverage and mutants through `signoff`, the model's tests, the four-state simulation, the flow through detailed placement (in the background, beside the function checks), the revision B hook check as soon as synthesis is done, then side by side the placed-design checks (floorplan and scan plan, `check_setup`, constraints that match nothing, `signoff run --early`), the layout checks (spare cells, SLVT share and outline) and the revision B slack reserve. The test command. The floorplan check needs legal cells and connected supplies, so the flow cannot stop at global placement. It took 19.7 minutes from a clean clone at commit 518e4d1 while revision B's routing and GDS ran on the same machine (21.4 at 80c6654 beside the flow's tree and global route), against an aim of 20; it has not been timed on an idle machine. |
 | `make signoff` | Builds every stage through GDS (`make final`), then runs the whole `signoff` and the project's own checks on the final layout: spare cells, SLVT share, outline, SRAM clock skew, clock-tree slew, scan shift, the revision B reserve and the four-state simulation. It fails if any of them fails. The second closure pass took 3.5 hours for the flow on 8 threads from placement (detailed routing 89 min, timing ECO 73 min) and 42 minutes for `signoff run` with 6 jobs. |
 | `make bench` | The 12 bench runs through `signoff`. |
 | `make four-state` | The four-state reset simulation in Icarus. |
@@ -84,7 +84,7 @@ Open, each with its figure in `signoff/pending`:
 - `check_clock_slew` fails: the flow's constraints set no clock-path slew limit, so it has nothing to check (it used to pass with nothing checked).
 - Hand-off views of revision A from the second closure pass (`make -f flow/handoff.mk handoff-a`): GDS, LEF, Liberty and early Liberty per corner, SPEF per corner, netlists and mode SDCs were written, but `check_views` fails on 9 arcs at two scan ports (scan_in[4] up to 16.7 ps and scan_out[6] up to 10.8 ps between the Liberty model and the block, against a 10 ps margin); the cause is not diagnosed.
 - The timing ECO's detailed routing stops once on a pin without access (DRT-1231) at a scan-enable pin of a flop it did not touch; its second attempt, with that net's wires taken off too, routed clean on the second closure pass.
-- Revision B: its ECO found 4 spare gates for the decay gating and 1 for the sticky flag on the second closure pass's final database and was routing when this was written; no revision B GDS, timing, sign-off or layer comparison on this database yet.
+- Revision B on the second closure pass: the ECO used 4 spare gates for the decay gating and 1 for the sticky flag and routed clean in 52.8 min; the layer comparison below M1 and the spare report pass; its sign-off passes equivalence, frozen, bench and slack but fails slew where `saturation_any_q` drives about 200 um to the status register's spare AO22 (584.6 ps at SS), and its drc, lvs and routing items had not finished when this was written. Hand-off views of revision B are not written yet.
 - Two mutants survive: the tracker's registered slot strobe losing its reset (matters only for a strobe in the last internal reset cycle) and the vector buffer's head marker register with bit 1 of its reset value inverted (loaded from the marker array on the first edge after reset, before any vector can be pushed). Neither shows at the ports by this reasoning, which no tool has proved; both are listed as known misses. The mutant score stays above both bars.
 - The SRAM views are typical only, so paths through the macros and their power are estimates.
 - An event in the same cycle as a STATUS[2] clear cannot be told from the ports (a clear-wins design only moves the switch point by one cycle), so only equivalence covers that rule of revision B.
