@@ -85,12 +85,11 @@ attempt met no pin without access this time, and ended with 0 violations.
    * - ``revb_rtl.py --check``
      - PASS, the patch applies
    * - ``signoff run signoff/pasodoble_sca_revb.toml`` (items finished when work landed)
-     - PASS lock, size, structure, placement, crossings, equiv (6 of 6 against the resynthesized patched RTL), design, coverage, frozen (placement, base layers, pins, outline and ports kept), grid, parasitics, corners; bench 16 of 16 runs pass (the item fails only on its stale pending row); slack met at every corner (likewise); electrical fails on slew
+     - PASS lock, size, structure, placement, crossings, equiv (6 of 6 against the resynthesized patched RTL), design, coverage, frozen (placement, base layers, pins, outline and ports kept), grid, parasitics, corners; bench 16 of 16 runs pass (the item fails only on its stale pending row); slack met at every corner (likewise); lvs 7 of 7 (likewise); macros, mutants, rtl, exceptions, constrained, sdc, power and gatesim pass; electrical fails on slew; clocks fails on revision A's clock-pin slew and port skew, which revision B keeps
 
 The saturation flag's new wire is the slew miss that the first trial
 predicted: ``u_registers/saturation_any_q`` drives about 200 um to the status
 register's AO22 spare, 584.6 ps at ``spare_revb_status_ao22/B2`` and 498 ps at
 the driving gate's output at SS, against 320 ps. Revision A's seven spare clock
-buffer inputs are the other slew misses. The drc, lvs, routing, power, ir and
-the remaining items were still running when work landed, so revision B has no
-verdict yet.
+buffer inputs are the other slew misses. The drc, routing and ir items were still running when work landed, so
+revision B has no verdict yet.

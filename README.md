@@ -32,7 +32,7 @@ Figures marked "closure 2" come from `signoff run signoff/pasodoble_sca.toml --r
 | Spare cells | about 2%, each kind within 20 um | 1,700 spares and 340 ties (2.10%), farthest logic cell 16.0 um | check_spares, closure 2 |
 | SRAM clock offset (review R10) | 25 ps ahead of the registers' mean within 8 ps (plan, Clock tree) | **fails**: 10 of 17 off at SS (all early, -34.3 to -55.8 ps), 7 at FF | check_macro_skew, closure 2 |
 | Scan | every chain shifts | 8 chains pass | scan_shift on 6_final.odb, closure 2 |
-| Revision B | two ECOs from spare cells, at most 30 gates each | 4 and 1 spare gates on the closure 2 database, routed clean; layer comparison below M1 passes (16 layers identical); sign-off passes equivalence, frozen, bench and slack, **fails** slew on the saturation wire (584.6 ps); drc and lvs not finished | make revb and revb-checks, revision B signoff (partial), run record Revision B trial |
+| Revision B | two ECOs from spare cells, at most 30 gates each | 4 and 1 spare gates on the closure 2 database, routed clean; layer comparison below M1 passes (16 layers identical); sign-off passes equivalence, frozen, bench and slack, **fails** slew on the saturation wire (584.6 ps) and revision A's clock items; lvs passes; drc not finished | make revb and revb-checks, revision B signoff (partial), run record Revision B trial |
 | Line and branch coverage | 90% | 100% and 100% | signoff coverage, closure 2 |
 | Mutants | 85% of 30, 70% of 20 | passes; survivors 6 and 22, both judged unobservable at the ports | signoff mutants, closure 2 |
 
@@ -84,7 +84,7 @@ Open, each with its figure in `signoff/pending`:
 - `check_clock_slew` fails: the flow's constraints set no clock-path slew limit, so it has nothing to check (it used to pass with nothing checked).
 - Hand-off views of revision A from the second closure pass (`make -f flow/handoff.mk handoff-a`): GDS, LEF, Liberty and early Liberty per corner, SPEF per corner, netlists and mode SDCs were written, but `check_views` fails on 9 arcs at two scan ports (scan_in[4] up to 16.7 ps and scan_out[6] up to 10.8 ps between the Liberty model and the block, against a 10 ps margin); the cause is not diagnosed.
 - The timing ECO's detailed routing stops once on a pin without access (DRT-1231) at a scan-enable pin of a flop it did not touch; its second attempt, with that net's wires taken off too, routed clean on the second closure pass.
-- Revision B on the second closure pass: the ECO used 4 spare gates for the decay gating and 1 for the sticky flag and routed clean in 52.8 min; the layer comparison below M1 and the spare report pass; its sign-off passes equivalence, frozen, bench and slack but fails slew where `saturation_any_q` drives about 200 um to the status register's spare AO22 (584.6 ps at SS), and its drc, lvs and routing items had not finished when this was written. Hand-off views of revision B are not written yet.
+- Revision B on the second closure pass: the ECO used 4 spare gates for the decay gating and 1 for the sticky flag and routed clean in 52.8 min; the layer comparison below M1 and the spare report pass; its sign-off passes equivalence, frozen, bench and slack but fails slew where `saturation_any_q` drives about 200 um to the status register's spare AO22 (584.6 ps at SS), and lvs; it also fails revision A's clock slew and port skew, which it keeps; its drc, routing and ir items had not finished when this was written. Hand-off views of revision B are not written yet.
 - Two mutants survive: the tracker's registered slot strobe losing its reset (matters only for a strobe in the last internal reset cycle) and the vector buffer's head marker register with bit 1 of its reset value inverted (loaded from the marker array on the first edge after reset, before any vector can be pushed). Neither shows at the ports by this reasoning, which no tool has proved; both are listed as known misses. The mutant score stays above both bars.
 - The SRAM views are typical only, so paths through the macros and their power are estimates.
 - An event in the same cycle as a STATUS[2] clear cannot be told from the ports (a clear-wins design only moves the switch point by one cycle), so only equivalence covers that rule of revision B.
