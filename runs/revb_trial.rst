@@ -91,5 +91,7 @@ The saturation flag's new wire is the slew miss that the first trial
 predicted: ``u_registers/saturation_any_q`` drives about 200 um to the status
 register's AO22 spare, 584.6 ps at ``spare_revb_status_ao22/B2`` and 498 ps at
 the driving gate's output at SS, against 320 ps. Revision A's seven spare clock
-buffer inputs are the other slew misses. The drc, routing and ir items were still running when work landed, so
-revision B has no verdict yet.
+buffer inputs are the other slew misses. Routing (0 violations, no open or short) and ir pass as well. The drc item was
+still running when work landed, so revision B has no verdict yet. ``make
+-f flow/handoff.mk handoff-b`` wrote its views; ``check_views`` fails on the
+same 9 scan-port arcs as revision A's (up to 16.7 ps against 10 ps).

@@ -82,9 +82,9 @@ Open, each with its figure in `signoff/pending`:
 - Slew at the inputs of 7 of the spare flops' own clock buffers (up to 424.6 ps against 320 ps). Each buffer taps the nearest ungated tree net wherever it lies, up to 77 um away, and the ECO's repair leaves clock nets alone. The scan-enable slew of the first pass is gone.
 - SRAM clock offset (review R10): 10 of 17 macros miss at SS, all early (-34.3 to -55.8 ps), and 7 at FF. The tree step tunes the taps on placement estimates and at the slow corner only; routed, the long feed wires are faster than estimated. A version that aims at both corners is written but has not run in a flow.
 - `check_clock_slew` fails: the flow's constraints set no clock-path slew limit, so it has nothing to check (it used to pass with nothing checked).
-- Hand-off views of revision A from the second closure pass (`make -f flow/handoff.mk handoff-a`): GDS, LEF, Liberty and early Liberty per corner, SPEF per corner, netlists and mode SDCs were written, but `check_views` fails on 9 arcs at two scan ports (scan_in[4] up to 16.7 ps and scan_out[6] up to 10.8 ps between the Liberty model and the block, against a 10 ps margin); the cause is not diagnosed.
+- Hand-off views of both revisions from the second closure pass (`make handoff`; revision A shown): GDS, LEF, Liberty and early Liberty per corner, SPEF per corner, netlists and mode SDCs were written, but `check_views` fails on 9 arcs at two scan ports (scan_in[4] up to 16.7 ps and scan_out[6] up to 10.8 ps between the Liberty model and the block, against a 10 ps margin); the cause is not diagnosed.
 - The timing ECO's detailed routing stops once on a pin without access (DRT-1231) at a scan-enable pin of a flop it did not touch; its second attempt, with that net's wires taken off too, routed clean on the second closure pass.
-- Revision B on the second closure pass: the ECO used 4 spare gates for the decay gating and 1 for the sticky flag and routed clean in 52.8 min; the layer comparison below M1 and the spare report pass; its sign-off passes equivalence, frozen, bench, slack and lvs but fails slew where `saturation_any_q` drives about 200 um to the status register's spare AO22 (584.6 ps at SS), and revision A's clock slew and port skew, which it keeps; its drc, routing and ir items had not finished when this was written. Hand-off views of revision B are not written yet.
+- Revision B on the second closure pass: the ECO used 4 spare gates for the decay gating and 1 for the sticky flag and routed clean in 52.8 min; the layer comparison below M1 and the spare report pass; its sign-off passes equivalence, frozen, bench, slack and lvs but fails slew where `saturation_any_q` drives about 200 um to the status register's spare AO22 (584.6 ps at SS), and revision A's clock slew and port skew, which it keeps; routing and ir pass, and its drc item had not finished when this was written. Its hand-off views are written (`make -f flow/handoff.mk handoff-b`), and `check_views` fails on the same 9 scan-port arcs as revision A's.
 - Two mutants survive: the tracker's registered slot strobe losing its reset (matters only for a strobe in the last internal reset cycle) and the vector buffer's head marker register with bit 1 of its reset value inverted (loaded from the marker array on the first edge after reset, before any vector can be pushed). Neither shows at the ports by this reasoning, which no tool has proved; both are listed as known misses. The mutant score stays above both bars.
 - The SRAM views are typical only, so paths through the macros and their power are estimates.
 - An event in the same cycle as a STATUS[2] clear cannot be told from the ports (a clear-wins design only moves the switch point by one cycle), so only equivalence covers that rule of revision B.
