@@ -155,7 +155,7 @@ buffers, every spare within 27 um of its buffer (median 11.7 um) and every tap
 within 74.8 um, and the buffers legalized. This pass's routing still carries
 the long hookups, so its clock-tree slew decides whether it passes.
 
-The detailed routing started on this pass's global-route database ended with
-the working session in its second iteration and left no database. The second
+The detailed routing started on this pass's global-route database was
+stopped in its second iteration and left no database. The second
 closure pass (run record Second closure pass) rebuilt the block from this
 pass's placement through GDS instead.

@@ -8,8 +8,8 @@ result. The RTL is that of commit d4b50bf, as in the closure pass. New in the
 flow since the closure pass: the spare flops' own clock buffers (ee36239), the
 SRAM clock feeds (bca6525), the timing ECO's rerouting of neighbour nets
 (4fe42b5) and its last routing attempt from the guides (bca6525). The closure
-pass's own detailed routing, started by hand at its global route, ended with
-the working session in its second iteration and left no database.
+pass's own detailed routing, started by hand at its global route, was
+stopped in its second iteration and left no database.
 
 Stages
 ------
