@@ -19,6 +19,10 @@ create_clock -name core_clk -period $core_period [get_ports clk]
 create_clock -name apb_clk -period $apb_period [get_ports apb_clk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
+# Hold every clock path to 75 ps at every corner. Sign-off holds register clock pins to 60 ps at
+# the typical corner, and on this tree the slow corner's clock slew runs 1.25 times the typical
+# (median over the 12,226 register clock pins of the second closure pass).
+set_max_transition 75 -clock_path [all_clocks]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }

@@ -221,10 +221,10 @@ while { [llength $waiting] > 0 } {
   set buffer [odb::dbInst_create $block $spare_master "spare_clock_buffer_$groups"]
   set output [odb::dbNet_create $block "spare_clock_$groups"]
   $output setSigType CLOCK
-  # A tap farther than the group's own reach gets a feed buffer at the tap, which drives the
-  # long wire: on the second closure pass, taps up to 77 um away left 7 of these buffers' inputs
-  # at up to 424.6 ps of slew
-  if { $best > 30.0 } {
+  # A tap more than 20 um away gets a feed buffer at the tap, which drives the long wire. On the
+  # second closure pass, taps up to 77 um away left these buffers' inputs at up to 424.6 ps of
+  # slew at SS, and 20 of them above 220 ps.
+  if { $best > 20.0 } {
     set pin [nearest_tree_pin $tap $center_x $center_y]
     set feed [odb::dbInst_create $block $spare_feed_master "spare_clock_feed_$feeds"]
     set fed [odb::dbNet_create $block "spare_clock_fed_$feeds"]
