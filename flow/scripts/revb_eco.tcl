@@ -89,11 +89,65 @@ proc wire_spare { inst connections } {
   $inst setDoNotTouch 1
 }
 
+# Move a pin to another net, holding a spare's dont_touch as it was
 proc move_pin { iterm net } {
+  set inst [$iterm getInst]
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
   dict set ::touched [[$iterm getNet] getName] [$iterm getNet]
   $iterm disconnect
   $iterm connect $net
   dict set ::touched [$net getName] $net
+  $inst setDoNotTouch $held
+}
+
+# Split a new wire that runs far from its driver with spare AO22 cells wired as buffers: A1 and
+# A2 take the wire and B1 and B2 stay on their tie, since the spare groups hold no buffer. Each
+# stage is the free grid AO22 that brings the far pins nearest within one span of the stage
+# before it, so no segment is longer than the span, and the far pins move to the last stage.
+proc buffer_wire { block net loads label } {
+  set span [expr { $::buffer_span * $::dbu }]
+  set stage [[driver $net] getInst]
+  set count 0
+  while { [farthest $stage $loads] > $span } {
+    set best NULL
+    set best_reach [farthest $stage $loads]
+    foreach inst [$block getInsts] {
+      if { ![string match spare_ao22_* [$inst getName]] || [dict exists $::used [$inst getName]]
+           || [[$inst findITerm Y] getNet] != "NULL" || [distance $inst $stage] > $span } {
+        continue
+      }
+      set reach [farthest $inst $loads]
+      if { $reach < $best_reach } {
+        set best $inst
+        set best_reach $reach
+      }
+    }
+    if { $best == "NULL" } {
+      utl::error FLW 976 "revb_eco: no free AO22 spare within $::buffer_span um of [$stage getName]"
+    }
+    incr count
+    dict set ::used [$best getName] 1
+    set buffered [odb::dbNet_create $block revb_${label}_buffered_$count]
+    wire_spare $best [list A1 $net A2 $net Y $buffered]
+    puts [format "revb_eco: %s buffers %s, %.1f um from %s" [$best getName] [$net getName] \
+      [expr { double([distance $best $stage]) / $::dbu }] [$stage getName]]
+    set net $buffered
+    set stage $best
+  }
+  foreach iterm $loads {
+    move_pin $iterm $net
+  }
+  puts [format "revb_eco: %d buffers on the %s wire, last segment %.1f um" $count $label \
+    [expr { double([farthest $stage $loads]) / $::dbu }]]
+}
+
+proc farthest { inst loads } {
+  set length 0
+  foreach iterm $loads {
+    set length [expr { max($length, [distance $inst [$iterm getInst]]) }]
+  }
+  return $length
 }
 
 set used {}
@@ -105,6 +159,7 @@ global_route -start_incremental
 # as NOR2 of the complement of D and repeat_q's D. Where D comes from an inverter, its input
 # is that complement, and a spare inverter is taken only otherwise.
 set lanes 0
+set repeat_loads {}
 foreach inst [$block getInsts] {
   if { ![regexp {^(.*lane\\?\[([0-9]+)\\?\].*u_lane/)decay_enable_q} [$inst getName] -> prefix lane] } {
     continue
@@ -128,9 +183,25 @@ foreach inst [$block getInsts] {
   set gated [odb::dbNet_create $block revb_lane${lane}_decay_gated]
   wire_spare $gate [list A $complement B $repeat_net Y $gated]
   move_pin $decay_pin $gated
+  lappend repeat_loads [$gate findITerm B]
 }
 if { $lanes == 0 } {
   utl::error FLW 973 "revb_eco: no decay_enable_q found"
+}
+
+# Buffer the repeat bit to the lanes' gates, which sit far from the repeat flops. A segment of
+# up to 60 um on an x1 output reads about 150 ps of slew at SS in the placement and global
+# route estimates, under half of Liberty's 320 ps, which leaves room for detours in detailed
+# routing.
+set buffer_span 60
+set repeat_wires {}
+foreach iterm $repeat_loads {
+  dict lappend repeat_wires [[$iterm getNet] getName] $iterm
+}
+set wire 0
+dict for {name loads} $repeat_wires {
+  buffer_wire $block [[lindex $loads 0] getNet] $loads repeat$wire
+  incr wire
 }
 set lane_gates [dict size $used]
 puts "revb_eco: decay gating uses $lane_gates spare gates in $lanes lanes"
@@ -194,6 +265,9 @@ set gate [take_spare $block spare_revb_* AO22x1* $status]
 set sticky [odb::dbNet_create $block revb_status_sat_next]
 wire_spare $gate [list A1 $held A2 $held B1 $reset B2 $saturation Y $sticky]
 move_pin $status_pin $sticky
+
+# Buffer saturation_any_q to the status flop, which is placed far from it
+buffer_wire $block $saturation [list [$gate findITerm B2]] saturation
 puts "revb_eco: sticky saturation uses [expr { [dict size $used] - $lane_gates }] spare gates"
 
 # Take the wires off every touched net, then route them
