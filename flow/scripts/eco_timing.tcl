@@ -72,6 +72,15 @@ if { $step == "repair" } {
   remove_fillers
   source $::env(FASTROUTE_TCL)
   global_route -start_incremental
+
+  # Retune the SRAM clocks and the port registers' clocks on the extracted parasitics. The tree
+  # step aims them on placement estimates, and on the second closure pass the routed wires left
+  # 10 of 17 SRAM clocks 34 to 56 ps early at SS and 16 port registers past sign-off's limit.
+  # The script runs in a scope of its own, so that its variables leave this script's alone.
+  proc retune_clocks { script } {
+    source $script
+  }
+  retune_clocks [file join [file dirname [file normalize [info script]]] eco_clock_retune.tcl]
   set_dont_use $::env(DONT_USE_CELLS)
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose

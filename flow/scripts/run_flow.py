@@ -51,7 +51,8 @@ OWN_SETTINGS = {
 # save_images.tcl is left out.
 SUPPORT_FILES = {
     "floorplan": ["scripts/netlist_query.py"],
-    "eco": ["scripts/eco_timing.tcl"],
+    "eco": ["scripts/eco_timing.tcl", "scripts/eco_clock_retune.tcl", "scripts/clock_timing.tcl",
+            "checks/check_macro_skew.py"],
     "gplace": ["scripts/spare_cells.tcl", "scripts/scan_enable_tree.tcl"],
     "cts": ["scripts/scan_reorder.tcl", "scripts/macro_clock_feed.tcl", "checks/check_macro_skew.py"],
 }

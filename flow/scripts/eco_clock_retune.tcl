@@ -1,0 +1,488 @@
+# Clock retune on extracted parasitics
+
+set script_dir [file dirname [file normalize [info script]]]
+source [file join $script_dir clock_timing.tcl]
+set skew_check [file join [file dirname $script_dir] checks check_macro_skew.py]
+lassign [exec python3 $skew_check --print-target] ::macro_clock_offset ::macro_clock_tolerance
+if { [info commands ::clock_arrival::latencies] == {} } {
+  source /opt/signoff/sdc.tcl
+}
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+
+proc output_net { inst } {
+  return [[$inst findITerm Y] getNet]
+}
+
+# Swap a cell's master only when it differs, since a swap to the same master leaves the cell
+# without timing arcs in the timer, so that its input and output arrive together
+proc set_master { inst master } {
+  if { [$inst getMaster] != $master } {
+    $inst swapMaster $master
+  }
+}
+
+proc net_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# Measure every SRAM against its target at each corner
+set macros {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    set name [$inst getName]
+    set targets [macro_corner_targets $name]
+    set offsets [macro_offsets $name $targets]
+    dict set macros $name [list $inst $targets $offsets]
+    puts [format "eco_clock: %s %s ps from target" $name \
+      [join [lmap {corner value} $offsets { format "%s %+.1f" $corner $value }] ", "]]
+  }
+}
+
+# Give each SRAM outside its tolerance a chain of up to three delay buffers between its clock
+# buffer and its clock pin, and try every chain with every size of the clock buffer and of its
+# feed. The buffer's input wire and the feed's wire stay as routed, and the chain sits at the
+# clock pin, so that only short new wires enter the estimate.
+set guard 2.0
+set chain_masters {}
+foreach name {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R} {
+  set master [[ord::get_db] findMaster $name]
+  if { $master != "NULL" && [get_lib_cells -quiet */$name] != {} } {
+    lappend chain_masters $master
+  }
+}
+set buffer_masters {}
+foreach size {BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f BUFx24} {
+  set master [[ord::get_db] findMaster ${size}_ASAP7_75t_L]
+  if { $master != "NULL" } {
+    lappend buffer_masters $master
+  }
+}
+# Worst slew that a macro's buffer and chain drive, at the clock pin and the chain's inputs.
+# The constraints hold every clock pin to 75 ps, and a small buffer on a 25 fF macro pin
+# reaches 160 ps at SS, so a setting over 65 ps is taken only where none is under.
+set ::macro_slew_limit 65.0
+proc macro_slew { name entry count } {
+  lassign $entry macro targets pin first buffer feed chain
+  set pins [list [get_pins $name/clk]]
+  for {set index 0} {$index < $count} {incr index} {
+    lappend pins [get_pins [[lindex $chain $index] getName]/A]
+  }
+  set worst 0.0
+  foreach sta_pin $pins {
+    set worst [expr { max($worst, [get_property $sta_pin slew_max_rise], [get_property $sta_pin slew_max_fall]) }]
+  }
+  return $worst
+}
+
+# Each change of size or each delay buffer costs half a picosecond against a better arrival,
+# since it reroutes more
+proc setting_cost { setting routed } {
+  lassign $setting worst buffer_master feed_master count chain_master offsets slew
+  set cost [expr { $worst + 0.5 * (($buffer_master != [lindex $routed 0])
+    + ($feed_master != [lindex $routed 1]) + $count) }]
+  if { $slew > $::macro_slew_limit } {
+    set cost [expr { $cost + 1000.0 + $slew }]
+  }
+  return $cost
+}
+
+set tuned {}
+dict for {name entry} $macros {
+  lassign $entry macro targets offsets
+  set pin [$macro findITerm clk]
+  set first [$pin getNet]
+  set buffer [net_driver $first]
+  if { $buffer == "NULL" || ![string match macro_clock_buffer_* [$buffer getName]] } {
+    utl::error FLW 961 "eco_clock: $name/clk is not driven by its own clock buffer"
+  }
+  set feed [net_driver [[$buffer findITerm A] getNet]]
+  if { $feed == "NULL" || ![string match macro_clock_feed_* [$feed getName]] } {
+    set feed {}
+  }
+  set slew [macro_slew $name [list $macro $targets $pin $first $buffer] 0]
+  if { [worst_offset $offsets] <= $::macro_clock_tolerance - $guard && $slew <= $::macro_slew_limit } {
+    continue
+  }
+  lassign [$buffer getLocation] x y
+  set chain {}
+  set nets {}
+  for {set index 0} {$index < 3} {incr index} {
+    set delay [odb::dbInst_create $block [lindex $chain_masters 0] "[$buffer getName]_delay_$index"]
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "[$first getName]_delay_$index"]
+    $net setSigType CLOCK
+    [$delay findITerm Y] connect $net
+    lappend chain $delay
+    lappend nets $net
+  }
+  set routed [list [$buffer getMaster] [expr { $feed == {} ? {} : [$feed getMaster] }]]
+  set entry [list $macro $targets $pin $first $buffer $feed $chain $nets {} $routed]
+  set best [list [worst_offset $offsets] {*}$routed 0 [lindex $chain_masters 0] $offsets \
+    [macro_slew $name $entry 0]]
+  dict set tuned $name [lreplace $entry 8 8 $best]
+}
+puts "eco_clock: [dict size $tuned] SRAM clocks outside [expr { $::macro_clock_tolerance - $guard }] ps or over\
+  $::macro_slew_limit ps of slew try delay chains"
+
+# Wire a macro's clock through the first count buffers of its chain
+proc wire_chain { entry count chain_master } {
+  lassign $entry macro targets pin first buffer feed chain nets
+  $pin disconnect
+  foreach delay $chain {
+    [$delay findITerm A] disconnect
+    set_master $delay $chain_master
+  }
+  set net $first
+  for {set index 0} {$index < $count} {incr index} {
+    [[lindex $chain $index] findITerm A] connect $net
+    set net [lindex $nets $index]
+  }
+  $pin connect $net
+}
+
+# Set a macro's buffer sizes and chain
+proc set_macro { entry buffer_master feed_master count chain_master } {
+  lassign $entry macro targets pin first buffer feed
+  set_master $buffer $buffer_master
+  if { $feed != {} } {
+    set_master $feed $feed_master
+  }
+  wire_chain $entry $count $chain_master
+}
+
+# Measure each tuned macro in the setting given, and keep its best so far
+proc measure_tuned { tuned settings } {
+  dict for {name entry} $tuned {
+    lassign $entry macro targets pin first buffer feed chain nets best routed
+    lassign [dict get $settings $name] buffer_master feed_master count chain_master
+    set offsets [macro_offsets $name $targets]
+    set setting [list [worst_offset $offsets] $buffer_master $feed_master $count $chain_master $offsets \
+      [macro_slew $name $entry $count]]
+    if { [setting_cost $setting $routed] < [setting_cost $best $routed] } {
+      dict set tuned $name [lreplace $entry 8 8 $setting]
+    }
+  }
+  return $tuned
+}
+
+# Try every buffer size with every chain, then the feed's size with each macro's best of those
+foreach master $buffer_masters {
+  foreach chain_master $chain_masters {
+    for {set count 0} {$count <= 3} {incr count} {
+      set settings {}
+      dict for {name entry} $tuned {
+        set setting [list $master [lindex $entry 9 1] $count $chain_master]
+        set_macro $entry {*}$setting
+        dict set settings $name $setting
+      }
+      set tuned [measure_tuned $tuned $settings]
+    }
+  }
+}
+foreach master $buffer_masters {
+  set settings {}
+  dict for {name entry} $tuned {
+    if { [lindex $entry 5] == {} } {
+      continue
+    }
+    lassign [lindex $entry 8] worst buffer_master feed_master count chain_master
+    set setting [list $buffer_master $master $count $chain_master]
+    set_macro $entry {*}$setting
+    dict set settings $name $setting
+  }
+  if { [dict size $settings] == 0 } {
+    break
+  }
+  set fed {}
+  dict for {name setting} $settings {
+    dict set fed $name [dict get $tuned $name]
+  }
+  set tuned [dict merge $tuned [measure_tuned $fed $settings]]
+}
+
+# Keep each macro's best setting and take its unused delay buffers out
+set added 0
+dict for {name entry} $tuned {
+  lassign $entry macro targets pin first buffer feed chain nets best
+  lassign $best worst buffer_master feed_master count chain_master offsets slew
+  set_macro $entry $buffer_master $feed_master $count $chain_master
+  for {set index $count} {$index < 3} {incr index} {
+    odb::dbInst_destroy [lindex $chain $index]
+    odb::dbNet_destroy [lindex $nets $index]
+  }
+  incr added $count
+  puts [format "eco_clock: %s by %s%s, %d x %s, %s ps from target, slew %.1f ps" $name \
+    [$buffer_master getName] [expr { $feed == {} ? "" : " fed by [$feed_master getName]" }] $count \
+    [$chain_master getName] [join [lmap {corner value} $offsets { format "%s %+.1f" $corner $value }] ", "] \
+    $slew]
+}
+puts "eco_clock: $added delay buffers at SRAM clock pins"
+
+# Registers of the data ports, whose clocks sign-off holds near each clock's mean at every corner
+set port_cells {}
+set inputs {}
+foreach port [all_inputs] {
+  if { [get_name $port] ni {clk apb_clk rst_n apb_rst_n scan_en} } {
+    lappend inputs $port
+  }
+}
+foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells] \
+                [get_fanin -to [all_outputs] -startpoints_only -only_cells]] {
+  dict set port_cells [get_full_name $cell] 1
+}
+
+# Add a time to a sum kept by key
+proc add_to { sums key time } {
+  if { ![dict exists $sums $key] } {
+    dict set sums $key 0.0
+  }
+  dict set sums $key [expr { [dict get $sums $key] + $time }]
+  return $sums
+}
+
+# Latency of every register's clock pin at each corner, midway between early and late as
+# sign-off takes it, and each clock's mean
+set latency {}
+set means {}
+dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+  set sums {}
+  set count 0
+  dict for {pin corners} $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    set times [dict map {corner time} $corners { sta::time_sta_ui $time }]
+    dict set latency $iterm [list $clock $times $pin [get_full_name [$pin instance]]]
+    dict for {corner time} $times {
+      set sums [add_to $sums $corner $time]
+    }
+    incr count
+  }
+  dict set means $clock [dict map {corner sum} $sums { expr { $sum / $count } }]
+}
+
+# Each ungated leaf's latency at each corner, as the mean of its registers, its root net and
+# its worst clock-pin slew
+proc worst_distance { times mean } {
+  set worst 0.0
+  dict for {corner time} $times {
+    set worst [expr { max($worst, abs($time - [dict get $mean $corner])) }]
+  }
+  return $worst
+}
+set leaves {}
+foreach inst [$block getInsts] {
+  if { ![string match clkbuf_leaf_* [$inst getName]] } {
+    continue
+  }
+  set sums {}
+  set count 0
+  set sinks 0
+  set slew 0.0
+  foreach load [[output_net $inst] getITerms] {
+    if { [$load isOutputSignal] } {
+      continue
+    }
+    incr sinks
+    if { ![dict exists $latency $load] } {
+      continue
+    }
+    dict for {corner time} [lindex [dict get $latency $load] 1] {
+      set sums [add_to $sums $corner $time]
+    }
+    incr count
+    set pin [lindex [dict get $latency $load] 2]
+    set slew [expr { max($slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) }]
+  }
+  if { $count > 0 } {
+    set root [tree_root_net [[$inst findITerm A] getNet]]
+    dict set leaves $inst [list $root [dict map {corner sum} $sums { expr { $sum / $count } }] $sinks $slew]
+  }
+}
+set sink_counts [lsort -integer [lmap {inst entry} $leaves { lindex $entry 2 }]]
+set sink_limit [lindex $sink_counts [expr { int(0.9 * [llength $sink_counts]) }]]
+puts "eco_clock: [dict size $leaves] ungated leaves; a port register moves only onto one of the same\
+  tree with fewer than $sink_limit sinks and clock-pin slew under 55 ps"
+
+# Move each port register far from its clock's mean onto a leaf of the same tree within 40 um
+# whose registers sit well inside the limit at every corner. The limit is sign-off's, 5% of the
+# period or 30 ps, and a register moves from 8 ps inside it, since sign-off reads a few
+# picoseconds more than the midway latency here. A leaf takes at most three, since each new
+# sink slows it.
+set moved 0
+set reach [expr { 40 * $units }]
+set taken {}
+set unresolved {}
+dict for {clock_pin entry} $latency {
+  set inst [$clock_pin getInst]
+  lassign $entry clock times pin cell
+  if { ![dict exists $port_cells $cell] } {
+    continue
+  }
+  set mean [dict get $means $clock]
+  set period [sta::time_sta_ui [[sta::find_clock $clock] period]]
+  set limit [expr { max(0.05 * $period, 30.0) }]
+  set distance [worst_distance $times $mean]
+  set current [net_driver [$clock_pin getNet]]
+  if { $distance <= $limit - 8.0 || ![dict exists $leaves $current] } {
+    continue
+  }
+  set root [lindex [dict get $leaves $current] 0]
+  lassign [$inst getLocation] x y
+  set best {}
+  set best_distance [expr { $limit - 15.0 }]
+  dict for {leaf leaf_entry} $leaves {
+    lassign $leaf_entry leaf_root leaf_times sinks slew
+    if { $leaf == $current || $leaf_root != $root || $sinks >= $sink_limit || $slew > 55.0
+         || ([dict exists $taken $leaf] && [dict get $taken $leaf] >= 3) } {
+      continue
+    }
+    lassign [$leaf getLocation] leaf_x leaf_y
+    if { abs($leaf_x - $x) + abs($leaf_y - $y) > $reach } {
+      continue
+    }
+    set leaf_distance [worst_distance $leaf_times $mean]
+    if { $leaf_distance < $best_distance } {
+      set best $leaf
+      set best_distance $leaf_distance
+    }
+  }
+  if { $best == {} } {
+    lappend unresolved [list $clock_pin $clock $root $distance]
+    continue
+  }
+  $clock_pin disconnect
+  $clock_pin connect [output_net $best]
+  dict incr taken $best
+  puts [format "eco_clock: port register %s moved from %s (%.1f ps from the mean) to %s (%.1f ps)" \
+    [$inst getName] [$current getName] $distance [$best getName] $best_distance]
+  incr moved
+}
+puts "eco_clock: $moved port registers moved to other leaves, [llength $unresolved] without a leaf in reach"
+
+# Midway latency of a register's clock pin at each corner, in ps
+proc pin_latency { pin clock } {
+  get_property $pin arrival_max_rise
+  set times [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] $clock]
+  return [dict map {corner time} $times { sta::time_sta_ui $time }]
+}
+
+# Give the port registers that no leaf in reach can bring near the mean a buffer of their own,
+# one for each group of up to twelve within 30 um, at the group's centre. It taps the clock net
+# of the same tree, a gate's input net too, whose pin within 25 um of the centre gives the
+# registers the arrival nearest the mean, tried in the timer. Macro and spare clock nets are
+# left alone. The tap's new wire is not extracted yet, so the pick aims 3 ps early.
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set group_reach [expr { 30 * $units }]
+set tap_reach [expr { 25 * $units }]
+set groups 0
+while { [llength $unresolved] > 0 } {
+  lassign [lindex $unresolved 0] seed clock root
+  lassign [[$seed getInst] getLocation] seed_x seed_y
+  set members {}
+  set rest {}
+  foreach item $unresolved {
+    lassign $item clock_pin item_clock item_root
+    lassign [[$clock_pin getInst] getLocation] x y
+    if { $item_root == $root && [llength $members] < 12
+         && abs($x - $seed_x) + abs($y - $seed_y) <= $group_reach } {
+      lappend members $clock_pin
+    } else {
+      lappend rest $item
+    }
+  }
+  set unresolved $rest
+  set mean [dict get $means $clock]
+  set period [sta::time_sta_ui [[sta::find_clock $clock] period]]
+  set limit [expr { max(0.05 * $period, 30.0) }]
+  set target [dict map {corner time} $mean { expr { $time - 3.0 } }]
+
+  set sum_x 0
+  set sum_y 0
+  foreach clock_pin $members {
+    lassign [[$clock_pin getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set center_x [expr { $sum_x / [llength $members] }]
+  set center_y [expr { $sum_y / [llength $members] }]
+
+  # Create the buffer and move the group onto it
+  set buffer [odb::dbInst_create $block $buffer_master "port_clock_buffer_$groups"]
+  set output [odb::dbNet_create $block "port_clock_$groups"]
+  $output setSigType CLOCK
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation $center_x $center_y
+  $buffer setPlacementStatus PLACED
+  set previous {}
+  foreach clock_pin $members {
+    lappend previous [$clock_pin getNet]
+    $clock_pin disconnect
+    $clock_pin connect $output
+  }
+
+  # Try each tap within reach, and keep the best
+  set best {}
+  set best_distance inf
+  foreach net [$block getNets] {
+    if { [$net getSigType] != "CLOCK" || [$net isSpecial] || $net == $output
+         || [string match macro_clock* [$net getName]] || [string match spare_clock* [$net getName]]
+         || [string match port_clock* [$net getName]] } {
+      continue
+    }
+    set driver [net_driver $net]
+    if { $driver == "NULL" || ![string match BUF* [[$driver getMaster] getName]]
+         || [tree_root_net $net] != $root } {
+      continue
+    }
+    set near inf
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      set near [expr { min($near, abs($x - $center_x) + abs($y - $center_y)) }]
+    }
+    if { $near > $tap_reach } {
+      continue
+    }
+    set input [$buffer findITerm A]
+    if { [$input getNet] != "NULL" } {
+      $input disconnect
+    }
+    $input connect $net
+    set worst 0.0
+    foreach clock_pin $members {
+      set pin [get_pins "[[$clock_pin getInst] getName]/[[$clock_pin getMTerm] getName]"]
+      set worst [expr { max($worst, [worst_distance [pin_latency $pin $clock] $target]) }]
+    }
+    if { $worst < $best_distance } {
+      set best $net
+      set best_distance $worst
+    }
+  }
+
+  # Keep the buffer only where it brings the group well inside the limit, else restore the leaves
+  set input [$buffer findITerm A]
+  if { [$input getNet] != "NULL" } {
+    $input disconnect
+  }
+  if { $best != {} && $best_distance + 3.0 <= $limit - 10.0 } {
+    $input connect $best
+    puts [format "eco_clock: %d port registers on port_clock_buffer_%d from %s, %.1f ps from the mean" \
+      [llength $members] $groups [$best getName] [expr { $best_distance + 3.0 }]]
+    incr groups
+  } else {
+    foreach clock_pin $members net $previous {
+      $clock_pin disconnect
+      $clock_pin connect $net
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    puts [format "eco_clock: %d port registers near %s keep their leaves, no tap within 25 um brings them nearer\
+      than %.1f ps" [llength $members] [[[lindex $members 0] getInst] getName] [expr { $best_distance + 3.0 }]]
+  }
+}
+puts "eco_clock: $groups port clock buffers"
