@@ -76,12 +76,17 @@ $(VIEWS)/$(DESIGN)_%.sdc: $(WORK)/%.raw.sdc $(SCRIPTS)/compact_sdc.py
 $(WORK)/views.sdc: $(WORK)/func.raw.sdc $(SCRIPTS)/compact_sdc.py
 	python3 $(SCRIPTS)/compact_sdc.py $< $(VIEWS)/$(DESIGN).v $@ --mode func --views
 
-# Liberty, one session a corner. The early view differs from the late one only in its
-# clock-to-output, which it takes from the earliest path to each output.
-$(VIEWS)/$(DESIGN)_%.lib $(WORK)/output_spreads_%.tcl: $(WORK)/views.sdc $(WORK)/input_transitions.tcl $(SCRIPTS)/views.tcl
+# Liberty, one session a corner. The late view takes its input arcs less the top's own driver
+# delay and its output tables as measured at the port. The early view differs from the late one
+# only in its clock-to-output, which it takes from the earliest path to each output.
+$(WORK)/model_%.lib $(WORK)/output_spreads_%.tcl $(WORK)/output_loads_%.tcl: $(WORK)/views.sdc $(WORK)/input_transitions.tcl $(SCRIPTS)/views.tcl
 	@$(WAIT_FOR_MEMORY)
 	$(HANDOFF_ENV) HANDOFF_CORNER=$* $(ORFS_RUN) RUN_SCRIPT=$(abspath $(SCRIPTS)/views.tcl) \
 	  RUN_LOG_NAME_STEM=views_$*
+
+$(VIEWS)/$(DESIGN)_%.lib: $(WORK)/model_%.lib $(WORK)/output_loads_%.tcl $(WORK)/views.sdc $(SCRIPTS)/port_liberty.py
+	python3 $(SCRIPTS)/port_liberty.py $< $(WORK)/output_loads_$*.tcl $@ --corner $* \
+	  --corners $(WORK)/corners.tcl --netlist $(VIEWS)/$(DESIGN).v --sdc $(WORK)/views.sdc --work $(WORK)/drives
 
 $(VIEWS)/$(DESIGN)_%_early.lib: $(VIEWS)/$(DESIGN)_%.lib $(WORK)/output_spreads_%.tcl $(SCRIPTS)/early_liberty.py
 	python3 $(SCRIPTS)/early_liberty.py $< $(WORK)/output_spreads_$*.tcl $@

@@ -9,6 +9,7 @@ from pathlib import Path
 PORT_COMMAND = re.compile(r"^(set_input_delay|set_output_delay|set_load|set_driving_cell|set_case_analysis) (.*) \[get_ports \{(\S+)\}\]$")
 VIEW_DROPS = ("set_input_delay", "set_output_delay", "set_load", "set_driving_cell",
               "set_clock_uncertainty", "set_case_analysis", "set_timing_derate")
+CLOCK_PORT = re.compile(r"^create_clock .*\[get_ports \{(\S+)\}\]$")
 
 
 def bus_widths(netlist):
@@ -48,6 +49,21 @@ def port_list(ports, widths):
         else:
             names.extend(f"{bus}[{bit}]" for bit in sorted(bits))
     return names
+
+
+def view_lines(lines):
+    # Keep the sign-off driver on the data inputs, so that the views count each input's own
+    # wire behind a real driver. The clock inputs keep none and take their transitions instead.
+    clock_ports = {match.group(1) for line in lines if (match := CLOCK_PORT.match(line))}
+    kept = []
+    for line in lines:
+        if line.startswith("set_driving_cell"):
+            match = PORT_COMMAND.match(line)
+            if match and match.group(3) not in clock_ports:
+                kept.append(line)
+        elif not line.startswith(VIEW_DROPS):
+            kept.append(line)
+    return kept
 
 
 def compact(lines, widths):
@@ -107,7 +123,7 @@ def main():
 
     lines = logical_lines(arguments.raw.read_text())
     if arguments.views:
-        lines = [line for line in lines if not line.startswith(VIEW_DROPS)]
+        lines = view_lines(lines)
         title = f"Pasodoble-SCA timing view constraints, from mode {arguments.mode}"
     else:
         title = f"Pasodoble-SCA {arguments.mode} mode constraints"
