@@ -35,7 +35,7 @@ either elsewhere with ``HANDOFF_RESULTS_A`` or ``HANDOFF_RESULTS_B``.
      - Revision B into ``build/handoff/revb/``
 
 Every openroad session runs on 4 threads and first waits for 12 GB of free
-memory. A revision took 10 minutes on the first pass, the check included. Each file is rebuilt when the
+memory. A revision takes about 17 minutes, the check included (second closure pass). Each file is rebuilt when the
 database or a script that writes it changes.
 
 Views
@@ -101,9 +101,15 @@ Timing models
 
 Each model is written in an openroad session that loads only its own corner,
 because with several corners loaded the fast model took the slow corner's
-clock-to-output. The models are written from constraints without any
-``set_driving_cell``, so that your top counts its own drivers once. Each input
-instead takes the transition that the sign-off driver (BUFx2_ASAP7_75t_L)
+clock-to-output. The models assume that your top drives each data input with
+the sign-off driver (BUFx2_ASAP7_75t_L) and counts that driver's delay into
+the model's pin capacitance itself. Each input is therefore timed in the block
+behind that driver and through its own wire, and the driver's delay into the
+pin capacitance is then taken out of the setup arcs and added to the hold arcs
+(``flow/scripts/handoff/port_liberty.py``). Each output's clock-to-output and
+transition tables are measured at the port with 0 to 64 fF of external load,
+because ``write_timing_model`` scales the driving cell's table as if the load
+sat at the cell. Clock inputs take the transition that the sign-off driver
 gives at that port at that corner. ``scan_en`` is left free in the models, so
 they carry the arcs of both modes, and your own case analysis on ``scan_en``
 picks one.
@@ -146,10 +152,14 @@ SE input is held at 1, so the block leaves the gated registers untimed there
 and only the model times them. The check counts those ports and does not
 compare them.
 
-The 10 ps margin comes from how a model sees a port. It lumps the port's wire
-into one pin capacitance, and it adds an output load only at the driving cell.
-A port whose first cell is far along its wire is therefore a few ps off, in
-either direction. The largest differences on the first pass were:
+A plain ``write_timing_model`` view lumps each port's wire into one pin
+capacitance, and it adds an output load only at the driving cell. On the
+second closure pass that left the model 17.0 ps late at the register behind
+``scan_in[4]`` (hold, slow corner), whose 2.6 kOhm wire it timed with an ideal
+ramp, and 10 ps optimistic at ``scan_out[6]``, where 2 fF sits behind
+8.5 kOhm of wire. Timed at the ports as above, the same layout's views agree
+with the block as follows (``make -f flow/handoff.mk handoff-check`` on the
+second closure pass):
 
 .. list-table::
    :header-rows: 1
@@ -160,27 +170,28 @@ either direction. The largest differences on the first pass were:
      - Fast
      - Worst port
    * - Setup, model minus block (ps)
-     - -4.3 to +6.6
-     - -4.7 to +7.2
-     - -3.8 to +7.6
-     - ``scan_out[6]``, ``est_tdata[159]``
+     - +2.0
+     - +1.5
+     - +1.2
+     - ``apb_psel``, ``apb_paddr[11]``, ``apb_paddr[8]``
    * - Hold, model minus block (ps)
-     - -6.2 to +7.4
-     - -6.9 to +6.1
-     - -7.3 to +5.1
-     - ``est_tdata[159]``, ``scan_out[6]``
+     - +2.1
+     - +1.6
+     - +1.2
+     - ``apb_prdata[30]``
 
-A positive difference means that the model is optimistic. The worst ports are
-those on long port wires (``est_tdata[159]`` drives a 10 fF net to its first
-cell, a hold buffer). The specification's hold uncertainty is 8 ps, which
-the model's error nearly uses up, so keep 10 ps of hold margin at the block's
-ports when you time the top with the models, or time the block flat.
+A positive difference means that the model is optimistic. The check still
+fails at 10 ps. Keep 2 ps of hold margin at the block's ports beyond your own
+uncertainty when you time the top with the models, or time the block flat.
 
-The check was seen to fail on two bad inputs. With ``est_tvalid`` renamed in a
-copy of the LEF it reported ``LEF: no pin est_tvalid`` and ``LEF: pin
+The check was seen to fail on three bad inputs. With ``est_tvalid`` renamed
+in a copy of the LEF it reported ``LEF: no pin est_tvalid`` and ``LEF: pin
 est_tvalid_x is not a netlist port``. With 20 ps added to the setup arc of
 ``est_tvalid`` in a copy of the slow model it reported a setup slack of
-484.3 ps in the model against 506.1 ps in the block, in both modes.
+484.3 ps in the model against 506.1 ps in the block, in both modes. With 20 ps
+taken off the hold arc of ``scan_in[4]`` in a copy of the slow early model it
+reported a hold slack of -250.0 ps in the model against -267.6 ps in the
+block.
 
 Outline and pins
 ----------------

@@ -14,8 +14,8 @@ CORNERS = ("slow", "typical", "fast")
 MODES = ("func", "shift")
 
 # Largest difference in port slack between the block with its parasitics and its timing model,
-# both nominal. The model lumps each port's wire into one capacitance at the pin, so a port far
-# from its first cell differs by a few ps. The integration notes derive the figure.
+# both nominal. The views time each port's wire behind the sign-off driver and load, and the
+# rest differs by about 2 ps. The integration notes give the figures.
 MARGIN_PS = 10.0
 
 # Ports with no budget of their own: the clocks, and scan_en, which every mode holds constant.
