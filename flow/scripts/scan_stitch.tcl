@@ -158,10 +158,16 @@ dict for {clock chains} $chains_of_clock {
         }
       }
     }
+    # Place the buffer at the port's pin, inside the core. At the chain's last flop it left up
+    # to 8.5 kOhm of wire to the pin on the second closure pass (918 ps of slew at scan_out[6]),
+    # which no repair reaches, while the flop's side of the wire is repaired like any net.
     set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $port_net
-    lassign [center $previous] x y
+    set pin [$scan_out getBBox]
+    set core [$block getCoreArea]
+    set x [expr { min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$buffer_master getWidth]) }]
+    set y [expr { min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$buffer_master getHeight]) }]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
 
