@@ -1,21 +1,6 @@
 # Timing repair after the clock tree
 
-# Find the net at the top of a chain of clock buffers
-proc tree_root_net { net } {
-  for {set level 0} {$level < 32} {incr level} {
-    set driver {}
-    foreach iterm [$net getITerms] {
-      if { [$iterm isOutputSignal] } {
-        set driver [$iterm getInst]
-      }
-    }
-    if { $driver == {} || ![string match BUF* [[$driver getMaster] getName]] } {
-      return $net
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return $net
-}
+source [file join [file dirname [file normalize [info script]]] clock_timing.tcl]
 
 # Measure the Manhattan distance from a point to the nearest cell on a net, in um
 proc distance_to_net { net x y } {
@@ -35,52 +20,7 @@ proc pin_arrival { name } {
   return [get_property [get_pins $name] arrival_max_rise]
 }
 
-# Late arrival of a pin's rising clock at each corner, in ps, from the paths at the pin, whose
-# tags name the scene, the clock and the clock's edge. Empty where no rising clock edge arrives.
-proc corner_arrivals { pin } {
-  get_property $pin arrival_max_rise
-  set found {}
-  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
-  while { [$paths has_next] } {
-    set path [$paths next]
-    if { ![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> corner clock] } {
-      continue
-    }
-    set time [sta::time_sta_ui [expr { [$path arrival] - [[sta::find_clock $clock] time rise] }]]
-    if { ![dict exists $found $corner] || $time > [dict get $found $corner] } {
-      dict set found $corner $time
-    }
-  }
-  $paths finish
-  return $found
-}
-
-# Registers that feed an SRAM or take its outputs
-proc macro_registers { macro_name } {
-  set data {}
-  foreach pin [get_pins -of_objects [get_cells $macro_name] -filter "direction == input"] {
-    if { ![get_property $pin is_clock] } {
-      lappend data $pin
-    }
-  }
-  set outputs [get_pins -of_objects [get_cells $macro_name] -filter "direction == output"]
-  set pins {}
-  foreach cell [concat [get_fanin -to $data -startpoints_only -only_cells] \
-                  [get_fanout -from $outputs -endpoints_only -only_cells]] {
-    if { [get_property $cell is_memory] } {
-      continue
-    }
-    foreach pin [get_pins -of_objects $cell -filter "is_register_clock == 1"] {
-      lappend pins $pin
-    }
-  }
-  if { [llength $pins] == 0 } {
-    utl::error FLW 953 "post_cts: no registers exchange data with $macro_name"
-  }
-  return $pins
-}
-
-# Mean late arrival at those registers' clock pins
+# Mean late arrival at the clock pins of an SRAM's registers
 proc macro_register_mean { macro_name } {
   set sum 0.0
   set pins [macro_registers $macro_name]
@@ -88,23 +28,6 @@ proc macro_register_mean { macro_name } {
     set sum [expr { $sum + [get_property $pin arrival_max_rise] }]
   }
   return [expr { $sum / [llength $pins] }]
-}
-
-# The target at each corner: the registers' mean there plus the offset
-proc macro_corner_targets { macro_name } {
-  set sums {}
-  set pins [macro_registers $macro_name]
-  set counts {}
-  foreach pin $pins {
-    dict for {corner arrival} [corner_arrivals $pin] {
-      if { ![dict exists $sums $corner] } {
-        dict set sums $corner 0.0
-      }
-      dict incr counts $corner
-      dict set sums $corner [expr { [dict get $sums $corner] + $arrival }]
-    }
-  }
-  return [dict map {corner sum} $sums { expr { $sum / [dict get $counts $corner] + $::macro_clock_offset } }]
 }
 
 # A macro's worst distance from its target over the corners

@@ -54,7 +54,8 @@ SUPPORT_FILES = {
     "eco": ["scripts/eco_timing.tcl", "scripts/eco_clock_retune.tcl", "scripts/clock_timing.tcl",
             "checks/check_macro_skew.py"],
     "gplace": ["scripts/spare_cells.tcl", "scripts/scan_enable_tree.tcl"],
-    "cts": ["scripts/scan_reorder.tcl", "scripts/macro_clock_feed.tcl", "checks/check_macro_skew.py"],
+    "cts": ["scripts/scan_reorder.tcl", "scripts/macro_clock_feed.tcl", "scripts/clock_timing.tcl",
+            "checks/check_macro_skew.py"],
 }
 
 
