@@ -88,4 +88,5 @@ export ECO_HOLD_MARGIN = 5
 export ECO_SLEW_MARGIN = 10
 export ECO_CAP_MARGIN = 10
 export ECO_ROUTE_ATTEMPTS = 3
+export ECO_PASSES = 2
 export ECO_ROUTE_LOCK ?=

@@ -36,13 +36,14 @@ proc net_pins { net } {
 }
 
 set step $::env(ECO_STEP)
+set eco_input $::env(ECO_INPUT)
 set spef_in $::env(RESULTS_DIR)/5_4_eco_in.spef
 set repaired $::env(RESULTS_DIR)/5_4_eco_repair.odb
 
 # Extract in a session of its own that writes no database. With extraction in the routing
 # session, the router read broken wires and ended its first iteration with millions of violations.
 if { $step == "extract" } {
-  load_design 5_3_fillcell.odb 5_route.sdc
+  load_design $eco_input 5_route.sdc
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef_in
@@ -50,7 +51,7 @@ if { $step == "extract" } {
 }
 
 if { $step == "repair" } {
-  load_design 5_3_fillcell.odb 5_route.sdc
+  load_design $eco_input 5_route.sdc
   set_propagated_clock [all_clocks]
   set block [ord::get_db_block]
   read_parasitics $spef_in
@@ -76,11 +77,14 @@ if { $step == "repair" } {
   # Retune the SRAM clocks and the port registers' clocks on the extracted parasitics. The tree
   # step aims them on placement estimates, and on the second closure pass the routed wires left
   # 10 of 17 SRAM clocks 34 to 56 ps early at SS and 16 port registers past sign-off's limit.
-  # The script runs in a scope of its own, so that its variables leave this script's alone.
+  # The script runs in a scope of its own, so that its variables leave this script's alone,
+  # and only in the first pass.
   proc retune_clocks { script } {
     source $script
   }
-  retune_clocks [file join [file dirname [file normalize [info script]]] eco_clock_retune.tcl]
+  if { $::env(ECO_RETUNE) == 1 } {
+    retune_clocks [file join [file dirname [file normalize [info script]]] eco_clock_retune.tcl]
+  }
   set_dont_use $::env(DONT_USE_CELLS)
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose

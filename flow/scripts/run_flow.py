@@ -5,6 +5,7 @@ import argparse
 import hashlib
 import os
 import re
+import shutil
 import subprocess
 import sys
 import time
@@ -43,7 +44,7 @@ OWN_SETTINGS = {
     "route": ["FLOW_DONT_USE_CELLS"],
     "eco": ["FLOW_DONT_USE_CELLS", "CONSTRAINTS_SDC", "CORNERS", "RCX_RULES", "FILL_CELLS",
             "DETAILED_ROUTE_END_ITERATION", "ECO_SETUP_MARGIN", "ECO_HOLD_MARGIN", "ECO_SLEW_MARGIN",
-            "ECO_CAP_MARGIN", "ECO_ROUTE_ATTEMPTS"],
+            "ECO_CAP_MARGIN", "ECO_ROUTE_ATTEMPTS", "ECO_PASSES"],
     "final": ["FLOW_DONT_USE_CELLS", "CONSTRAINTS_SDC"],
 }
 
@@ -114,18 +115,31 @@ def stage_key(previous, stage, names, settings):
     return hasher.hexdigest()
 
 
-def eco_session(overrides, settings, step, attempt=None, route_all=False):
-    stem = f"5_4_eco_{step}" + (f"_{attempt}" if attempt else "")
+def eco_session(overrides, settings, step, eco_pass, attempt=None, route_all=False):
+    stem = f"5_4_eco_{step}" + (f"_pass{eco_pass}" if eco_pass > 1 else "") + (f"_{attempt}" if attempt else "")
+    eco_input = "5_3_fillcell.odb" if eco_pass == 1 else f"5_4_eco_pass{eco_pass - 1}.odb"
+    retune = int(eco_pass == 1)
     command = make_command(overrides, settings["FLOW_DONT_USE_CELLS"])
     command += ["run", f"RUN_SCRIPT={os.path.join(FLOW_DIR, 'scripts', 'eco_timing.tcl')}",
-                f"RUN_LOG_NAME_STEM={stem}", f"ECO_STEP={step}", f"ECO_ROUTE_ALL={int(route_all)}"]
+                f"RUN_LOG_NAME_STEM={stem}", f"ECO_STEP={step}", f"ECO_ROUTE_ALL={int(route_all)}",
+                f"ECO_INPUT={eco_input}", f"ECO_RETUNE={retune}"]
     if step == "route" and settings["ECO_ROUTE_LOCK"]:
         command = ["flock", settings["ECO_ROUTE_LOCK"]] + command
-    print(f"run_flow: eco {step}" + (f", attempt {attempt}" if attempt else "")
+    print(f"run_flow: eco pass {eco_pass} {step}" + (f", attempt {attempt}" if attempt else "")
           + (", every net from its guides" if route_all else ""), flush=True)
-    environment = dict(os.environ, ECO_STEP=step, ECO_ROUTE_ALL=str(int(route_all)))
+    environment = dict(os.environ, ECO_STEP=step, ECO_ROUTE_ALL=str(int(route_all)), ECO_INPUT=eco_input,
+                       ECO_RETUNE=str(retune))
     succeeded = subprocess.run(command, env=environment).returncode == 0
     return succeeded, os.path.join(settings["LOG_DIR"], f"{stem}.log")
+
+
+# Worst slack after an ECO pass, from its routing log, at each corner and side
+def slacks_after(log):
+    with open(log, errors="replace") as file:
+        found = re.findall(r"^eco_timing: after (\S+) (max|min) worst (\S+)", file.read(), re.M)
+    if not found:
+        sys.exit(f"run_flow: no slack after the ECO in {log}")
+    return {f"{corner} {side}": float(value) for corner, side, value in found}
 
 
 def broken_routes(log):
@@ -139,25 +153,44 @@ def broken_routes(log):
 
 # Repair on the routed design, then route the changed nets. A detailed routing that stops on a
 # pin without access or a broken net is run again with those nets' wires taken off too. The last
-# attempt takes every net's wires off and routes the whole design again from its guides.
+# attempt takes every net's wires off and routes the whole design again from its guides. Where
+# timing still fails on the new wires, another pass repairs and routes again from the first
+# pass's database, without the clock retune.
 def run_eco(overrides, settings):
+    passes = int(settings["ECO_PASSES"])
+    for eco_pass in range(1, passes + 1):
+        log = route_eco(overrides, settings, eco_pass)
+        if log is None:
+            return False
+        slacks = slacks_after(log)
+        failing = {name: value for name, value in slacks.items() if value < 0}
+        if not failing:
+            return True
+        print(f"run_flow: eco pass {eco_pass} leaves {failing}", flush=True)
+        if eco_pass < passes:
+            shutil.copyfile(os.path.join(settings["RESULTS_DIR"], "5_4_eco.odb"),
+                            os.path.join(settings["RESULTS_DIR"], f"5_4_eco_pass{eco_pass}.odb"))
+    return True
+
+
+def route_eco(overrides, settings, eco_pass):
     reroute = os.path.join(settings["RESULTS_DIR"], "5_4_eco_reroute.txt")
     if os.path.exists(reroute):
         os.remove(reroute)
     for step in ["extract", "repair"]:
-        if not eco_session(overrides, settings, step)[0]:
-            return False
+        if not eco_session(overrides, settings, step, eco_pass)[0]:
+            return None
     attempts = int(settings["ECO_ROUTE_ATTEMPTS"])
     tried = set()
     attempt = 0
     while attempt < attempts:
         attempt += 1
         route_all = attempts > 1 and attempt == attempts
-        succeeded, log = eco_session(overrides, settings, "route", attempt, route_all)
+        succeeded, log = eco_session(overrides, settings, "route", eco_pass, attempt, route_all)
         if succeeded:
-            return True
+            return log
         if route_all:
-            return False
+            return None
         names = [name for name in (broken_routes(log) if os.path.exists(log) else []) if name not in tried]
         print(f"run_flow: eco routing attempt {attempt} failed, {len(names)} new nets or pins to reroute",
               flush=True)
@@ -167,7 +200,7 @@ def run_eco(overrides, settings):
         tried.update(names)
         with open(reroute, "a") as file:
             file.write("".join(f"{name}\n" for name in names))
-    return False
+    return None
 
 
 def main():
