@@ -35,6 +35,22 @@ proc net_pins { net } {
   return [lsort $pins]
 }
 
+# Load a database with its parasitics, then the constraints. Read after the parasitics, the
+# port budgets count from the register nearest the clock's mean on the extracted wires, as
+# sign-off chooses it. The flow's written SDC keeps the register chosen at the tree step, whose
+# arrival on the third closure pass's routed design put the export inputs' hold 5 ps off
+# sign-off's.
+proc load_extracted { odb spef } {
+  source_env_var_if_exists PLATFORM_TCL
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  read_db {*}[hier_options] $::env(RESULTS_DIR)/$odb
+  read_parasitics $spef
+  set ::clock_tree_built 1
+  read_sdc $::env(CONSTRAINTS_SDC)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_propagated_clock [all_clocks]
+}
+
 set step $::env(ECO_STEP)
 set eco_input $::env(ECO_INPUT)
 set spef_in $::env(RESULTS_DIR)/5_4_eco_in.spef
@@ -51,10 +67,8 @@ if { $step == "extract" } {
 }
 
 if { $step == "repair" } {
-  load_design $eco_input 5_route.sdc
-  set_propagated_clock [all_clocks]
+  load_extracted $eco_input $spef_in
   set block [ord::get_db_block]
-  read_parasitics $spef_in
   report_slack before
 
   # Note each cell's master and place, and each net's pins
@@ -187,6 +201,13 @@ if { $step == "repair" } {
   exit
 }
 
+# Report on the routed result's own parasitics
+if { $step == "report" } {
+  load_extracted 5_4_eco.odb $::env(RESULTS_DIR)/5_4_eco.spef
+  report_slack after
+  exit
+}
+
 # Route the changed nets
 load_design 5_4_eco_repair.odb 5_route.sdc
 set_propagated_clock [all_clocks]
@@ -259,5 +280,3 @@ file copy -force $::env(RESULTS_DIR)/5_4_eco.odb $::env(RESULTS_DIR)/5_route.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_4_eco.spef
-read_parasitics $::env(RESULTS_DIR)/5_4_eco.spef
-report_slack after

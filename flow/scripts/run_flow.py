@@ -159,8 +159,10 @@ def broken_routes(log):
 def run_eco(overrides, settings):
     passes = int(settings["ECO_PASSES"])
     for eco_pass in range(1, passes + 1):
-        log = route_eco(overrides, settings, eco_pass)
-        if log is None:
+        if route_eco(overrides, settings, eco_pass) is None:
+            return False
+        succeeded, log = eco_session(overrides, settings, "report", eco_pass)
+        if not succeeded:
             return False
         slacks = slacks_after(log)
         failing = {name: value for name, value in slacks.items() if value < 0}
