@@ -729,8 +729,22 @@ buffers' long wires are faster routed than the placement estimate that ranked
 the taps. The offset also shrinks from the slow to the fast corner, because a
 macro's short buffer path scales less than the flops' deeper tree, and the
 search aims at the slow corner only. The target therefore still fails
-``check_macro_skew``; aiming at both corners, and retuning the buffers on
-extracted parasitics after routing, are the next steps.
+``check_macro_skew``.
+
+Two steps followed. The tree step now ranks taps, sizes and feeds by the worse
+of the two corners. The timing ECO then retunes every macro outside 6 ps of the
+target on the routed design's extracted parasitics
+(``flow/scripts/eco_clock_retune.tcl``): it tries each size of the macro's
+buffer and feed with a chain of up to three delay buffers at the clock pin,
+each setting timed at both corners on the extracted wires, and keeps the
+macro pin under 65 ps of slew. On the third closure pass the tree step left 3
+macros off at SS and 6 at FF on the placement estimate, the routed design 14
+of 17 outside the tolerance, and the retune 6 by its own timing. The
+final database has 5 macros off at SS (-35.0 to +1.4 ps against -25 ps) and 6
+at FF (-7.0 to -14.8 ps), so the target still fails ``check_macro_skew``. The
+retune's predictions miss where it resizes a feed, whose long net is then
+routed again: bank 3's macro 1 was timed at -26.7 ps at SS and came out at
++1.4 ps (run record Third closure pass).
 
 Scan
 ----
