@@ -145,18 +145,32 @@ columns are empty for the placement runs.
      - 0 beyond stock
      - 80,992
      - 11,122
+   * - closure_pass3
+     - d4b50bf
+     - 2
+     - GDS after the first ECO pass, whole sign-off run (flow 74ece0f)
+     - +1.6
+     - 0
+     - -6.7
+     - 0
+     - 0 beyond stock
+     - 79,825
+     - 11,040
 
 The records of the runs that decided something are in this folder:
 `first_placement.rst` (lane count and the paths that the RTL then
 re-pipelined), `placement_diverged.rst`, `repipelined_placement.rst` and
 `first_full_pass.rst` (clock tree, routing and the first whole sign-off run),
 `power_grid_rebuild.rst`, `eco_stage_trial.rst`, `revb_trial.rst`,
-`closure_pass.rst` and `closure_pass2.rst` (the second closure pass through
-GDS and its whole sign-off run). ``closure_placement.png`` is the flow's
+`closure_pass.rst`, `closure_pass2.rst` (the second closure pass through
+GDS and its whole sign-off run), `clock_slew_trial.rst` and
+`closure_pass3.rst` (the third closure pass, with the timing ECO's clock
+retune and second pass). ``closure_placement.png`` is the flow's
 placement picture of the closure pass.
 ``placement.png`` is the flow's placement picture of the re-pipelined run
-(``flow/scripts/save_images.tcl``). ``layout.png`` and ``closure2_clocks.png`` are the flow's final-report
-pictures (all layers, clock nets) of the second closure pass, and
+(``flow/scripts/save_images.tcl``). ``closure2_clocks.png`` is the flow's final-report picture of the second
+closure pass's clock nets, ``layout.png`` and ``closure3_clocks.png`` those
+(all layers, clock nets) of the third closure pass's first ECO pass, and
 ``congestion.png`` and ``ir_drop.png`` those of the first full pass, each
 scaled to 800 pixels wide. ``signoff.csv`` is written by ``signoff run
 --record``.
