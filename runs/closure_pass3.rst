@@ -114,3 +114,52 @@ its driver (142 to 145 ps), and TritonCTS's own leaf inputs
 (``clkbuf_leaf_4_clk/A`` 142.5 ps). The trial of the tree stage on this pass's
 placed design is in the run record Clock tree slew trial. Sign-off's own
 clock-pin slew at TT and the electrical item's slew now pass.
+
+Sign-off
+--------
+
+``signoff run signoff/pasodoble_sca.toml --record -j 6`` on the first ECO
+pass's final database took 41 minutes (drc 2,446 s of it) and ended in
+SIGNOFF FAIL with 25 items passing::
+
+    FAIL  electrical   13 of 14 items passed
+            fail pending/slew/*: nothing fails under the pending row pasodoble_sca:electrical:slew/*: remove the row
+    FAIL  slack        34 of 36 items passed
+            fail hold/func/FF: -0.006673 ns (at least 0), cov_tready to u_export/out_side_q[6]$_SDFFE_PN0P_/D; 6 of 28616 endpoints miss
+    FAIL  clocks       15 of 17 items passed
+            fail pending/slew/*/TT: nothing fails under the pending row pasodoble_sca:clocks:slew/*/TT: remove the row
+            fail port_skew/func/SS/core_clk: 0.049462 ns (at most 0.044445), u_export/skid_valid_q$_SDFF_PP0_/CLK at 0.4447, mean 0.3953; 10 of 814 port registers over
+
+.. list-table:: Worst slack from ``signoff run`` (ps)
+   :header-rows: 1
+
+   * - Mode and check
+     - SS
+     - TT
+     - FF
+   * - func setup
+     - +1.6
+     - +144.4
+     - +196.0
+   * - func hold
+     - +11.3
+     - +1.8
+     - -6.7
+   * - shift setup
+     - +4,490.1
+     - +4,642.3
+     - +4,721.5
+   * - shift hold
+     - +11.3
+     - +1.8
+     - -6.7
+
+Compared with the second closure pass, the two rows that no longer fail were
+removed from ``signoff/pending``: no pin exceeds Liberty's slew (the spare
+clock feeds) and no register clock pin exceeds 60 ps at TT (worst 52.6 ps, the
+leaf cap). The port skew at SS is 49.5 ps (60.6 ps before), and TT and FF now
+pass. IR drop is 1.01% on VDD and 1.52% on VSS, power 167.5 mW, placed cells
+79,825 with 3,318 hold buffers. The project's own checks on the same database:
+spare cells, SLVT share (0.4%), utilization and scan shift (8 chains) pass, and
+the four-state simulation passes; ``check_macro_skew`` and
+``check_clock_slew`` fail as above.
