@@ -631,7 +631,11 @@ The clock gates sit about 150 ps earlier on the tree than the flops, so an
 enable path has that much less than a cycle. Sign-off holds every port register
 to within 44.4 ps of the clock's mean arrival, so after the tree a port register
 more than 20 ps from the mean is moved to an ungated leaf within 25 um that is
-nearer the mean. The scan chains are then reordered by clock leaf (section Scan).
+nearer the mean, onto leaves with fewer sinks than the largest. The scan
+chains are then reordered by clock leaf (section Scan). After routing, the
+timing ECO moves port registers again on the extracted wires: one more than
+36 ps from the mean goes to a leaf within 40 um whose registers sit within
+29 ps of it, at most three to a leaf.
 The constraints are read again after the tree, so that the port budgets count
 from the built tree, and hold is repaired twice, the second time after
 legalization.

@@ -16,10 +16,8 @@ up to the timing ECO's first pass. New since the second closure pass:
 
 The first ECO pass left hold at FF failing on its own new wires. A second
 pass (bd872b2) then ran on a copy of the results, from the first pass's routed
-database, followed by the final stage, with run_flow's own code
-(``route_eco`` and the final targets); at commit bd872b2 ``make final`` runs
-both passes in one stage. Sign-off ran on the first pass's final database
-and then on the second's.
+database, with run_flow's own code (``route_eco``). Sign-off ran on the first
+pass's final database.
 
 Stages
 ------
@@ -81,8 +79,23 @@ mean instead of 8.5 ps::
      0.91  319.38 ^ u_export/out_side_q[6]$_SDFFE_PN0P_/CLK (SDFHx1_ASAP7_75t_L)
            -7.69   slack (VIOLATED)
 
-The second pass repaired 17 hold endpoints with 11 hold buffers and took the
-wires off 157 nets.
+The second pass ran on a copy of the results. Its repair found 17 hold
+endpoints and inserted 11 hold buffers, and its routing took 54.3 min to 0
+violations. On the flow's constraints it then read::
+
+    eco_timing: after slow max worst -13.81 tns -13.81
+    eco_timing: after fast min worst 4.81 tns 0.00
+
+Hold at FF is met there, but setup at SS now misses by 13.8 ps; the path was
+not read, and the likely cause is the new hold buffers on ``cov_tready``'s
+paths, whose 445 ps input budget leaves the export registers little room with
+their clock 53 ps off the mean. The session then failed at its end, because
+``eco_timing.tcl`` was edited while it ran, and the run was stopped in its
+next routing attempt; this database was not signed off and is not kept in
+``build/flow``. The port clock buffer of the first pass is the common cause of
+the hold and setup misses and of the port skew, so the retune no longer
+gives port registers a buffer of their own; a register with no better leaf
+within 40 um stays where it is.
 
 SRAM clocks
 -----------

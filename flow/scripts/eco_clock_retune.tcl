@@ -317,7 +317,6 @@ puts "eco_clock: [dict size $leaves] ungated leaves; a port register moves only 
 set moved 0
 set reach [expr { 40 * $units }]
 set taken {}
-set unresolved {}
 dict for {clock_pin entry} $latency {
   set inst [$clock_pin getInst]
   lassign $entry clock times pin cell
@@ -353,7 +352,8 @@ dict for {clock_pin entry} $latency {
     }
   }
   if { $best == {} } {
-    lappend unresolved [list $clock_pin $clock $root $distance]
+    puts [format "eco_clock: port register %s is %.1f ps from the mean, no leaf within 40 um brings it nearer" \
+      [$inst getName] $distance]
     continue
   }
   $clock_pin disconnect
@@ -363,126 +363,4 @@ dict for {clock_pin entry} $latency {
     [$inst getName] [$current getName] $distance [$best getName] $best_distance]
   incr moved
 }
-puts "eco_clock: $moved port registers moved to other leaves, [llength $unresolved] without a leaf in reach"
-
-# Midway latency of a register's clock pin at each corner, in ps
-proc pin_latency { pin clock } {
-  get_property $pin arrival_max_rise
-  set times [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] $clock]
-  return [dict map {corner time} $times { sta::time_sta_ui $time }]
-}
-
-# Give the port registers that no leaf in reach can bring near the mean a buffer of their own,
-# one for each group of up to twelve within 30 um, at the group's centre. It taps the clock net
-# of the same tree, a gate's input net too, whose pin within 25 um of the centre gives the
-# registers the arrival nearest the mean, tried in the timer. Macro and spare clock nets are
-# left alone. The tap's new wire is not extracted yet, so the pick aims 3 ps early.
-set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set group_reach [expr { 30 * $units }]
-set tap_reach [expr { 25 * $units }]
-set groups 0
-while { [llength $unresolved] > 0 } {
-  lassign [lindex $unresolved 0] seed clock root
-  lassign [[$seed getInst] getLocation] seed_x seed_y
-  set members {}
-  set rest {}
-  foreach item $unresolved {
-    lassign $item clock_pin item_clock item_root
-    lassign [[$clock_pin getInst] getLocation] x y
-    if { $item_root == $root && [llength $members] < 12
-         && abs($x - $seed_x) + abs($y - $seed_y) <= $group_reach } {
-      lappend members $clock_pin
-    } else {
-      lappend rest $item
-    }
-  }
-  set unresolved $rest
-  set mean [dict get $means $clock]
-  set period [sta::time_sta_ui [[sta::find_clock $clock] period]]
-  set limit [expr { max(0.05 * $period, 30.0) }]
-  set target [dict map {corner time} $mean { expr { $time - 3.0 } }]
-
-  set sum_x 0
-  set sum_y 0
-  foreach clock_pin $members {
-    lassign [[$clock_pin getInst] getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  set center_x [expr { $sum_x / [llength $members] }]
-  set center_y [expr { $sum_y / [llength $members] }]
-
-  # Create the buffer and move the group onto it
-  set buffer [odb::dbInst_create $block $buffer_master "port_clock_buffer_$groups"]
-  set output [odb::dbNet_create $block "port_clock_$groups"]
-  $output setSigType CLOCK
-  [$buffer findITerm Y] connect $output
-  $buffer setLocation $center_x $center_y
-  $buffer setPlacementStatus PLACED
-  set previous {}
-  foreach clock_pin $members {
-    lappend previous [$clock_pin getNet]
-    $clock_pin disconnect
-    $clock_pin connect $output
-  }
-
-  # Try each tap within reach, and keep the best
-  set best {}
-  set best_distance inf
-  foreach net [$block getNets] {
-    if { [$net getSigType] != "CLOCK" || [$net isSpecial] || $net == $output
-         || [string match macro_clock* [$net getName]] || [string match spare_clock* [$net getName]]
-         || [string match port_clock* [$net getName]] } {
-      continue
-    }
-    set driver [net_driver $net]
-    if { $driver == "NULL" || ![string match BUF* [[$driver getMaster] getName]]
-         || [tree_root_net $net] != $root } {
-      continue
-    }
-    set near inf
-    foreach iterm [$net getITerms] {
-      lassign [[$iterm getInst] getLocation] x y
-      set near [expr { min($near, abs($x - $center_x) + abs($y - $center_y)) }]
-    }
-    if { $near > $tap_reach } {
-      continue
-    }
-    set input [$buffer findITerm A]
-    if { [$input getNet] != "NULL" } {
-      $input disconnect
-    }
-    $input connect $net
-    set worst 0.0
-    foreach clock_pin $members {
-      set pin [get_pins "[[$clock_pin getInst] getName]/[[$clock_pin getMTerm] getName]"]
-      set worst [expr { max($worst, [worst_distance [pin_latency $pin $clock] $target]) }]
-    }
-    if { $worst < $best_distance } {
-      set best $net
-      set best_distance $worst
-    }
-  }
-
-  # Keep the buffer only where it brings the group well inside the limit, else restore the leaves
-  set input [$buffer findITerm A]
-  if { [$input getNet] != "NULL" } {
-    $input disconnect
-  }
-  if { $best != {} && $best_distance + 3.0 <= $limit - 10.0 } {
-    $input connect $best
-    puts [format "eco_clock: %d port registers on port_clock_buffer_%d from %s, %.1f ps from the mean" \
-      [llength $members] $groups [$best getName] [expr { $best_distance + 3.0 }]]
-    incr groups
-  } else {
-    foreach clock_pin $members net $previous {
-      $clock_pin disconnect
-      $clock_pin connect $net
-    }
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $output
-    puts [format "eco_clock: %d port registers near %s keep their leaves, no tap within 25 um brings them nearer\
-      than %.1f ps" [llength $members] [[[lindex $members 0] getInst] getName] [expr { $best_distance + 3.0 }]]
-  }
-}
-puts "eco_clock: $groups port clock buffers"
+puts "eco_clock: $moved port registers moved to other leaves"

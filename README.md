@@ -6,7 +6,7 @@ Pasodoble-SCA is one slice of the SRS covariance assembler of a 64T64R massive-M
 
 The picture is the final layout of the third closure pass after its first timing ECO pass (runs/closure_pass3.rst): 16 bank macros in two rows with a lane channel in each bank, the vector buffer macro at the west edge, the logic in the central channel, and the M8 and M9 supply mesh over everything.
 
-The block is **not signed off**, and neither revision has a SIGNOFF PASS. The third closure pass (RTL of d4b50bf) took the block to GDS with the flow of commit 74ece0f, and `signoff run signoff/pasodoble_sca.toml --record` on it ends in SIGNOFF FAIL with 25 items passing. Setup is met at every corner, DRC finds nothing beyond a stock block's rules, IR drop is within its limit, and slew and clock-pin slew at TT now pass. What fails is hold at FF at six export endpoints (-6.7 ps, caused by the timing ECO's own port clock buffer), port-register skew at SS (10 of 814, 49.5 ps against 44.4 ps) and two of the project's own checks: the SRAM clock offset and the clock-tree slew against the constraints' 75 ps. A second ECO pass, which repairs on the first pass's extracted wires, is written and was run on a copy of the results. Revision B was not run again on this pass.
+The block is **not signed off**, and neither revision has a SIGNOFF PASS. The third closure pass (RTL of d4b50bf) took the block to GDS with the flow of commit 74ece0f, and `signoff run signoff/pasodoble_sca.toml --record` on it ends in SIGNOFF FAIL with 25 items passing. Setup is met at every corner, DRC finds nothing beyond a stock block's rules, IR drop is within its limit, and slew and clock-pin slew at TT now pass. What fails is hold at FF at six export endpoints (-6.7 ps, caused by the timing ECO's own port clock buffer), port-register skew at SS (10 of 814, 49.5 ps against 44.4 ps) and two of the project's own checks: the SRAM clock offset and the clock-tree slew against the constraints' 75 ps. A second ECO pass on the first pass's extracted wires met hold but missed setup at SS by 13.8 ps, on a copy of the results, and was not signed off. Revision B was not run again on this pass.
 
 ## Targets and measured results
 
@@ -78,7 +78,7 @@ The RTL is frozen (see *Pasodoble-SCA plan*, section RTL freeze), and was change
 
 Open, each with its figure in `signoff/pending`:
 
-- Hold at FF (-6.7 ps at 6 endpoints). The timing ECO's clock retune gave ten export registers a clock buffer of their own, and its repair timed that buffer's new wires without parasitics; routed, the buffer put them 53 ps after the mean at FF. The ECO now has a second pass that repairs on the first pass's extracted wires, and from commit f6115d9 it reads the constraints after the parasitics, as sign-off does. The second pass was run on a copy of the results and has not been signed off.
+- Hold at FF (-6.7 ps at 6 endpoints). The timing ECO's clock retune gave ten export registers a clock buffer of their own, and its repair timed that buffer's new wires without parasitics; routed, the buffer put them 53 ps after the mean at FF. A second ECO pass on the extracted wires met hold at FF (+4.8 ps) but missed setup at SS by 13.8 ps on the same input paths, so the buffer itself is the cause, and the retune no longer builds one. The ECO now also reads the constraints after the parasitics, as sign-off does (commit f6115d9).
 - Port-register skew at SS (10 of 814, worst 49.5 ps against 44.4 ps): the same ten export registers. Three attempts have not closed it: spare flops off the chain ends, moves to nearer leaves at the tree step, and the ECO's retune.
 - SRAM clock offset (review R10): 5 of 17 macros off at SS and 6 at FF, from 10 and 7. The ECO retunes each macro's buffer, feed and a chain of delay buffers on extracted wires; it misses where a resized feed's long net is routed again.
 - `check_clock_slew`: the constraints hold every clock path to 75 ps (sign-off's 60 ps at the register pins at TT, scaled to SS), and 101 tree pins exceed it at SS, worst 152.8 ps: TritonCTS's trunk nets that drive several BUFx24 leaves over long wires, and spare and SRAM feeds at the far end of one trunk net. A trial of the tree stage met 70 ps but grew the latency spread by 53 ps (run record Clock tree slew trial).
