@@ -417,6 +417,7 @@ dict for {root insts} $leaves {
 set port_margin 20.0
 set moved 0
 set visited {}
+set stranded {}
 
 # Keep every leaf within the largest load that the tree builder gave any leaf. Uncapped, the
 # second closure pass moved so many registers onto some leaves that one BUFx24 drove 47 sinks
@@ -484,6 +485,7 @@ foreach {group patterns} $port_groups {
       if { $best == {} } {
         puts [format "post_cts: %s %s is %+.1f ps from the mean, no nearer leaf within 25 um" $group \
           $name [expr { $arrival - $mean }]]
+        lappend stranded [list $inst $clock_iterm $root $clock $pin]
         continue
       }
       $clock_iterm disconnect
@@ -496,6 +498,155 @@ foreach {group patterns} $port_groups {
   }
 }
 puts "post_cts: $moved port registers moved to other leaves"
+
+# Give the port registers that no leaf within reach brings nearer the mean a clock buffer of their
+# own, one for each group within 20 um, fed from the tree net whose arrival puts the group nearest
+# the mean. On the third closure pass the export registers behind cov_tready stood among gated
+# leaves, and every ungated leaf within 60 um hung from the far end of one long trunk net:
+# +22 ps from the mean in this step's estimate, +74 ps routed at SS, where sign-off allows 44.4.
+# The feed sits at the tap, so that the trunk gains one buffer input and no long wire, and the
+# group's buffer sits at the group's centre. Each setting is measured on the estimate, as the
+# SRAM feeds are, and kept only where it brings the group nearer the mean than its leaf did.
+proc port_group_error { members mean } {
+  set sum 0.0
+  foreach member $members {
+    set sum [expr { $sum + [get_property [lindex $member 4] arrival_max_rise] }]
+  }
+  return [expr { $sum / [llength $members] - $mean }]
+}
+set port_reach 80.0
+set port_group_reach [expr { 20 * $units }]
+set port_groups_built 0
+while { [llength $stranded] > 0 } {
+  lassign [lindex $stranded 0] seed seed_iterm root clock
+  lassign [$seed getLocation] seed_x seed_y
+  set members {}
+  set rest {}
+  foreach entry $stranded {
+    lassign $entry inst iterm entry_root entry_clock
+    lassign [$inst getLocation] x y
+    if { $entry_root == $root && [llength $members] < 16
+         && abs($x - $seed_x) + abs($y - $seed_y) <= $port_group_reach } {
+      lappend members $entry
+    } else {
+      lappend rest $entry
+    }
+  }
+  set stranded $rest
+  set mean [dict get $clock_means $clock]
+  set leaf_nets {}
+  set sum_x 0
+  set sum_y 0
+  foreach member $members {
+    lassign $member inst iterm
+    dict set leaf_nets [lindex $member 0] [$iterm getNet]
+    lassign [$inst getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set center_x [expr { $sum_x / [llength $members] }]
+  set center_y [expr { $sum_y / [llength $members] }]
+  set start_error [port_group_error $members $mean]
+
+  set index $port_groups_built
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] "port_clock_buffer_$index"]
+  set output [odb::dbNet_create $block "port_clock_$index"]
+  $output setSigType CLOCK
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation $center_x $center_y
+  $buffer setPlacementStatus PLACED
+  set feed [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] "port_clock_feed_$index"]
+  set fed [odb::dbNet_create $block "port_clock_fed_$index"]
+  $fed setSigType CLOCK
+  [$feed findITerm Y] connect $fed
+  [$buffer findITerm A] connect $fed
+  $feed setPlacementStatus PLACED
+  foreach member $members {
+    set iterm [lindex $member 1]
+    $iterm disconnect
+    $iterm connect $output
+  }
+
+  # Rank the tree's nets within reach by the arrival at their pin nearest the group, and take
+  # the feed and buffer's delay from the first tap as the guide, correcting it after each try
+  set ranked {}
+  foreach net [dict get $tree_nets $root] {
+    if { [distance_to_net $net $center_x $center_y] <= $port_reach } {
+      lappend ranked [list [pin_arrival [nearest_pin $net $center_x $center_y]] $net]
+    }
+  }
+  set through {}
+  set best {}
+  for {set round 0} {$round < 8 && [llength $ranked] > 0} {incr round} {
+    set pick 0
+    if { $through != {} } {
+      set pick_error {}
+      set position 0
+      foreach candidate $ranked {
+        set error [expr { abs([lindex $candidate 0] + $through - $mean) }]
+        if { $pick_error == {} || $error < $pick_error } {
+          set pick_error $error
+          set pick $position
+        }
+        incr position
+      }
+    }
+    lassign [lindex $ranked $pick] tap_arrival net
+    set ranked [lreplace $ranked $pick $pick]
+    tap_feed $feed $net $buffer
+    estimate_parasitics -placement
+    set error [port_group_error $members $mean]
+    set through [expr { $error + $mean - $tap_arrival }]
+    if { $best == {} || abs($error) < abs([lindex $best 0]) } {
+      set best [list $error $net [$feed getLocation]]
+    }
+  }
+  if { $best != {} } {
+    tap_feed $feed [lindex $best 1] $buffer
+    foreach stage [list $feed $buffer] {
+      set stage_best {}
+      foreach size {BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f} {
+        set master [[ord::get_db] findMaster ${size}_ASAP7_75t_L]
+        if { $master == "NULL" } {
+          continue
+        }
+        if { [$stage getMaster] != $master } {
+          $stage swapMaster $master
+        }
+        estimate_parasitics -placement
+        set error [port_group_error $members $mean]
+        if { $stage_best == {} || abs($error) < abs([lindex $stage_best 0]) } {
+          set stage_best [list $error $master]
+        }
+      }
+      if { [$stage getMaster] != [lindex $stage_best 1] } {
+        $stage swapMaster [lindex $stage_best 1]
+      }
+      set best [lreplace $best 0 0 [lindex $stage_best 0]]
+    }
+  }
+  if { $best == {} || abs([lindex $best 0]) >= abs($start_error) } {
+    # Nothing nearer: return the registers to their leaves
+    foreach member $members {
+      set iterm [lindex $member 1]
+      $iterm disconnect
+      $iterm connect [dict get $leaf_nets [lindex $member 0]]
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbInst_destroy $feed
+    odb::dbNet_destroy $output
+    odb::dbNet_destroy $fed
+    puts [format "post_cts: %d port registers at %.1f um %.1f um stay %+.1f ps from the mean, no tap within\
+      %.0f um brings them nearer" [llength $members] [expr { $center_x / double($units) }] \
+      [expr { $center_y / double($units) }] $start_error $port_reach]
+    continue
+  }
+  estimate_parasitics -placement
+  puts [format "post_cts: %d port registers on port_clock_buffer_%d (%s) fed by %s (%s) from %s: %+.1f ps\
+    from the mean, was %+.1f" [llength $members] $index [[$buffer getMaster] getName] [$feed getName] \
+    [[$feed getMaster] getName] [[lindex $best 1] getName] [port_group_error $members $mean] $start_error]
+  incr port_groups_built
+}
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
