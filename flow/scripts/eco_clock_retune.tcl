@@ -364,3 +364,80 @@ dict for {clock_pin entry} $latency {
   incr moved
 }
 puts "eco_clock: $moved port registers moved to other leaves"
+
+# Trim the port registers' own clock buffers from the tree step (post_cts.tcl) on the extracted
+# wires. Only the sizes of the buffer and of its feed change, so that every wire stays as routed
+# and extracted: the retune of the second closure pass built a new buffer here and timed its new
+# wires without parasitics, 45 ps off once routed.
+# The worst distance of a group's registers from their clock's mean at any corner, each register
+# midway between its early and late arrival as the mean and sign-off take it
+proc port_group_distance { pins clock mean } {
+  set worst 0.0
+  foreach pin $pins {
+    get_property $pin arrival_max_rise
+    set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if { ![dict exists $found $clock] } {
+      utl::error FLW 964 "eco_clock: no rising $clock arrival at [get_full_name $pin]"
+    }
+    dict for {corner time} [dict get $found $clock] {
+      set worst [expr { max($worst, abs([sta::time_sta_ui $time] - [dict get $mean $corner])) }]
+    }
+  }
+  return $worst
+}
+set trimmed 0
+foreach inst [$block getInsts] {
+  if { ![string match port_clock_buffer_* [$inst getName]] } {
+    continue
+  }
+  set feed [net_driver [[$inst findITerm A] getNet]]
+  if { $feed == "NULL" || ![string match port_clock_feed_* [$feed getName]] } {
+    utl::error FLW 962 "eco_clock: [$inst getName] is not fed by its own feed buffer"
+  }
+  set pins {}
+  set clock {}
+  foreach load [[output_net $inst] getITerms] {
+    if { ![$load isOutputSignal] && [dict exists $latency $load] } {
+      lassign [dict get $latency $load] clock times pin
+      lappend pins $pin
+    }
+  }
+  if { [llength $pins] == 0 } {
+    utl::error FLW 963 "eco_clock: no timed register on [$inst getName]"
+  }
+  set period [sta::time_sta_ui [[sta::find_clock $clock] period]]
+  set limit [expr { max(0.05 * $period, 30.0) }]
+  set routed [list [$inst getMaster] [$feed getMaster]]
+  set start [port_group_distance $pins $clock [dict get $means $clock]]
+  set best [list $start {*}$routed]
+  if { $start > $limit - 8.0 } {
+    foreach size {BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f} {
+      set buffer_master [[ord::get_db] findMaster ${size}_ASAP7_75t_L]
+      foreach feed_size {BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f} {
+        set feed_master [[ord::get_db] findMaster ${feed_size}_ASAP7_75t_L]
+        set_master $inst $buffer_master
+        set_master $feed $feed_master
+        set distance [port_group_distance $pins $clock [dict get $means $clock]]
+        set changes [expr { ($buffer_master != [lindex $routed 0]) + ($feed_master != [lindex $routed 1]) }]
+        if { $distance + 0.5 * $changes < [lindex $best 0] } {
+          set best [list $distance $buffer_master $feed_master]
+        }
+      }
+    }
+    set_master $inst [lindex $best 1]
+    set_master $feed [lindex $best 2]
+    # Keep the routed sizes where the kept setting, timed again, is no nearer than they were
+    set final [port_group_distance $pins $clock [dict get $means $clock]]
+    if { $final >= $start } {
+      set_master $inst [lindex $routed 0]
+      set_master $feed [lindex $routed 1]
+      set best [list $start {*}$routed]
+    } else {
+      incr trimmed
+    }
+  }
+  puts [format "eco_clock: %s (%s, fed by %s) carries %d port registers, worst %.1f ps from the mean, was %.1f" \
+    [$inst getName] [[lindex $best 1] getName] [[lindex $best 2] getName] [llength $pins] \
+    [port_group_distance $pins $clock [dict get $means $clock]] $start]
+}
+puts "eco_clock: $trimmed port clock buffers trimmed"
