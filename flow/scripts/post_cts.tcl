@@ -502,15 +502,26 @@ puts "post_cts: $moved port registers moved to other leaves"
 # Give the port registers that no leaf within reach brings nearer the mean a clock buffer of their
 # own, one for each group within 20 um, fed from the tree net whose arrival puts the group nearest
 # the mean. On the third closure pass the export registers behind cov_tready stood among gated
-# leaves, and every ungated leaf within 60 um hung from the far end of one long trunk net:
-# +22 ps from the mean in this step's estimate, +74 ps routed at SS, where sign-off allows 44.4.
-# The feed sits at the tap, so that the trunk gains one buffer input and no long wire, and the
-# group's buffer sits at the group's centre. Each setting is measured on the estimate, as the
-# SRAM feeds are, and kept only where it brings the group nearer the mean than its leaf did.
-proc port_group_error { members mean } {
+# leaves, and every ungated leaf within 60 um hung from the far end of one long trunk net: they
+# were +22 ps from the mean in this step's estimate, and sign-off of the second closure pass read
+# 61.2 ps at SS, where it allows 44.4. The feed sits at the tap, so that the trunk gains one
+# buffer input and no long wire, and the group's buffer sits at the group's centre. Each setting
+# is measured on the estimate, as the SRAM feeds are, and kept only where it brings the group
+# nearer the mean than its leaf did.
+#
+# The group's mean distance from the clock's mean, each register taken as the mean is: midway
+# between its early and late arrival, at its latest corner. (The fourth closure pass compared
+# the late arrival, 5% of the latency later, and so aimed its groups about 20 ps early.)
+proc port_group_error { members clock mean } {
   set sum 0.0
   foreach member $members {
-    set sum [expr { $sum + [get_property [lindex $member 4] arrival_max_rise] }]
+    set pin [lindex $member 4]
+    get_property $pin arrival_max_rise
+    set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if { ![dict exists $found $clock] } {
+      utl::error FLW 957 "post_cts: no rising $clock arrival at [get_full_name $pin]"
+    }
+    set sum [expr { $sum + [sta::time_sta_ui [tcl::mathfunc::max {*}[dict values [dict get $found $clock]]]] }]
   }
   return [expr { $sum / [llength $members] - $mean }]
 }
@@ -546,7 +557,7 @@ while { [llength $stranded] > 0 } {
   }
   set center_x [expr { $sum_x / [llength $members] }]
   set center_y [expr { $sum_y / [llength $members] }]
-  set start_error [port_group_error $members $mean]
+  set start_error [port_group_error $members $clock $mean]
 
   set index $port_groups_built
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] "port_clock_buffer_$index"]
@@ -595,7 +606,7 @@ while { [llength $stranded] > 0 } {
     set ranked [lreplace $ranked $pick $pick]
     tap_feed $feed $net $buffer
     estimate_parasitics -placement
-    set error [port_group_error $members $mean]
+    set error [port_group_error $members $clock $mean]
     set through [expr { $error + $mean - $tap_arrival }]
     if { $best == {} || abs($error) < abs([lindex $best 0]) } {
       set best [list $error $net [$feed getLocation]]
@@ -614,7 +625,7 @@ while { [llength $stranded] > 0 } {
           $stage swapMaster $master
         }
         estimate_parasitics -placement
-        set error [port_group_error $members $mean]
+        set error [port_group_error $members $clock $mean]
         if { $stage_best == {} || abs($error) < abs([lindex $stage_best 0]) } {
           set stage_best [list $error $master]
         }
@@ -644,7 +655,7 @@ while { [llength $stranded] > 0 } {
   estimate_parasitics -placement
   puts [format "post_cts: %d port registers on port_clock_buffer_%d (%s) fed by %s (%s) from %s: %+.1f ps\
     from the mean, was %+.1f" [llength $members] $index [[$buffer getMaster] getName] [$feed getName] \
-    [[$feed getMaster] getName] [[lindex $best 1] getName] [port_group_error $members $mean] $start_error]
+    [[$feed getMaster] getName] [[lindex $best 1] getName] [port_group_error $members $clock $mean] $start_error]
   incr port_groups_built
 }
 estimate_parasitics -placement
