@@ -441,3 +441,55 @@ foreach inst [$block getInsts] {
     [port_group_distance $pins $clock [dict get $means $clock]] $start]
 }
 puts "eco_clock: $trimmed port clock buffers trimmed"
+
+# Upsize the clock buffers of the spare flops and of the port registers' own groups where a pin
+# that they drive has more clock slew than the limit, on the extracted wires. These buffers sit
+# below the tree builder's leaves, timing repair leaves clock nets alone, and on the fourth
+# closure pass spare_clock_buffer_5 (BUFx4, eight spare flops over 30 um) gave spare_sdfh_164
+# 62.8 ps at TT in sign-off, where the limit is 60 ps (75 ps in the constraints at SS).
+set own_slew_limit 70.0
+proc driven_slew { inst latency } {
+  set worst 0.0
+  foreach load [[[$inst findITerm Y] getNet] getITerms] {
+    if { ![$load isOutputSignal] && [dict exists $latency $load] } {
+      set pin [lindex [dict get $latency $load] 2]
+      set worst [expr { max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) }]
+    }
+  }
+  return $worst
+}
+set upsized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![string match spare_clock_buffer_* $name] && ![string match port_clock_buffer_* $name] } {
+    continue
+  }
+  set start [driven_slew $inst $latency]
+  if { $start <= $own_slew_limit } {
+    continue
+  }
+  set routed [$inst getMaster]
+  set kept $routed
+  set slew $start
+  set larger 0
+  foreach size {BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f} {
+    set master [[ord::get_db] findMaster ${size}_ASAP7_75t_L]
+    if { $master == $routed } {
+      set larger 1
+      continue
+    }
+    if { !$larger } {
+      continue
+    }
+    set_master $inst $master
+    set slew [driven_slew $inst $latency]
+    set kept $master
+    if { $slew <= $own_slew_limit } {
+      break
+    }
+  }
+  incr upsized
+  puts [format "eco_clock: %s from %s to %s, clock slew at its registers %.1f ps, was %.1f" $name \
+    [$routed getName] [$kept getName] $slew $start]
+}
+puts "eco_clock: $upsized own clock buffers upsized for slew over $own_slew_limit ps"
