@@ -159,7 +159,10 @@ second closure pass that left the model 17.0 ps late at the register behind
 ramp, and 10 ps optimistic at ``scan_out[6]``, where 2 fF sits behind
 8.5 kOhm of wire. Timed at the ports as above, the same layout's views agree
 with the block as follows (``make -f flow/handoff.mk handoff-check`` on the
-second closure pass):
+second closure pass; on the fourth closure pass ``make -f flow/handoff.mk
+handoff-a`` gave the same setup figures and hold +2.1, +1.5 and +1.2 ps, worst
+ports ``apb_pwdata[15]``, ``apb_psel`` and ``apb_pwdata[0]`` for setup and
+``scan_out[7]`` and ``apb_prdata[30]`` for hold):
 
 .. list-table::
    :header-rows: 1
@@ -586,15 +589,20 @@ The block is not signed off yet. The list below is replaced by the misses of
 the run that signs it off, from its sign-off report and ``signoff/pending``.
 
 The misses open are listed in ``signoff/pending``, each with its figure. On
-the second closure pass, setup and hold are met at every corner in both modes,
-DRC finds nothing beyond a stock block's rules and the drop is within its
-limit. Still open there: register clock-pin slew at the typical corner (72
-pins up to 90.6 ps against 60 ps), port-register skew (16 of 814 registers,
-the worst 60.6 ps from the mean against 44.4 ps, so port timing at your top
-can differ from the budgets by up to 16 ps), slew at the inputs of 7 spare
-clock buffers (up to 424.6 ps against 320 ps), and the SRAM clock offset of
-the plan (10 of 17 macros early at the slow corner). None of them changes a
-pin, a budget or a view format.
+the fourth closure pass, setup and hold are met at every corner in both modes,
+every port register is within 44.4 ps of the clock's mean (worst 38.8 ps), DRC
+finds nothing beyond a stock block's rules and the drop is within its limit.
+Still open there: register clock-pin slew at the typical corner on two spare
+flops (62.8 ps against 60 ps, inside the block only), the SRAM clock offset of
+the plan (1 of 17 macros off at the slow corner, 3 at the fast), and the
+constraints' 75 ps limit on the clock tree's own pins (99 pins at the slow
+corner). None of them changes a pin, a budget or a view format.
+
+On the second closure pass the misses were: register clock-pin slew at the
+typical corner (72 pins up to 90.6 ps), port-register skew (16 of 814
+registers, the worst 60.6 ps from the mean against 44.4 ps), slew at the
+inputs of 7 spare clock buffers (up to 424.6 ps against 320 ps), and the SRAM
+clock offset (10 of 17 macros early at the slow corner).
 
 On the first pass the misses were: setup 55.2 ps short at the slow corner
 inside the block (export group counter to bank 3's macro enables), hold

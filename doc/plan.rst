@@ -631,11 +631,22 @@ The clock gates sit about 150 ps earlier on the tree than the flops, so an
 enable path has that much less than a cycle. Sign-off holds every port register
 to within 44.4 ps of the clock's mean arrival, so after the tree a port register
 more than 20 ps from the mean is moved to an ungated leaf within 25 um that is
-nearer the mean, onto leaves with fewer sinks than the largest. The scan
+nearer the mean, onto leaves with fewer sinks than the largest. Port
+registers that no such leaf brings nearer are grouped within 20 um, and each
+group gets a clock buffer of its own at its centre, with a feed buffer at the
+tree net whose arrival puts the group nearest the mean (tap and sizes chosen
+on the estimate). Where they stand, among gated leaves, every ungated leaf
+hangs from the far end of a long trunk net, which the estimate times too
+early: on the third closure pass the export registers were +22 ps from the
+mean at the tree and 49.5 to 61 ps in sign-off; with their own group on the
+fourth they were 4.4 ps from it on the extracted wires. The scan
 chains are then reordered by clock leaf (section Scan). After routing, the
 timing ECO moves port registers again on the extracted wires: one more than
 36 ps from the mean goes to a leaf within 40 um whose registers sit within
-29 ps of it, at most three to a leaf.
+29 ps of it, at most three to a leaf. It also resizes a group's buffer and
+feed where the group stands within 8 ps of the limit, and steps up the own
+clock buffers of spare flops and groups whose registers see more than 70 ps
+of clock slew.
 The constraints are read again after the tree, so that the port budgets count
 from the built tree, and hold is repaired twice, the second time after
 legalization.

@@ -156,6 +156,17 @@ columns are empty for the placement runs.
      - 0 beyond stock
      - 79,825
      - 11,040
+   * - closure_pass4
+     - d4b50bf
+     - 2
+     - GDS after one ECO pass, whole sign-off run (flow 15ce91b, ECO 0c0106f)
+     - +2.6
+     - 0
+     - +2.8
+     - 0
+     - 0 beyond stock
+     - 79,859
+     - 11,048
 
 The records of the runs that decided something are in this folder:
 `first_placement.rst` (lane count and the paths that the RTL then
@@ -165,12 +176,14 @@ re-pipelined), `placement_diverged.rst`, `repipelined_placement.rst` and
 `closure_pass.rst`, `closure_pass2.rst` (the second closure pass through
 GDS and its whole sign-off run), `clock_slew_trial.rst` and
 `closure_pass3.rst` (the third closure pass, with the timing ECO's clock
-retune and second pass). ``closure_placement.png`` is the flow's
+retune and second pass) and `closure_pass4.rst` (the fourth, with the port
+registers' own clock groups). ``closure_placement.png`` is the flow's
 placement picture of the closure pass.
 ``placement.png`` is the flow's placement picture of the re-pipelined run
 (``flow/scripts/save_images.tcl``). ``closure2_clocks.png`` is the flow's final-report picture of the second
-closure pass's clock nets, ``layout.png`` and ``closure3_clocks.png`` those
-(all layers, clock nets) of the third closure pass's first ECO pass, and
+closure pass's clock nets, ``closure3_clocks.png`` that of the third closure pass's first ECO pass,
+``layout.png`` and ``closure4_clocks.png`` those (all layers, clock nets) of
+the fourth closure pass, and
 ``congestion.png`` and ``ir_drop.png`` those of the first full pass, each
 scaled to 800 pixels wide. ``signoff.csv`` is written by ``signoff run
 --record``.
