@@ -81,6 +81,11 @@ not been routed. On the extracted wires before the ECO the groups stood at::
     eco_clock: port_clock_buffer_2 ... carries 3 port registers, worst 28.0 ps from the mean
     eco_clock: port_clock_buffer_3 ... carries 10 port registers, worst 4.4 ps from the mean
 
+In sign-off at SS (the ``sink`` arrivals of ``timing/func/SS/sta.tsv`` against
+the mean of 394.1 ps) the four groups stand at -21.0, -19.4, -28.8 and -2.9 ps:
+the first three early by about the 20 ps that the late-arrival aim put in,
+and the export group near the mean. This is the case for ececc82's aim.
+
 Timing ECO
 ----------
 
