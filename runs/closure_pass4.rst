@@ -162,6 +162,13 @@ alone. The timing ECO now upsizes such buffers on the extracted wires
 the worst loaded corner. That change has not run in a flow; the row
 ``pasodoble_sca:clocks:slew/*/TT`` in ``signoff/pending`` holds the miss.
 
+With the two rows removed and the slew row added,
+``signoff run signoff/pasodoble_sca.toml --only slack,clocks --out
+build/signoff_s6_pending -j 6`` on the same database read ``PASS slack 36 of
+36`` and ``OPEN clocks 14 of 16`` (only the pending slew row), ending in
+SIGNOFF PARTIAL, not signed off. With every other item passing in the whole
+run, the block stands at SIGNOFF OPEN on this database: one pending row.
+
 Other figures: DRC passes (0 violations beyond a stock block's rules), IR drop
 1.01% on VDD and 1.53% on VSS at TT, power 167.5 mW, 79,859 placed cells,
 routing 0 violations, lvs and equivalence pass. The hold buffers number 5,476
