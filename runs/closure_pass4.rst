@@ -166,8 +166,9 @@ With the two rows removed and the slew row added,
 ``signoff run signoff/pasodoble_sca.toml --only slack,clocks --out
 build/signoff_s6_pending -j 6`` on the same database read ``PASS slack 36 of
 36`` and ``OPEN clocks 14 of 16`` (only the pending slew row), ending in
-SIGNOFF PARTIAL, not signed off. With every other item passing in the whole
-run, the block stands at SIGNOFF OPEN on this database: one pending row.
+SIGNOFF PARTIAL, not signed off. Every other item passed in the whole run,
+so one pending row is what stands between this database and a pass; a whole
+run against the updated list was not made.
 
 Other figures: DRC passes (0 violations beyond a stock block's rules), IR drop
 1.01% on VDD and 1.53% on VSS at TT, power 167.5 mW, 79,859 placed cells,
