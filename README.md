@@ -49,7 +49,7 @@ The project needs these installed tools, and nothing from outside its own checko
 
 | Command | What it does |
 |---|---|
-| `make ci` | What CI runs: lock, design, bench, coverage and mutants through `signoff`, the model's tests, the four-state simulation, the flow through detailed placement (in the background, beside the function checks), the revision B hook check as soon as synthesis is done, then side by side the placed-design checks (floorplan and scan plan, `check_setup`, constraints that match nothing, `signoff run --early`), the layout checks (spare cells, SLVT share and outline) and the revision B slack reserve. The test command. The floorplan check needs legal cells and connected supplies, so the flow cannot stop at global placement. It took 19.6 minutes (9 of 9 steps passing) from a clean clone at commit ececc82 with an empty HOME, held to 7 of the 15 cores (`taskset -c 8-14`) while a detailed routing ran on the other 8, against an aim of 20 (21.6 at 742742a beside a routing on shared cores); it has not been timed on an idle machine. |
+| `make ci` | What CI runs: lock, design, bench, coverage and mutants through `signoff`, the model's tests, the four-state simulation, the flow through detailed placement (in the background, beside the function checks), the revision B hook check as soon as synthesis is done, then side by side the placed-design checks (floorplan and scan plan, `check_setup`, constraints that match nothing, `signoff run --early`), the layout checks (spare cells, SLVT share and outline) and the revision B slack reserve. The test command. The floorplan check needs legal cells and connected supplies, so the flow cannot stop at global placement. It took 17.7 minutes (9 of 9 steps passing) from a clean clone at commit 4dc38a3 with an empty HOME on an otherwise idle machine, against an aim of 20 (19.6 at ececc82 held to 7 cores beside a detailed routing, 21.6 at 742742a beside a routing on shared cores). |
 | `make signoff` | Builds every stage through GDS (`make final`), then runs the whole `signoff` and the project's own checks on the final layout: spare cells, SLVT share, outline, SRAM clock skew, clock-tree slew, scan shift, the revision B reserve and the four-state simulation. It fails if any of them fails. The fourth closure pass took 4.0 hours for the flow on 8 threads from global placement (tree 26 min, detailed routing 79 min, the timing ECO 97 min with one routing retry) and 34 minutes for `signoff run` with 6 jobs. |
 | `make bench` | The 12 bench runs through `signoff`. |
 | `make four-state` | The four-state reset simulation in Icarus. |
