@@ -7,6 +7,9 @@ FLOW := $(PYTHON) flow/scripts/run_flow.py
 RESULTS := build/flow/results/asap7/pasodoble_sca/base
 THREADS ?= 8
 
+# Extra flags for every whole sign-off run, such as --release or --record
+SIGNOFF_FLAGS ?=
+
 # Database of the placed-design checks. PLACED=3_3_place_gp.odb stops at global placement, where
 # --early and the layout checks can run, but the floorplan check needs legal cells.
 PLACED ?= 3_place.odb
@@ -76,7 +79,7 @@ signoff: final
 	$(MAKE) -k signoff-run signoff-checks four-state revb-signoff revb-checks
 
 signoff-run:
-	signoff run $(CONFIG) -j $(THREADS)
+	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 
 signoff-checks:
 	$(MAKE) -k -f flow/flow.mk flow-final-checks flow-revb

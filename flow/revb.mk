@@ -116,4 +116,4 @@ revb-checks: revb-check-patch revb-xor revb-spares
 # Sign-off of revision B, with the same limits as revision A. Without the bench patch, the
 # design and bench checks fail on the missing bench.
 revb-signoff: revb $(REVB_NETLIST) $(REVB_DIR)/design.json $(if $(wildcard $(REVB_BENCH_PATCH)),$(REVB_DIR)/tb/patched)
-	signoff run $(REVB_CONFIG) -D revb=$(REVB_DIR) -D base=$(REVB_BASE) -j $(REVB_THREADS)
+	signoff run $(REVB_CONFIG) -D revb=$(REVB_DIR) -D base=$(REVB_BASE) -j $(REVB_THREADS) $(SIGNOFF_FLAGS)
