@@ -95,3 +95,57 @@ buffer inputs are the other slew misses. Routing (0 violations, no open or short
 still running when work landed, so revision B has no verdict yet. ``make
 -f flow/handoff.mk handoff-b`` wrote its views; ``check_views`` fails on the
 same 9 scan-port arcs as revision A's (up to 16.7 ps against 10 ps).
+
+On the fourth closure pass
+--------------------------
+
+``make -f flow/revb.mk revb`` ran on a copy of the fourth closure pass's final
+database (revision B scripts of commit dc9e0c6, 8 threads), with its new
+wires split by free spare AO22 cells wired as buffers. The ECO found its
+spares by query::
+
+    revb_eco: spare_ao22_75 buffers issue_repeat, 48.6 um from u_issue/_1295_
+    revb_eco: 3 buffers on the repeat0 wire, last segment 28.7 um
+    revb_eco: decay gating uses 7 spare gates in 2 lanes
+    revb_eco: 4 buffers on the saturation wire, last segment 16.1 um
+    revb_eco: sticky saturation uses 5 spare gates
+    revb_eco: wires taken off 14 of 27 touched nets
+    revb_eco: detailed routing took 62.5 min
+    revb_eco: done, 12 spare gates
+
+The first routing attempt routed to 0 violations. Parts of sign-off then ran
+on the result with ``--only``, beside revision A's detailed routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``layer_xor.py``, revision A's GDS against revision B's
+     - PASS, 16 layers below M1 identical
+   * - ``spare_report.py``
+     - PASS, decay 7 spare gates and status 5, bound 30 each
+   * - frozen
+     - PASS, 6 of 6
+   * - slack
+     - PASS, 36 of 36: setup +2.3 ps at SS, hold +2.8 ps at FF
+   * - electrical
+     - every slew and capacitance item passes (worst slew 286.4 ps at SS,
+       against 320); the item fails only on its stale pending row
+   * - clocks
+     - port skew met (the pending row is stale); clock-pin slew at TT
+       62.8 ps at ``spare_sdfh_164/CLK``, revision A's miss, which revision B
+       keeps
+   * - routing
+     - not judged: the tile run was killed for memory beside revision A's
+       detailed routing (exit -9)
+   * - drc
+     - no violation: 258 rules on 247 of the die's 1,232 windows, the GDS
+       equal to the database (wires and cells), 4,002 s at 2 jobs; the item
+       fails only on its stale pending row
+
+Revision B's two long wires now meet the slew limit, and its drc item ran to
+the end for the first time. The pending rows for revision B's electrical,
+drc and port-skew items are removed. Routing, lvs, ir, the bench, equivalence
+and the other items were not run on this database, and revision B has not
+run on the fifth closure pass yet.
