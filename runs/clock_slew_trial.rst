@@ -67,3 +67,116 @@ turn. No port register moved in any trial, and the spare flops' clocks reach
 637 ps at SS behind up to six feeds. The fast corner, shift mode and routed
 slews were not measured. A fix must rebalance after the splits, or place a
 driver's copy partway along the net so that the net above settles.
+
+Slew at the tree step, second attempt
+-------------------------------------
+
+On the fourth closure pass's final layout ``check_clock_slew`` still read 99
+tree pins over 75 ps at SS (worst 151.6 ps) and 78 at FF. The same placed
+design, taken through the tree step again in a scratch work area at 4
+threads, had 103 pins over 70 ps at SS on the placement estimate, for four
+causes:
+
+* TritonCTS's last H-tree level drives up to 15 clusters. Its leaf buffers sit
+  where the macros pushed them, so one BUFx24 drives 7 to 27 BUFx24 inputs
+  over 70 to 220 um of M5 (54 pins; ``clkbuf_leaf_4_clk/A`` 140.1 ps on
+  ``clknet_1_1_1_clk``). The bare tree alone has 53 pins over 70 ps.
+* The spare flops' BUFx8 feeds drive up to 188 um alone (33 pins;
+  ``spare_clock_buffer_110/A`` 162.2 ps).
+* SRAM clocks delayed with weak buffers and long feed wires (15 pins; a BUFx2
+  output at 161.7 ps).
+* One clock gate input, ``u_out_gate/u_icg/CLK``, at 81.4 ps.
+
+No TritonCTS option alone clears the first cause on the bare tree: BUFx12
+leaf buffers left 22 pins over 70 ps (worst 112.3 ps), ``-distance_between_buffers
+40`` 36, ``-max_slew 60e-12`` with BUFx12 leaves 22, and smaller clusters
+(size 10, diameter 30) 28 to 82 with the register latency spread at 111 to
+144 ps.
+
+The tree step now fixes the tree builder's slow nets without adding a stage
+(``flow/scripts/tree_slew.tcl``): each net over 62 ps tries its driver moved
+toward its loads, or a copy of the driver on the same input net that takes
+the far group of loads, and keeps the fix that moves its loads' arrival
+least. The spare flop groups tap the nearest tree net with slew to spare (two
+groups a net at most), and long feeds, SRAM feeds and port-group feeds reach
+their buffer through BUFx8 repeaters at most 40 um apart. SRAM clocks that
+are still early get BUFx4 delay buffers in front of their clock buffer
+instead of weak buffers, and every SRAM and port-group setting over 62 ps is
+ranked behind every setting within it. The port groups are aimed at both
+corners, each against its own mean, with a reach of 160 um and BUFx4 delay
+buffers where no tap comes within 5 ps.
+
+.. list-table:: Tree step, placement estimate, SS / FF
+   :header-rows: 1
+
+   * - Figure
+     - As built (fourth pass's flow)
+     - Slew fix (t3)
+     - With port groups (t5)
+   * - Tree pins over 75 ps
+     - 86 / 65
+     - 0 / 0
+     - 0 / 0
+   * - Tree pins over 70 ps
+     - 103 / 74
+     - 0 / 0
+     - 0 / 0
+   * - Worst tree slew (ps)
+     - 162.2 / 148.9
+     - 61.1 / 59.0
+     - 61.1 / 59.0
+   * - Register latency spread (ps)
+     - 87.6 / 69.9
+     - 72.8 / 50.3
+     - 72.8 / 50.3
+   * - SRAMs off their offset
+     - 2 / 3
+     - 2 / 2
+     - 2 / 2
+   * - Worst SRAM offset error (ps)
+     - 9.6 / 11.6
+     - 11.5 / 9.2
+     - 11.5 / 9.2
+   * - Port groups built
+     - 4
+     - 1
+     - 2
+   * - Farthest ``cov`` port register from the mean (ps)
+     - -14.0 at SS
+     - +34.4 / +27.2
+     - -16.4 / -10.8
+   * - Setup / hold after the step (ps)
+     - +2.66 / +10.00
+     - +3.42 / +10.02
+     - -1.08 / +10.01
+   * - Hold buffers
+     - 4,623
+     - 3,280
+     - 3,353
+
+Trial t3 built only one port group: every tree net within 80 um of the
+export registers put them between +46 and +94 ps late or over 100 ps early,
+and a relayed wire costs about 0.8 ps a micron at SS. In t5 the export group
+taps ``clknet_copy_36`` 36 um away through a BUFx12f feed and five BUFx4
+delay buffers into a BUFx24, +0.6 ps from the mean at SS and +0.2 ps at FF.
+Its setup miss after the step is a half-cycle path from the core reset
+synchronizer's falling-edge flop to ``u_export/cov_tvalid``, which lost about
+30 ps once that register was clocked at the mean rather than 30 ps late;
+global routing's repair recovers it.
+
+Two other trials failed. BUFx12 leaf buffers with a strict 62 ps limit and
+no repeaters (t1) met the slew but left 9 SRAMs off their offset at SS and 14
+at FF, and relaxing the tap limits to 66 ps (t4) left 2 pins over 75 ps. Trial
+t2, t3 without the SRAM delay buffers, left bank 3's macro 3 72.1 ps early.
+
+Global routing on t5 (4 threads, 14.3 min) ended with setup WNS +1.76 ps,
+hold +10.02 ps, overflow 0 and 349 more hold buffers (651 on the fifth
+closure pass's tree). On global-route parasitics the worst tree pin reads
+72.5 ps at SS (``clkbuf_leaf_0_clk/A``), 0 over 75 ps and 4 over 70, and
+63.4 ps at FF. The SRAM offsets do not move: bank 1's macro 3 (-33.1 ps) and
+bank 3's macro 0 (-36.5 ps) are off at SS, bank 3's macro 0 and the buffer
+macro at FF, for the timing ECO's retune to take up.
+
+Not measured: shift mode, the slews on routed and extracted wires, and a
+sign-off run. Each stranded port group costs several minutes of the tree step
+(the step's script took 1,619 s in t5).

@@ -96,3 +96,27 @@ proc tree_root_net { net } {
   }
   return $net
 }
+
+# Move a point that falls on a macro or its halo to the nearest edge just outside, so that
+# legalizing leaves a repeater where it was meant to be
+proc clear_of_macros { x y } {
+  set block [ord::get_db_block]
+  set margin [expr { 3 * [$block getDbUnitsPerMicron] }]
+  foreach inst [$block getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    set box [$inst getBBox]
+    set left [expr { [$box xMin] - $margin }]
+    set right [expr { [$box xMax] + $margin }]
+    set bottom [expr { [$box yMin] - $margin }]
+    set top [expr { [$box yMax] + $margin }]
+    if { $x <= $left || $x >= $right || $y <= $bottom || $y >= $top } {
+      continue
+    }
+    set moves [list [list [expr { $x - $left }] $left $y] [list [expr { $right - $x }] $right $y] \
+      [list [expr { $y - $bottom }] $x $bottom] [list [expr { $top - $y }] $x $top]]
+    lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
+  }
+  return [list $x $y]
+}

@@ -20,6 +20,9 @@ proc measure_feeds { feeds corner_targets feed_results } {
     lassign $feed repeater buffer
     set arrival [pin_arrival $name/clk]
     set error [macro_error $name $corner_targets]
+    if { [stage_slew [feed_stages $repeater $buffer]] > $::clock_slew_target } {
+      set error [expr { $error + 1000.0 }]
+    }
     if { ![dict exists $feed_results $name] || $error < [lindex [dict get $feed_results $name] 0] } {
       dict set feed_results $name [list $error [[$repeater findITerm A] getNet] \
         [$repeater getLocation] [$repeater getMaster] [$buffer getMaster] $arrival]
@@ -28,7 +31,8 @@ proc measure_feeds { feeds corner_targets feed_results } {
   return $feed_results
 }
 
-# Tap a feed on a net at its pin nearest the macro's buffer
+# Tap a feed on a net at its pin nearest the macro's buffer, and relay the feed's output to the
+# buffer
 proc tap_feed { repeater net buffer } {
   lassign [$buffer getLocation] buffer_x buffer_y
   set pin [nearest_pin $net $buffer_x $buffer_y]
@@ -38,6 +42,68 @@ proc tap_feed { repeater net buffer } {
   $input disconnect
   $input connect $net
   $repeater setLocation $x $y
+  relay_feed $repeater $buffer
+}
+
+# Drive a buffer from a feed through repeaters at most 40 um apart. A feed that drove the whole
+# wire alone left its buffer's input at up to 113.6 ps of slew at SS on the placement estimate.
+set ::feed_relays {}
+proc relay_feed { feed buffer } {
+  drop_relay $feed
+  set input [$buffer findITerm A]
+  $input disconnect
+  lassign [$feed getLocation] feed_x feed_y
+  lassign [$buffer getLocation] buffer_x buffer_y
+  set prefix [expr { [string match port_* [$feed getName]] ? "port_clock" : "macro_clock" }]
+  set first $::clock_repeaters
+  set end [relay_clock [[$feed findITerm Y] getNet] $feed_x $feed_y $buffer_x $buffer_y \
+    [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] $prefix]
+  $input connect $end
+  set created {}
+  for {set index $first} {$index < $::clock_repeaters} {incr index} {
+    set block [ord::get_db_block]
+    lappend created [$block findInst "${prefix}_repeater_$index"] [$block findNet "${prefix}_relay_$index"]
+  }
+  dict set ::feed_relays [$feed getName] $created
+}
+
+# Take out the repeaters behind a feed, and hand the feed's own net back to the buffer
+proc drop_relay { feed } {
+  if { ![dict exists $::feed_relays [$feed getName]] } {
+    return
+  }
+  set relay [dict get $::feed_relays [$feed getName]]
+  dict unset ::feed_relays [$feed getName]
+  if { [llength $relay] == 0 } {
+    return
+  }
+  set end [lindex $relay end]
+  set loads {}
+  foreach iterm [$end getITerms] {
+    if { ![$iterm isOutputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  foreach {inst net} $relay {
+    odb::dbInst_destroy $inst
+  }
+  foreach {inst net} $relay {
+    odb::dbNet_destroy $net
+  }
+  foreach iterm $loads {
+    $iterm connect [[$feed findITerm Y] getNet]
+  }
+}
+
+# The cells from a feed to its buffer
+proc feed_stages { feed buffer } {
+  set stages [list $feed $buffer]
+  if { [dict exists $::feed_relays [$feed getName]] } {
+    foreach {inst net} [dict get $::feed_relays [$feed getName]] {
+      lappend stages $inst
+    }
+  }
+  return $stages
 }
 
 # Give each macro still outside its tolerance a feed, and list the nets within the feed's reach
@@ -147,6 +213,7 @@ dict for {name feed} $feeds {
     incr kept
   } else {
     lassign [dict get $results $name] direct_error direct_net direct_master
+    drop_relay $repeater
     set fed [[$repeater findITerm Y] getNet]
     $input disconnect
     $input connect $direct_net

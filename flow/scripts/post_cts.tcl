@@ -49,6 +49,34 @@ set skew_check [file join [file dirname $script_dir] checks check_macro_skew.py]
 lassign [exec python3 $skew_check --print-target] ::macro_clock_offset ::macro_clock_tolerance
 puts "post_cts: SRAM clock target $::macro_clock_offset ps from the registers' mean, within $::macro_clock_tolerance ps"
 
+# Hold every clock pin that this script touches to 62 ps on the placement estimate, which leaves
+# room under the constraints' 75 ps for the routed wires
+set ::clock_slew_target 62.0
+
+# Worst slew in ps at any corner over the nets at the inputs and outputs of some cells
+proc stage_slew { insts } {
+  set worst 0.0
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net == "NULL" || [$iterm getSigType] != "SIGNAL" } {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set pin [get_pins -quiet "[[$other getInst] getName]/[[$other getMTerm] getName]"]
+        if { $pin != {} } {
+          set worst [expr { max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) }]
+        }
+      }
+    }
+  }
+  return $worst
+}
+
+# Fix the tree builder's slow nets before anything taps them
+set tree_slew_target $::clock_slew_target
+source [file join $script_dir tree_slew.tcl]
+
 # Collect the buffered nets of each ungated register tree. Nets that feed clock gates are left
 # out, since the gates arrive a gate and a subtree earlier than the flops.
 set block [ord::get_db_block]
@@ -77,16 +105,25 @@ foreach inst [$block getInsts] {
 }
 
 # Give the spare flops buffers of their own, one for each group of up to eight within 30 um,
-# driven from the nearest net of the ungated tree. Many spares stand where every register near
-# them is behind a clock gate, and hung on the nearest ungated leaf they stretched it by up to
-# 200 um.
-set spare_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+# driven from the nearest net of the ungated tree that has slew to spare, two groups to a net at
+# most. Many spares stand where every register near them is behind a clock gate, and hung on the
+# nearest ungated leaf they stretched it by up to 200 um. Taps at the far ends of slow trunk nets
+# slowed the whole trunk (151.6 ps at SS on the fourth closure pass).
+set spare_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+set spare_feed_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 set group_reach [expr { 30 * $units }]
 set waiting $::spare_clock_pins
 set groups 0
 set feeds 0
+set ::clock_repeaters 0
 set farthest 0.0
-set spare_feed_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set spare_taps {}
+set tap_slews {}
+dict for {root nets} $tree_nets {
+  foreach net $nets {
+    dict set tap_slews [$net getName] [net_worst_slew $net]
+  }
+}
 
 # The pin of a net nearest a point
 proc nearest_tree_pin { net x y } {
@@ -102,6 +139,30 @@ proc nearest_tree_pin { net x y } {
   }
   return $nearest
 }
+
+# Drive a pin from a net through repeaters spaced at most 40 um apart on the straight line
+# between them, and return the net that reaches the pin
+proc relay_clock { source x0 y0 x1 y1 master prefix } {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set length [expr { (abs($x1 - $x0) + abs($y1 - $y0)) / double($units) }]
+  set stages [expr { int(ceil($length / 40.0)) - 1 }]
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set fraction [expr { double($stage) / ($stages + 1) }]
+    set repeater [odb::dbInst_create $block $master "${prefix}_repeater_$::clock_repeaters"]
+    set relayed [odb::dbNet_create $block "${prefix}_relay_$::clock_repeaters"]
+    $relayed setSigType CLOCK
+    [$repeater findITerm A] connect $source
+    [$repeater findITerm Y] connect $relayed
+    $repeater setLocation {*}[clear_of_macros [expr { round($x0 + $fraction * ($x1 - $x0)) }] \
+      [expr { round($y0 + $fraction * ($y1 - $y0)) }]]
+    $repeater setPlacementStatus PLACED
+    set source $relayed
+    incr ::clock_repeaters
+  }
+  return $source
+}
+
 while { [llength $waiting] > 0 } {
   lassign [lindex $waiting 0] seed net_name
   if { ![dict exists $tree_nets $net_name] } {
@@ -122,7 +183,7 @@ while { [llength $waiting] > 0 } {
   }
   set waiting $rest
 
-  # Place the buffer at the group's centre and tap the nearest tree net there
+  # Place the buffer at the group's centre and tap the nearest net with room
   set sum_x 0
   set sum_y 0
   foreach inst $members {
@@ -134,19 +195,24 @@ while { [llength $waiting] > 0 } {
   set center_y [expr { $sum_y / [llength $members] }]
   set tap {}
   foreach net [dict get $tree_nets $net_name] {
+    if { [dict get $tap_slews [$net getName]] > $::clock_slew_target - 8.0
+         || ([dict exists $spare_taps [$net getName]] && [dict get $spare_taps [$net getName]] >= 2) } {
+      continue
+    }
     set distance [distance_to_net $net $center_x $center_y]
     if { $tap == {} || $distance < $best } {
       set tap $net
       set best $distance
     }
   }
+  dict incr spare_taps [$tap getName]
   set farthest [expr { max($farthest, $best) }]
   set buffer [odb::dbInst_create $block $spare_master "spare_clock_buffer_$groups"]
   set output [odb::dbNet_create $block "spare_clock_$groups"]
   $output setSigType CLOCK
-  # A tap more than 20 um away gets a feed buffer at the tap, which drives the long wire. On the
-  # second closure pass, taps up to 77 um away left these buffers' inputs at up to 424.6 ps of
-  # slew at SS, and 20 of them above 220 ps.
+  # A tap more than 20 um away gets a feed buffer at the tap, which drives the wire to the group
+  # through repeaters. On the second closure pass, taps up to 77 um away left these buffers'
+  # inputs at up to 424.6 ps of slew at SS, and 20 of them above 220 ps.
   if { $best > 20.0 } {
     set pin [nearest_tree_pin $tap $center_x $center_y]
     set feed [odb::dbInst_create $block $spare_feed_master "spare_clock_feed_$feeds"]
@@ -157,6 +223,7 @@ while { [llength $waiting] > 0 } {
     lassign [[$pin getInst] getLocation] feed_x feed_y
     $feed setLocation $feed_x $feed_y
     $feed setPlacementStatus PLACED
+    set fed [relay_clock $fed $feed_x $feed_y $center_x $center_y $spare_feed_master spare_clock]
     [$buffer findITerm A] connect $fed
     incr feeds
   } else {
@@ -171,7 +238,7 @@ while { [llength $waiting] > 0 } {
   incr groups
 }
 puts "post_cts: [llength $::spare_clock_pins] spare flops on $groups buffers of their own,\
-  farthest tap [format %.1f $farthest] um, $feeds fed from a buffer at the tap"
+  farthest tap [format %.1f $farthest] um, $feeds fed from a buffer at the tap, $::clock_repeaters repeaters"
 
 # Place each SRAM clock buffer against its macro's clock pin, half a micron outside the halo
 # (2 um from macro placement where the macro keeps none), and drive it first from the input
@@ -260,6 +327,10 @@ proc measure_macros { macro_buffers corner_targets results } {
     set buffer [lindex $entry 0]
     set arrival [pin_arrival $name/clk]
     set error [macro_error $name $corner_targets]
+    # Rank a setting over the slew target behind every setting within it
+    if { [stage_slew [list $buffer]] > $::clock_slew_target } {
+      set error [expr { $error + 1000.0 }]
+    }
     if { ![dict exists $results $name] || $error < [lindex [dict get $results $name] 0] } {
       dict set results $name [list $error [[$buffer findITerm A] getNet] [$buffer getMaster] $arrival]
     }
@@ -339,6 +410,60 @@ dict for {name entry} $macro_buffers {
   $buffer swapMaster $master
 }
 source [file join $script_dir macro_clock_feed.tcl]
+
+# Delay SRAM clocks that still arrive early at every corner with buffers in front of their clock
+# buffer, one at a time. Weak buffers and long wires delayed them before, at the cost of the
+# clock slew limit.
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set delays 0
+estimate_parasitics -placement
+for {set round 0} {$round < 4} {incr round} {
+  set trials {}
+  dict for {name entry} $macro_buffers {
+    set offsets [macro_offsets $name [dict get $corner_targets $name]]
+    set error [worst_offset $offsets]
+    if { $error <= $::macro_clock_tolerance || [tcl::mathfunc::max {*}[dict values $offsets]] > 0.0 } {
+      continue
+    }
+    set buffer [lindex $entry 0]
+    set input [$buffer findITerm A]
+    set source [$input getNet]
+    set delay [odb::dbInst_create $block $delay_master "macro_clock_delay_$delays"]
+    set delayed [odb::dbNet_create $block "macro_clock_delayed_$delays"]
+    incr delays
+    $delayed setSigType CLOCK
+    [$delay findITerm A] connect $source
+    [$delay findITerm Y] connect $delayed
+    $input disconnect
+    $input connect $delayed
+    $delay setLocation {*}[$buffer getLocation]
+    $delay setPlacementStatus PLACED
+    lappend trials [list $name $buffer $delay $source $delayed $error]
+  }
+  if { [llength $trials] == 0 } {
+    break
+  }
+  estimate_parasitics -placement
+  set kept 0
+  foreach trial $trials {
+    lassign $trial name buffer delay source delayed error
+    set after [worst_offset [macro_offsets $name [dict get $corner_targets $name]]]
+    if { $after < $error && [stage_slew [list $delay $buffer]] <= $::clock_slew_target } {
+      incr kept
+      continue
+    }
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect $source
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $delayed
+  }
+  puts "post_cts: delay round $round, [llength $trials] early SRAM clocks tried a delay buffer, $kept kept"
+  if { $kept == 0 } {
+    break
+  }
+  estimate_parasitics -placement
+}
 detailed_placement
 estimate_parasitics -placement
 dict for {name entry} $macro_buffers {
@@ -350,6 +475,11 @@ dict for {name entry} $macro_buffers {
   }
   set tap [[$buffer findITerm A] getNet]
   set via {}
+  set driver [tapped_driver_pin $tap]
+  while { [string match macro_clock_repeater_* $driver] } {
+    set tap [[[[ord::get_db_block] findInst [lindex [split $driver /] 0]] findITerm A] getNet]
+    set driver [tapped_driver_pin $tap]
+  }
   foreach iterm [$tap getITerms] {
     if { [$iterm isOutputSignal] && [string match macro_clock_feed_* [[$iterm getInst] getName]] } {
       set feed [$iterm getInst]
@@ -384,6 +514,7 @@ set port_groups {
 set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
 set arrivals {}
 set clock_means {}
+set corner_times {}
 dict for {clock pins} $latencies {
   set sum 0.0
   dict for {pin corners} $pins {
@@ -391,8 +522,15 @@ dict for {clock pins} $latencies {
     set iterm [sta::sta_to_db_pin $pin]
     dict set arrivals "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [list $clock $late]
     set sum [expr { $sum + $late }]
+    dict for {corner time} $corners {
+      dict lappend corner_times [list $clock $corner] [sta::time_sta_ui $time]
+    }
   }
   dict set clock_means $clock [expr { $sum / [dict size $pins] }]
+}
+set ::port_corner_means {}
+dict for {key times} $corner_times {
+  dict set ::port_corner_means {*}$key [expr { [tcl::mathop::+ {*}$times] / [llength $times] }]
 }
 
 # Take each leaf's arrival as the mean of its registers
@@ -504,16 +642,18 @@ puts "post_cts: $moved port registers moved to other leaves"
 # the mean. On the third closure pass the export registers behind cov_tready stood among gated
 # leaves, and every ungated leaf within 60 um hung from the far end of one long trunk net: they
 # were +22 ps from the mean in this step's estimate, and sign-off of the second closure pass read
-# 61.2 ps at SS, where it allows 44.4. The feed sits at the tap, so that the trunk gains one
-# buffer input and no long wire, and the group's buffer sits at the group's centre. Each setting
-# is measured on the estimate, as the SRAM feeds are, and kept only where it brings the group
-# nearer the mean than its leaf did.
+# 61.2 ps at SS, where it allows 44.4. The feed sits at the tap and drives the wire to the group's
+# buffer at the group's centre through repeaters, so the trunk gains one buffer input and no long
+# wire. Each setting is measured on the estimate, as the SRAM feeds are, and kept only where it
+# brings the group nearer the mean than its leaf did.
 #
-# The group's mean distance from the clock's mean, each register taken as the mean is: midway
-# between its early and late arrival, at its latest corner. (The fourth closure pass compared
-# the late arrival, 5% of the latency later, and so aimed its groups about 20 ps early.)
-proc port_group_error { members clock mean } {
-  set sum 0.0
+# The group's distance from the mean is read at each corner against that corner's mean, and the
+# larger one counts, because a tap on an earlier net adds cells and removes wire, which the fast
+# corner weighs differently. Each register is taken as the mean is: midway between its early and
+# late arrival. (The fourth closure pass compared the late arrival, 5% of the latency later, and
+# so aimed its groups about 20 ps early.)
+proc port_group_errors { members clock } {
+  set times {}
   foreach member $members {
     set pin [lindex $member 4]
     get_property $pin arrival_max_rise
@@ -521,14 +661,102 @@ proc port_group_error { members clock mean } {
     if { ![dict exists $found $clock] } {
       utl::error FLW 957 "post_cts: no rising $clock arrival at [get_full_name $pin]"
     }
-    set sum [expr { $sum + [sta::time_sta_ui [tcl::mathfunc::max {*}[dict values [dict get $found $clock]]]] }]
+    dict for {corner time} [dict get $found $clock] {
+      dict lappend times $corner [sta::time_sta_ui $time]
+    }
   }
-  return [expr { $sum / [llength $members] - $mean }]
+  set errors {}
+  dict for {corner values} $times {
+    dict set errors $corner [expr { [tcl::mathop::+ {*}$values] / [llength $values]
+      - [dict get $::port_corner_means $clock $corner] }]
+  }
+  return $errors
 }
-set port_reach 80.0
+
+proc port_group_error { members clock } {
+  set worst 0.0
+  dict for {corner error} [port_group_errors $members $clock] {
+    if { abs($error) > abs($worst) } {
+      set worst $error
+    }
+  }
+  return $worst
+}
+
+# Rank a setting by the group's error, with every setting over the slew target on any pin from
+# the tap to the registers behind every setting within it
+proc port_group_rank { members clock feed buffer } {
+  set rank [expr { abs([port_group_error $members $clock]) }]
+  if { [stage_slew [concat [feed_stages $feed $buffer] $::port_delays]] > $::clock_slew_target } {
+    set rank [expr { $rank + 1000.0 }]
+  }
+  return $rank
+}
+
+# Put one more delay buffer in front of the group's buffer, or take the last one out
+proc add_port_delay { buffer } {
+  set block [ord::get_db_block]
+  set name "port_clock_delay_$::port_delays_made"
+  set delay [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
+  set delayed [odb::dbNet_create $block "${name}_out"]
+  $delayed setSigType CLOCK
+  set input [$buffer findITerm A]
+  set source [$input getNet]
+  $input disconnect
+  [$delay findITerm A] connect $source
+  [$delay findITerm Y] connect $delayed
+  $input connect $delayed
+  $delay setLocation {*}[$buffer getLocation]
+  $delay setPlacementStatus PLACED
+  lappend ::port_delays $delay
+  incr ::port_delays_made
+}
+
+proc remove_port_delay { buffer } {
+  set delay [lindex $::port_delays end]
+  set ::port_delays [lrange $::port_delays 0 end-1]
+  set source [[$delay findITerm A] getNet]
+  set delayed [[$delay findITerm Y] getNet]
+  set input [$buffer findITerm A]
+  $input disconnect
+  odb::dbInst_destroy $delay
+  odb::dbNet_destroy $delayed
+  $input connect $source
+}
+
+# Fit a straight line to {x y} pairs by least squares, with the given slope while every x is the same
+proc fit_line { points slope } {
+  set count [llength $points]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach point $points {
+    set sum_x [expr { $sum_x + [lindex $point 0] }]
+    set sum_y [expr { $sum_y + [lindex $point 1] }]
+  }
+  set mean_x [expr { $sum_x / $count }]
+  set mean_y [expr { $sum_y / $count }]
+  set sxx 0.0
+  set sxy 0.0
+  foreach point $points {
+    set dx [expr { [lindex $point 0] - $mean_x }]
+    set sxx [expr { $sxx + $dx * $dx }]
+    set sxy [expr { $sxy + $dx * ([lindex $point 1] - $mean_y) }]
+  }
+  if { $sxx > 100.0 } {
+    set slope [expr { $sxy / $sxx }]
+  }
+  return [list [expr { $mean_y - $slope * $mean_x }] $slope]
+}
+
+# Give the feed 160 um of reach, so that a group hung from the far end of a late trunk can tap an
+# earlier net. Within 80 um the export registers of the slew trials found no tap that brought
+# them nearer than +29.9 ps at SS.
+set port_reach 160.0
 set port_group_reach [expr { 20 * $units }]
 set port_groups_built 0
+set ::port_delays_made 0
 while { [llength $stranded] > 0 } {
+  set ::port_delays {}
   lassign [lindex $stranded 0] seed seed_iterm root clock
   lassign [$seed getLocation] seed_x seed_y
   set members {}
@@ -544,7 +772,6 @@ while { [llength $stranded] > 0 } {
     }
   }
   set stranded $rest
-  set mean [dict get $clock_means $clock]
   set leaf_nets {}
   set sum_x 0
   set sum_y 0
@@ -557,7 +784,7 @@ while { [llength $stranded] > 0 } {
   }
   set center_x [expr { $sum_x / [llength $members] }]
   set center_y [expr { $sum_y / [llength $members] }]
-  set start_error [port_group_error $members $clock $mean]
+  set start_error [port_group_error $members $clock]
 
   set index $port_groups_built
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] "port_clock_buffer_$index"]
@@ -578,23 +805,34 @@ while { [llength $stranded] > 0 } {
     $iterm connect $output
   }
 
-  # Rank the tree's nets within reach by the arrival at their pin nearest the group, and take
-  # the feed and buffer's delay from the first tap as the guide, correcting it after each try
+  # Try the nearest net first, then rank the rest by the arrival at their pin nearest the group
+  # plus the delay from the tap to the group, fitted to the tries as a straight line over the
+  # distance (0.8 ps per um of relayed wire until two distances are tried). Stop at the first tap
+  # within 5 ps at every corner, since each try times the whole block again.
   set ranked {}
   foreach net [dict get $tree_nets $root] {
-    if { [distance_to_net $net $center_x $center_y] <= $port_reach } {
-      lappend ranked [list [pin_arrival [nearest_pin $net $center_x $center_y]] $net]
+    set distance [distance_to_net $net $center_x $center_y]
+    if { $distance <= $port_reach } {
+      lappend ranked [list [pin_arrival [nearest_pin $net $center_x $center_y]] $net $distance]
     }
   }
-  set through {}
+  set ranked [lsort -real -index 2 $ranked]
+  set candidates $ranked
+  set late_corner [lindex [lsort -real -stride 2 -index 1 -decreasing [dict get $::port_corner_means $clock]] 0]
+  set late_mean [dict get $::port_corner_means $clock $late_corner]
+  set tried {}
   set best {}
-  for {set round 0} {$round < 8 && [llength $ranked] > 0} {incr round} {
+  for {set round 0} {$round < 12 && [llength $ranked] > 0
+                     && ($best == {} || [lindex $best 3] > 5.0)} {incr round} {
     set pick 0
-    if { $through != {} } {
+    if { [llength $tried] > 0 } {
+      lassign [fit_line $tried 0.8] intercept slope
       set pick_error {}
       set position 0
       foreach candidate $ranked {
-        set error [expr { abs([lindex $candidate 0] + $through - $mean) }]
+        lassign $candidate arrival net distance
+        set through [expr { $intercept + $slope * $distance }]
+        set error [expr { abs($arrival + $through - $late_mean) }]
         if { $pick_error == {} || $error < $pick_error } {
           set pick_error $error
           set pick $position
@@ -602,47 +840,113 @@ while { [llength $stranded] > 0 } {
         incr position
       }
     }
-    lassign [lindex $ranked $pick] tap_arrival net
+    lassign [lindex $ranked $pick] tap_arrival net distance
     set ranked [lreplace $ranked $pick $pick]
     tap_feed $feed $net $buffer
     estimate_parasitics -placement
-    set error [port_group_error $members $clock $mean]
-    set through [expr { $error + $mean - $tap_arrival }]
-    if { $best == {} || abs($error) < abs([lindex $best 0]) } {
-      set best [list $error $net [$feed getLocation]]
+    set late_error [dict get [port_group_errors $members $clock] $late_corner]
+    set rank [port_group_rank $members $clock $feed $buffer]
+    lappend tried [list $distance [expr { $late_error + $late_mean - $tap_arrival }] $net \
+      [port_group_error $members $clock] $rank]
+    if { $best == {} || $rank < [lindex $best 3] } {
+      set best [list [port_group_error $members $clock] $net [$feed getLocation] $rank]
     }
   }
-  if { $best != {} } {
+
+  # Where the group is still off, tap the net that the fitted delay puts least early, and delay
+  # the group with BUFx4 buffers in front of its buffer, one at a time while it comes nearer the
+  # mean. Around the export registers every net within reach either arrives late or is 100 ps
+  # or more early once its relayed wire is counted.
+  set early {}
+  if { $best != {} && [lindex $best 3] > 5.0 } {
+    lassign [fit_line $tried 0.8] intercept slope
+    foreach candidate $candidates {
+      lassign $candidate arrival net distance
+      set predicted [expr { $arrival + $intercept + $slope * $distance - $late_mean }]
+      if { $predicted < -5.0 && ($early == {} || $predicted > [lindex $early 0]) } {
+        set early [list $predicted $net]
+      }
+    }
+  }
+  if { $early != {} } {
+    tap_feed $feed [lindex $early 1] $buffer
+    estimate_parasitics -placement
+    set error [port_group_error $members $clock]
+    set delay_best [list $error [port_group_rank $members $clock $feed $buffer] 0]
+    set early [list $error [lindex $early 1]]
+  }
+  if { $early != {} && [lindex $early 0] < -5.0 && [lindex $delay_best 1] < 1000.0 } {
+    while { [llength $::port_delays] < 12 } {
+      add_port_delay $buffer
+      estimate_parasitics -placement
+      set rank [port_group_rank $members $clock $feed $buffer]
+      if { $rank >= [lindex $delay_best 1] } {
+        remove_port_delay $buffer
+        break
+      }
+      set delay_best [list [port_group_error $members $clock] $rank [llength $::port_delays]]
+    }
+    if { [lindex $delay_best 1] < [lindex $best 3] } {
+      set best [list [lindex $delay_best 0] [lindex $early 1] {} [lindex $delay_best 1]]
+    } else {
+      while { [llength $::port_delays] > 0 } {
+        remove_port_delay $buffer
+      }
+    }
+  }
+
+  # Size the feed, the repeaters and the group's buffer in turn on the best tap
+  if { $best != {} && [llength $::port_delays] == 0 } {
     tap_feed $feed [lindex $best 1] $buffer
-    foreach stage [list $feed $buffer] {
+  }
+  if { $best != {} && [lindex $best 3] > 5.0 } {
+    foreach stage {feed repeaters buffer} {
+      if { $stage == "feed" } {
+        set cells [list $feed]
+      } elseif { $stage == "buffer" } {
+        set cells [list $buffer]
+      } else {
+        set cells [lrange [feed_stages $feed $buffer] 2 end]
+      }
+      if { [llength $cells] == 0 } {
+        continue
+      }
       set stage_best {}
-      foreach size {BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f} {
+      foreach size {BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f BUFx24} {
         set master [[ord::get_db] findMaster ${size}_ASAP7_75t_L]
         if { $master == "NULL" } {
           continue
         }
-        if { [$stage getMaster] != $master } {
-          $stage swapMaster $master
+        foreach cell $cells {
+          if { [$cell getMaster] != $master } {
+            $cell swapMaster $master
+          }
         }
         estimate_parasitics -placement
-        set error [port_group_error $members $clock $mean]
-        if { $stage_best == {} || abs($error) < abs([lindex $stage_best 0]) } {
-          set stage_best [list $error $master]
+        set rank [port_group_rank $members $clock $feed $buffer]
+        if { $stage_best == {} || $rank < [lindex $stage_best 2] } {
+          set stage_best [list [port_group_error $members $clock] $master $rank]
         }
       }
-      if { [$stage getMaster] != [lindex $stage_best 1] } {
-        $stage swapMaster [lindex $stage_best 1]
+      foreach cell $cells {
+        if { [$cell getMaster] != [lindex $stage_best 1] } {
+          $cell swapMaster [lindex $stage_best 1]
+        }
       }
-      set best [lreplace $best 0 0 [lindex $stage_best 0]]
+      set best [list [lindex $stage_best 0] [lindex $best 1] [lindex $best 2] [lindex $stage_best 2]]
     }
   }
-  if { $best == {} || abs([lindex $best 0]) >= abs($start_error) } {
-    # Nothing nearer: return the registers to their leaves
+  if { $best == {} || abs([lindex $best 0]) >= abs($start_error) || [lindex $best 3] >= 1000.0 } {
+    # Nothing nearer within the slew target: return the registers to their leaves
     foreach member $members {
       set iterm [lindex $member 1]
       $iterm disconnect
       $iterm connect [dict get $leaf_nets [lindex $member 0]]
     }
+    while { [llength $::port_delays] > 0 } {
+      remove_port_delay $buffer
+    }
+    drop_relay $feed
     odb::dbInst_destroy $buffer
     odb::dbInst_destroy $feed
     odb::dbNet_destroy $output
@@ -653,11 +957,20 @@ while { [llength $stranded] > 0 } {
     continue
   }
   estimate_parasitics -placement
-  puts [format "post_cts: %d port registers on port_clock_buffer_%d (%s) fed by %s (%s) from %s: %+.1f ps\
-    from the mean, was %+.1f" [llength $members] $index [[$buffer getMaster] getName] [$feed getName] \
-    [[$feed getMaster] getName] [[lindex $best 1] getName] [port_group_error $members $clock $mean] $start_error]
+  set relays [lrange [feed_stages $feed $buffer] 2 end]
+  set errors {}
+  dict for {corner error} [port_group_errors $members $clock] {
+    lappend errors [format "%+.1f ps at %s" $error $corner]
+  }
+  puts [format "post_cts: %d port registers on port_clock_buffer_%d (%s) fed by %s (%s, %d repeaters%s,\
+    %d delay buffers) from %s %.0f um away: %s from the mean, was %+.1f, worst slew %.1f ps" [llength $members] \
+    $index [[$buffer getMaster] getName] [$feed getName] [[$feed getMaster] getName] [llength $relays] \
+    [expr { [llength $relays] ? " [[[lindex $relays 0] getMaster] getName]" : "" }] [llength $::port_delays] \
+    [[lindex $best 1] getName] [distance_to_net [lindex $best 1] $center_x $center_y] [join $errors ", "] \
+    $start_error [stage_slew [concat [feed_stages $feed $buffer] $::port_delays]]]
   incr port_groups_built
 }
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min

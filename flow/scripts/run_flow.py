@@ -56,7 +56,7 @@ SUPPORT_FILES = {
             "checks/check_macro_skew.py"],
     "gplace": ["scripts/spare_cells.tcl", "scripts/scan_enable_tree.tcl"],
     "cts": ["scripts/scan_reorder.tcl", "scripts/macro_clock_feed.tcl", "scripts/clock_timing.tcl",
-            "checks/check_macro_skew.py"],
+            "scripts/tree_slew.tcl", "checks/check_macro_skew.py"],
 }
 
 
