@@ -320,6 +320,17 @@ straight into the output FIFO's first flop, and each ``cov_`` output leaves from
 a register in the east region. The decay-enable flop and the spare status flop
 keep at least 100 ps of setup slack for revision B.
 
+Hold is repaired to 10 ps on the extracted wires in the timing ECO
+(``ECO_HOLD_MARGIN``), ahead of routing the changed nets. On the fourth
+closure pass a repair to 5 ps ended at 2.8 ps at FF once routed, the same as
+sign-off's figure, so 10 ps should leave about 8 ps. The block keeps that
+margin because a top timed flat can read hold inside a block a few
+picoseconds worse than the block alone (the sign-off command's notes on
+closing give 4 to 6 ps for an ASAP7 block). A repair at 10 ps in a scratch
+session on the fourth closure pass's final database, which had been repaired
+to 5 ps, added 178 hold buffers and took the SS setup slack from +2.6 to
++1.3 ps.
+
 The export latency is counted from the trigger's last issue at edge T.
 
 .. list-table::
@@ -621,11 +632,24 @@ The macros are disconnected from the clock net before the tree is built
 flops (review item R10). The spare flops are also held off the tree while it is
 built, because a leaf of spares alone got its buffer between two abutting
 macros, where no row is in reach, and the tree step's legalization failed
-(DPL-0036). After the tree the spares get buffers of their own, a BUFx4 for
+(DPL-0036). After the tree the spares get buffers of their own, a BUFx6f for
 each group of up to eight within 30 um, tapped from the nearest net of the
-ungated tree. Hung on the nearest ungated leaf instead, they stretched it by up
+ungated tree that has slew to spare (at most two groups a net), with BUFx8
+repeaters at most 40 um apart on a long feed. Hung on the nearest ungated leaf instead, they stretched it by up
 to 200 um, because many stand where every nearby register is behind a clock
 gate.
+
+The constraints hold every clock path to 75 ps of slew, and the tree is built
+to 62 ps on the placement estimate, which leaves room for the routed wires.
+The tree builder's last level leaves one BUFx24 driving up to 27 leaf buffer
+inputs over as much as 220 um, and none of its options cures that without
+spreading the latency (run record Clock tree slew trial). After the tree,
+each of its nets over 62 ps either has its driver moved toward its loads or
+gets a copy of the driver, on the same input net, that takes the far group of
+loads. Neither adds a stage, so the tree keeps its balance, and the fix that
+moves the loads' arrival least is kept. Early SRAM clocks are delayed with
+BUFx4 buffers in front of their clock buffer rather than with weak buffers or
+long wires.
 
 The clock gates sit about 150 ps earlier on the tree than the flops, so an
 enable path has that much less than a cycle. Sign-off holds every port register
@@ -634,8 +658,10 @@ more than 20 ps from the mean is moved to an ungated leaf within 25 um that is
 nearer the mean, onto leaves with fewer sinks than the largest. Port
 registers that no such leaf brings nearer are grouped within 20 um, and each
 group gets a clock buffer of its own at its centre, with a feed buffer at the
-tree net whose arrival puts the group nearest the mean (tap and sizes chosen
-on the estimate). Where they stand, among gated leaves, every ungated leaf
+tree net whose arrival puts the group nearest the mean at both corners, each
+against its own mean (tap and sizes chosen on the estimate, reach 160 um,
+BUFx8 repeaters on the wire, and BUFx4 delay buffers where no tap comes
+within 5 ps). Where they stand, among gated leaves, every ungated leaf
 hangs from the far end of a long trunk net, which the estimate times too
 early: on the third closure pass the export registers were +22 ps from the
 mean at the tree and 49.5 to 61 ps in sign-off; with their own group on the

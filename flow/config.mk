@@ -84,7 +84,9 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/pre_final_report.tcl
 # Margins are in ps for timing and in percent for slew and capacitance. Give ECO_ROUTE_LOCK a
 # lock file on a shared machine, and each detailed routing session then waits for it.
 export ECO_SETUP_MARGIN = 0
-export ECO_HOLD_MARGIN = 5
+# Hold keeps 10 ps after the ECO, because a top timed flat can read hold inside the block some
+# picoseconds worse than the block alone
+export ECO_HOLD_MARGIN = 10
 export ECO_SLEW_MARGIN = 10
 export ECO_CAP_MARGIN = 10
 export ECO_ROUTE_ATTEMPTS = 3
