@@ -18,6 +18,29 @@ proc report_slack { label } {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
+# Count slew or capacitance violations on data nets. Clock nets are left to the tree step and
+# check_clock_slew, since repair_design does not touch them.
+proc data_violations { check } {
+  sta::redirect_string_begin
+  report_check_types -$check -violators
+  set text [sta::redirect_string_end]
+  set count 0
+  foreach line [split $text "\n"] {
+    if { ![string match "*VIOLATED*" $line] } {
+      continue
+    }
+    set pin [get_pins -quiet [lindex $line 0]]
+    if { $pin == {} } {
+      continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if { $net != "NULL" && [$net getSigType] != "CLOCK" } {
+      incr count
+    }
+  }
+  return $count
+}
+
 # Read extracted parasitics at every corner
 proc read_parasitics { spef } {
   foreach corner $::env(CORNERS) {
@@ -205,6 +228,10 @@ if { $step == "repair" } {
 if { $step == "report" } {
   load_extracted 5_4_eco.odb $::env(RESULTS_DIR)/5_4_eco.spef
   report_slack after
+
+  # Routing the whole design again can push a long data net over the slew limit after its repair
+  puts "eco_timing: after data slew violations [data_violations max_slew]\
+    capacitance violations [data_violations max_capacitance]"
   exit
 }
 

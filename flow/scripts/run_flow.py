@@ -142,6 +142,16 @@ def slacks_after(log):
     return {f"{corner} {side}": float(value) for corner, side, value in found}
 
 
+# Slew and capacitance violations on data nets after an ECO pass, from its report log
+def violations_after(log):
+    with open(log, errors="replace") as file:
+        found = re.search(r"^eco_timing: after data slew violations (\d+) capacitance violations (\d+)",
+                          file.read(), re.M)
+    if not found:
+        sys.exit(f"run_flow: no slew or capacitance count after the ECO in {log}")
+    return {"slew violations": int(found.group(1)), "capacitance violations": int(found.group(2))}
+
+
 def broken_routes(log):
     with open(log, errors="replace") as file:
         text = file.read()
@@ -154,8 +164,8 @@ def broken_routes(log):
 # Repair on the routed design, then route the changed nets. A detailed routing that stops on a
 # pin without access or a broken net is run again with those nets' wires taken off too. The last
 # attempt takes every net's wires off and routes the whole design again from its guides. Where
-# timing still fails on the new wires, another pass repairs and routes again from the first
-# pass's database, without the clock retune.
+# timing, slew or capacitance still fails on the new wires, another pass repairs and routes again
+# from the first pass's database, without the clock retune.
 def run_eco(overrides, settings):
     passes = int(settings["ECO_PASSES"])
     for eco_pass in range(1, passes + 1):
@@ -166,6 +176,7 @@ def run_eco(overrides, settings):
             return False
         slacks = slacks_after(log)
         failing = {name: value for name, value in slacks.items() if value < 0}
+        failing.update({name: count for name, count in violations_after(log).items() if count > 0})
         if not failing:
             return True
         print(f"run_flow: eco pass {eco_pass} leaves {failing}", flush=True)
