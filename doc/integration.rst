@@ -589,7 +589,18 @@ The block is not signed off yet. The list below is replaced by the misses of
 the run that signs it off, from its sign-off report and ``signoff/pending``.
 
 The misses open are listed in ``signoff/pending``, each with its figure. On
-the fourth closure pass, setup and hold are met at every corner in both modes,
+the fifth closure pass, whose views were not written, setup and hold are met
+at every corner in both modes (hold 2.6 ps at the fast corner), every port
+register is within 44.4 ps of the clock's mean (worst 35.7 ps), register
+clock-pin slew at the typical corner is 49.1 ps, DRC finds nothing beyond a
+stock block's rules and the drop is within its limit. Still open there: data
+slew on one 121-load net inside bank 2 (330.7 ps against 320 ps at the slow
+corner), the SRAM clock offset of the plan (1 of 17 macros off at the slow
+corner, 3 at the fast) and the constraints' 75 ps limit on the clock tree's
+own pins (89 pins at the slow corner). None of them is at a pin or changes a
+budget or a view format.
+
+On the fourth closure pass, from which the views come, setup and hold are met at every corner in both modes,
 every port register is within 44.4 ps of the clock's mean (worst 38.8 ps), DRC
 finds nothing beyond a stock block's rules and the drop is within its limit.
 Still open there: register clock-pin slew at the typical corner on two spare

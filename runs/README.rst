@@ -167,6 +167,17 @@ columns are empty for the placement runs.
      - 0 beyond stock
      - 79,859
      - 11,048
+   * - closure_pass5
+     - d4b50bf
+     - 2
+     - GDS after one ECO pass with three routing attempts, whole sign-off run (flow 9ea18ba)
+     - +0.8
+     - 0
+     - +2.6
+     - 0
+     - 0 beyond stock
+     - 79,752
+     - 11,039
 
 The records of the runs that decided something are in this folder:
 `first_placement.rst` (lane count and the paths that the RTL then
@@ -176,14 +187,15 @@ re-pipelined), `placement_diverged.rst`, `repipelined_placement.rst` and
 `closure_pass.rst`, `closure_pass2.rst` (the second closure pass through
 GDS and its whole sign-off run), `clock_slew_trial.rst` and
 `closure_pass3.rst` (the third closure pass, with the timing ECO's clock
-retune and second pass) and `closure_pass4.rst` (the fourth, with the port
-registers' own clock groups). ``closure_placement.png`` is the flow's
+retune and second pass), `closure_pass4.rst` (the fourth, with the port
+registers' own clock groups) and `closure_pass5.rst` (the fifth, with the
+groups aimed as sign-off measures). ``closure_placement.png`` is the flow's
 placement picture of the closure pass.
 ``placement.png`` is the flow's placement picture of the re-pipelined run
 (``flow/scripts/save_images.tcl``). ``closure2_clocks.png`` is the flow's final-report picture of the second
 closure pass's clock nets, ``closure3_clocks.png`` that of the third closure pass's first ECO pass,
-``layout.png`` and ``closure4_clocks.png`` those (all layers, clock nets) of
-the fourth closure pass, and
+``closure4_clocks.png`` that of the fourth closure pass, ``layout.png`` and
+``closure5_clocks.png`` those (all layers, clock nets) of the fifth, and
 ``congestion.png`` and ``ir_drop.png`` those of the first full pass, each
 scaled to 800 pixels wide. ``signoff.csv`` is written by ``signoff run
 --record``.
