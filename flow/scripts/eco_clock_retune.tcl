@@ -390,7 +390,13 @@ foreach inst [$block getInsts] {
   if { ![string match port_clock_buffer_* [$inst getName]] } {
     continue
   }
+  # The tree step may relay the feed's wire with repeaters and put delay buffers in front of the
+  # group's buffer (post_cts.tcl), so the feed is the first driver behind them
   set feed [net_driver [[$inst findITerm A] getNet]]
+  while { $feed != "NULL" && ([string match port_clock_delay_* [$feed getName]]
+                              || [string match port_clock_repeater_* [$feed getName]]) } {
+    set feed [net_driver [[$feed findITerm A] getNet]]
+  }
   if { $feed == "NULL" || ![string match port_clock_feed_* [$feed getName]] } {
     utl::error FLW 962 "eco_clock: [$inst getName] is not fed by its own feed buffer"
   }
