@@ -6,6 +6,10 @@ CONFIG := signoff/pasodoble_sca.toml
 FLOW := $(PYTHON) flow/scripts/run_flow.py
 RESULTS := build/flow/results/asap7/pasodoble_sca/base
 THREADS ?= 8
+# Jobs of the whole sign-off runs. A job of its routing check took up to about 9 GB on the fifth
+# closure pass,
+# so 6 jobs fit beside nothing else in 47 GB
+SIGNOFF_JOBS ?= 6
 
 # Extra flags for every whole sign-off run, such as --release or --record
 SIGNOFF_FLAGS ?=
@@ -79,7 +83,7 @@ signoff: final
 	$(MAKE) -k signoff-run signoff-checks four-state revb-signoff revb-checks
 
 signoff-run:
-	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-checks:
 	$(MAKE) -k -f flow/flow.mk flow-final-checks flow-revb

@@ -24,6 +24,7 @@ REVB_ROUTE_ALL ?= 0
 # and every openroad session waits for 12 GB of free memory once it holds the lock
 REVB_ROUTE_LOCK ?= build/route.lock
 REVB_THREADS ?= 8
+SIGNOFF_JOBS ?= 6
 REVB_FREE_GB ?= 12
 WAIT_FOR_MEMORY = until [ $$(free -g | awk '/^Mem:/ { print $$7 }') -ge $(REVB_FREE_GB) ]; do \
   echo "revb: waiting for $(REVB_FREE_GB) GB of free memory"; sleep 60; done
@@ -116,4 +117,4 @@ revb-checks: revb-check-patch revb-xor revb-spares
 # Sign-off of revision B, with the same limits as revision A. Without the bench patch, the
 # design and bench checks fail on the missing bench.
 revb-signoff: revb $(REVB_NETLIST) $(REVB_DIR)/design.json $(if $(wildcard $(REVB_BENCH_PATCH)),$(REVB_DIR)/tb/patched)
-	signoff run $(REVB_CONFIG) -D revb=$(REVB_DIR) -D base=$(REVB_BASE) -j $(REVB_THREADS) $(SIGNOFF_FLAGS)
+	signoff run $(REVB_CONFIG) -D revb=$(REVB_DIR) -D base=$(REVB_BASE) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
