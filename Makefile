@@ -7,8 +7,7 @@ FLOW := $(PYTHON) flow/scripts/run_flow.py
 RESULTS := build/flow/results/asap7/pasodoble_sca/base
 THREADS ?= 8
 # Jobs of the whole sign-off runs. A job of its routing check took up to about 9 GB on the fifth
-# closure pass,
-# so 6 jobs fit beside nothing else in 47 GB
+# closure pass, so 6 jobs fit in 47 GB with nothing else running
 SIGNOFF_JOBS ?= 6
 
 # Extra flags for every whole sign-off run, such as --release or --record
