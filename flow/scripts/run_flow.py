@@ -53,7 +53,7 @@ OWN_SETTINGS = {
 SUPPORT_FILES = {
     "floorplan": ["scripts/netlist_query.py"],
     "eco": ["scripts/eco_timing.tcl", "scripts/eco_clock_retune.tcl", "scripts/clock_timing.tcl",
-            "checks/check_macro_skew.py"],
+            "scripts/eco_pin_contacts.py", "checks/check_macro_skew.py"],
     "gplace": ["scripts/spare_cells.tcl", "scripts/scan_enable_tree.tcl"],
     "cts": ["scripts/scan_reorder.tcl", "scripts/macro_clock_feed.tcl", "scripts/clock_timing.tcl",
             "scripts/tree_slew.tcl", "checks/check_macro_skew.py"],
@@ -161,8 +161,9 @@ def broken_routes(log):
     return sorted(set(names))
 
 
-# Repair on the routed design, then route the changed nets. A detailed routing that stops on a
-# pin without access or a broken net is run again with those nets' wires taken off too. The last
+# Repair on the routed design, then route the changed nets, and the kept nets whose wires meet a
+# scan flop's pin across a routing-cell line from its access point. A detailed routing that stops
+# on a pin without access or a broken net is run again with those nets' wires taken off too. The last
 # attempt takes every net's wires off and routes the whole design again from its guides. Where
 # timing, slew or capacitance still fails on the new wires, another pass repairs and routes again
 # from the first pass's database, without the clock retune.
@@ -193,6 +194,12 @@ def route_eco(overrides, settings, eco_pass):
     for step in ["extract", "repair"]:
         if not eco_session(overrides, settings, step, eco_pass)[0]:
             return None
+    # Kept wires that meet a scan flop's pin across a routing-cell line from its access point come
+    # off before the first attempt, since the router can stop on such a pin (DRT-1231)
+    contacts = ["openroad", "-python", "-exit", os.path.join(FLOW_DIR, "scripts", "eco_pin_contacts.py"),
+                os.path.join(settings["RESULTS_DIR"], "5_4_eco_repair.odb"), "--append", reroute]
+    if subprocess.run(contacts).returncode != 0:
+        return None
     attempts = int(settings["ECO_ROUTE_ATTEMPTS"])
     tried = set()
     attempt = 0
