@@ -7,10 +7,11 @@
 # touch them; it then needs one of the pin's access points inside the window, or it stops with
 # DRT-1231. Where a kept wire meets a pin on one side of a routing-cell (GCELL) line and the
 # pin's access point lies on the other side, a window whose edge falls on that line sees the pin
-# without its access point. The scan flop's D, SI and SE pins carry an M2 strip up to 1 um
-# long, which a wire can meet from either end. Every DRT-1231 stop recorded in the ECO and in
-# revision B's routing was at a scan flop's D or SE pin, and the three whose databases were kept
-# (two on the fifth closure pass, one on the sixth) match this rule.
+# without its access point. The wire meets the pin at its vias on the pin, or where it reaches
+# the pin from a via beside it. The scan flop's D, SI and SE pins carry an M2 strip up to 1 um
+# long, which a wire can meet anywhere along it. Every DRT-1231 stop recorded in the ECO and in
+# revision B's routing was at a scan flop's D, SI or SE pin, and the five whose databases were
+# kept (two on the fifth closure pass, three on the sixth) match this rule.
 #
 # The database keeps one access point for each pin (the preferred one), so a pin that also has
 # an access point on the wire's side is taken too. Each net listed is routed again from its
@@ -82,15 +83,15 @@ def across_lines(block, reach):
             access = odb.Point(point[0], point[1])
             inst.getTransform().apply(access)
             box = iterm.getBBox()
-            if any(box_gap(box, via) == 0 for via in vias):
-                continue
-            via = min(vias, key=lambda via: box_gap(box, via))
-            if box_gap(box, via) > reach:
-                continue
-            # Where the wire from that via meets the pin's box
-            meet_x = min(max(via[0], box.xMin()), box.xMax())
-            meet_y = min(max(via[1], box.yMin()), box.yMax())
-            if line_between(lines_x, meet_x, access.x()) or line_between(lines_y, meet_y, access.y()):
+            # Where the wire meets the pin: its vias on the pin's box, or else where the wire from
+            # the nearest via meets the box
+            meets = [via for via in vias if box_gap(box, via) == 0]
+            if not meets:
+                via = min(vias, key=lambda via: box_gap(box, via))
+                if box_gap(box, via) > reach:
+                    continue
+                meets = [(min(max(via[0], box.xMin()), box.xMax()), min(max(via[1], box.yMin()), box.yMax()))]
+            if any(line_between(lines_x, x, access.x()) or line_between(lines_y, y, access.y()) for x, y in meets):
                 found.setdefault(net.getName(), []).append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
     return found
 
