@@ -178,6 +178,17 @@ columns are empty for the placement runs.
      - 0 beyond stock
      - 79,752
      - 11,039
+   * - closure_pass6
+     - d4b50bf
+     - 2
+     - detailed route from a fresh clone (flow 73fead1); timing ECO of 4a011ea running, no sign-off run
+     - -2.22 (routed, extracted, before the ECO)
+     - -2.22
+     - -2.89 (the same)
+     - 0
+     - not run
+     - 78,213 before the ECO
+     - 10,949
 
 The records of the runs that decided something are in this folder:
 `first_placement.rst` (lane count and the paths that the RTL then
@@ -188,8 +199,9 @@ re-pipelined), `placement_diverged.rst`, `repipelined_placement.rst` and
 GDS and its whole sign-off run), `clock_slew_trial.rst` and
 `closure_pass3.rst` (the third closure pass, with the timing ECO's clock
 retune and second pass), `closure_pass4.rst` (the fourth, with the port
-registers' own clock groups) and `closure_pass5.rst` (the fifth, with the
-groups aimed as sign-off measures). ``closure_placement.png`` is the flow's
+registers' own clock groups), `closure_pass5.rst` (the fifth, with the
+groups aimed as sign-off measures) and `closure_pass6.rst` (the sixth, from a fresh clone, with
+the tree step's slew fix and the cause of DRT-1231 at the ECO's routing). ``closure_placement.png`` is the flow's
 placement picture of the closure pass.
 ``placement.png`` is the flow's placement picture of the re-pipelined run
 (``flow/scripts/save_images.tcl``). ``closure2_clocks.png`` is the flow's final-report picture of the second

@@ -50,7 +50,7 @@ The project needs these installed tools, and nothing from outside its own checko
 | Command | What it does |
 |---|---|
 | `make ci` | What CI runs: lock, design, bench, coverage and mutants through `signoff`, the model's tests, the four-state simulation, the flow through detailed placement (in the background, beside the function checks), the revision B hook check as soon as synthesis is done, then side by side the placed-design checks (floorplan and scan plan, `check_setup`, constraints that match nothing, `signoff run --early`), the layout checks (spare cells, SLVT share and outline) and the revision B slack reserve. The test command. The floorplan check needs legal cells and connected supplies, so the flow cannot stop at global placement. It took 17.6 minutes (9 of 9 steps passing) from a clean clone at commit 65df09a with an empty HOME on an otherwise idle machine, against an aim of 20 (17.7 at 4dc38a3, 19.6 at ececc82 held to 7 cores beside a detailed routing, 21.6 at 742742a beside a routing on shared cores). |
-| `make signoff` | Builds every stage through GDS (`make final`), then runs the whole `signoff` and the project's own checks on the final layout: spare cells, SLVT share, outline, SRAM clock skew, clock-tree slew, scan shift, the revision B reserve and the four-state simulation, and revision B's build, sign-off and checks. It fails if any of them fails. `SIGNOFF_FLAGS=--release` (or `--record`) is passed to both whole sign-off runs. The fifth closure pass took 5.8 hours for the flow on 8 threads from the tree (tree 32.5 min, global route 19.3, detailed routing 102.1 with 11 min held back, the timing ECO 186.5 with three routing attempts, final 8.5) and 38 minutes for `signoff run` with 6 jobs. |
+| `make signoff` | Builds every stage through GDS (`make final`), then runs the whole `signoff` and the project's own checks on the final layout: spare cells, SLVT share, outline, SRAM clock skew, clock-tree slew, scan shift, the revision B reserve and the four-state simulation, and revision B's build, sign-off and checks. It fails if any of them fails. `SIGNOFF_FLAGS=--release` (or `--record`) is passed to both whole sign-off runs, which take 6 jobs (`SIGNOFF_JOBS`), since a job of the routing check took up to about 9 GB. The fifth closure pass took 5.8 hours for the flow on 8 threads from the tree (tree 32.5 min, global route 19.3, detailed routing 102.1 with 11 min held back, the timing ECO 186.5 with three routing attempts, final 8.5) and 38 minutes for `signoff run` with 6 jobs. |
 | `make bench` | The 12 bench runs through `signoff`. |
 | `make four-state` | The four-state reset simulation in Icarus. |
 | `make model` | The two Murphi models (outside CI, under two minutes). |
@@ -81,7 +81,7 @@ Open, each with its figure in `signoff/pending`:
 - Data slew (one 121-load net in bank 2, 330.7 ps against 320 at SS): the timing ECO's third routing attempt routed every net again after its slew repair, and its report step read only slack. The ECO now counts data slew and capacitance violations after routing and makes a second pass where any remain (commit 03591bc), which has not yet run in a flow.
 - SRAM clock offset (review R10): 1 of 17 macros off at SS and 3 at FF (the same counts as the fourth pass, other macros). The ECO retunes each macro's buffer, feed and a chain of delay buffers on extracted wires; it misses where a feed's net is routed again.
 - `check_clock_slew`: the constraints hold every clock path to 75 ps, and 89 tree pins exceed it at SS, worst 152.7 ps: spare and SRAM feeds on long trunk nets, and TritonCTS's trunk nets that drive several BUFx24 leaves over long wires. The tree step of commit 61ccbce fixes the tree builder's slow nets without adding a stage and relays the feeds: 0 pins over 70 ps at SS on the placement estimate, 0 over 75 ps on global-route parasitics (run record Clock tree slew trial). It has not been routed.
-- The timing ECO's detailed routing stops on DRT-1231 at scan-enable pins on nets that the ECO left routed (one of the two flops on the fifth pass has no new or moved cell within 2 um). On the fifth pass two attempts stopped so and the third routed the whole design again from its guides (83 minutes). The cause is not known.
+- The timing ECO's detailed routing stops on DRT-1231 at scan flop pins (D, SI, SE) on nets whose wires the ECO kept. Read on the databases of five such stops (fifth and sixth passes), a GCELL line ran between where the kept wire met the pin and the pin's access point, so a routing window can see the pin without its access point (run record Sixth closure pass, section DRT-1231 at the ECO's routing). The ECO now takes those nets' wires off before routing (b78dccd, 4a011ea: 2,875 nets on the sixth pass); whether that removes every stop is judged by the sixth pass's routing, still running when this was written.
 - Revision B has not run on the fifth closure pass. On the fourth pass's database its ECO with spare AO22 repeaters routed clean and passed frozen, slack, electrical and drc; its whole sign-off and views were not run.
 - Hand-off views: `check_views` passes on the fourth closure pass's layout (revision A, `make -f flow/handoff.mk handoff-a`), every nominal port slack of the Liberty model within 2.1 ps of the block's. They were not written for the fifth pass or for revision B.
 - The hold margin at FF is 2.6 ps in sign-off. A top timed flat can read hold inside a block a few picoseconds worse than the block alone, so the ECO now repairs hold to 10 ps (commit fd4eca1), not yet run in a flow.
