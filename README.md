@@ -6,7 +6,7 @@ Pasodoble-SCA is one slice of the SRS covariance assembler of a 64T64R massive-M
 
 The picture is the final layout of the fifth closure pass (runs/closure_pass5.rst): 16 bank macros in two rows with a lane channel in each bank, the vector buffer macro at the west edge, the logic in the central channel, and the M8 and M9 supply mesh over everything.
 
-The block is **not signed off**, and neither revision has a SIGNOFF PASS. The fifth closure pass (RTL of d4b50bf, flow of commit 9ea18ba) took the block to GDS, and `signoff run signoff/pasodoble_sca.toml --record` on it ends in SIGNOFF FAIL with 26 items passing. Setup and hold are met at every corner in both modes, port-register skew and clock-pin slew at TT are within their limits, DRC finds nothing beyond a stock block's rules, and IR drop is within its limit. What fails in sign-off is data slew on one 121-load net in bank 2 (330.7 ps against 320), whose wires the ECO's third routing attempt laid again after its slew repair; the ECO now checks slew after routing and makes a second pass (commit 03591bc, not yet run in a flow). Two of the project's own checks also fail: the SRAM clock offset (1 macro off at SS, 3 at FF) and the clock-tree slew against the constraints' 75 ps (89 pins at SS); the tree step of commit 61ccbce meets 62 ps on the placement estimate and has not been routed. Revision B's ECO with its spare repeaters routed clean on the fourth pass's database and passed frozen, slack, electrical and drc there; it has not run on the fifth.
+The block is **not signed off**, and neither revision has a SIGNOFF PASS. The fifth closure pass (RTL of d4b50bf, flow of commit 9ea18ba) took the block to GDS, and `signoff run signoff/pasodoble_sca.toml --record` on it ends in SIGNOFF FAIL with 26 items passing. Setup and hold are met at every corner in both modes, port-register skew and clock-pin slew at TT are within their limits, DRC finds nothing beyond a stock block's rules, and IR drop is within its limit. What fails in sign-off is data slew on one 121-load net in bank 2 (330.7 ps against 320), whose wires the ECO's third routing attempt laid again after its slew repair; the ECO now checks slew after routing and makes a second pass (commit 03591bc, not yet run in a flow). Two of the project's own checks also fail: the SRAM clock offset (1 macro off at SS, 3 at FF) and the clock-tree slew against the constraints' 75 ps (89 pins at SS); the tree step of commit 61ccbce meets 62 ps on the placement estimate. A sixth closure pass with those changes, run from a fresh clone, routed clean through detailed routing (runs/closure_pass6.rst); its timing ECO stopped on a retune bug (fixed) and on DRT-1231 at scan flop pins, whose cause the record gives, and it has not reached GDS or sign-off. Revision B's ECO with its spare repeaters routed clean on the fourth pass's database and passed frozen, slack, electrical and drc there; it has not run on the fifth.
 
 ## Targets and measured results
 
