@@ -120,7 +120,16 @@ Where the pass stands
 
 The routed database before the ECO holds 78,213 cells without taps and fillers (10,949 um2 of
 standard cells) and 3,700 hold buffers (3,351 from the tree step, 349 at global route; the fifth
-pass had 5,272 at that point), read from ``5_3_fillcell.odb``. The fourth ECO (4a011ea) repaired
+pass had 5,272 at that point), read from ``5_3_fillcell.odb``. ``check_clock_slew`` on that database with the ECO's own extraction (``--spef
+5_4_eco_in.spef``; the ECO changes the clock tree only at the SRAM and port-group buffers): 1 of
+15,677 core clock tree pins over the constraints' 75 ps, ``clkbuf_copy_68/A`` at 77.1 ps at SS
+and 75.9 ps at FF, in both modes; the fifth pass's final database had 89 pins over at SS, worst
+152.7 ps. That pin is the input of a buffer copy that the tree step made (``clkbuf_copy_68``,
+BUFx24), 94 um from its driver, ``clkbuf_3_7_0_clk_regs`` (BUFx24), whose net
+``clknet_3_7_0_clk_regs`` also drives two BUFx24 about 25 um away. The tree step's last pass
+listed no net over its 62 ps target on the placement estimate.
+
+The fourth ECO (4a011ea) repaired
 as the second and third and took the wires off the 2,875 listed nets as well; its routing was
 running when this record was written. No sign-off run, own check, revision B or view has been
 made on this pass.
