@@ -181,14 +181,14 @@ columns are empty for the placement runs.
    * - closure_pass6
      - d4b50bf
      - 2
-     - detailed route from a fresh clone (flow 73fead1); timing ECO of 4a011ea running, no sign-off run
-     - -2.22 (routed, extracted, before the ECO)
-     - -2.22
-     - -2.89 (the same)
+     - GDS from a fresh clone (flow 73fead1, ECO 4a011ea in one routing attempt), whole sign-off run: SIGNOFF PASS
+     - +8.1
      - 0
-     - not run
-     - 78,213 before the ECO
-     - 10,949
+     - +6.2
+     - 0
+     - 0 beyond stock
+     - 78,426
+     - 10,966
 
 The records of the runs that decided something are in this folder:
 `first_placement.rst` (lane count and the paths that the RTL then
@@ -206,8 +206,8 @@ placement picture of the closure pass.
 ``placement.png`` is the flow's placement picture of the re-pipelined run
 (``flow/scripts/save_images.tcl``). ``closure2_clocks.png`` is the flow's final-report picture of the second
 closure pass's clock nets, ``closure3_clocks.png`` that of the third closure pass's first ECO pass,
-``closure4_clocks.png`` that of the fourth closure pass, ``layout.png`` and
-``closure5_clocks.png`` those (all layers, clock nets) of the fifth, and
+``closure4_clocks.png`` that of the fourth closure pass, ``closure5_clocks.png`` that of the
+fifth, ``layout.png`` and ``closure6_clocks.png`` those (all layers, clock nets) of the sixth, and
 ``congestion.png`` and ``ir_drop.png`` those of the first full pass, each
 scaled to 800 pixels wide. ``signoff.csv`` is written by ``signoff run
 --record``.

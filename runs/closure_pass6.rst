@@ -42,8 +42,12 @@ Stages
      - 73.4 min
      - 0 violations, 1,395,638 um of wire
    * - timing ECO
-     - see below
-     - not finished in this record
+     - 60.5 min (the fourth ECO, of 4a011ea; three earlier ones stopped, below)
+     - routed in one attempt; SS setup +8.11 ps, FF hold +6.17 ps, 0 data slew or
+       capacitance violations
+   * - final
+     - 7.8 min
+     - GDS, SPEF, final report
 
 
 Timing ECO
@@ -115,8 +119,8 @@ as a meeting point as well (4a011ea): 2,875 nets (7,159 pins) on this pass's rep
 and 3,061 on the fifth pass's, all five stopping pins' nets among them. The attempt was stopped,
 the clone moved forward to 4a011ea and ``make final`` run again from the ECO's extraction.
 
-Where the pass stands
----------------------
+Routed database
+---------------
 
 The routed database before the ECO holds 78,213 cells without taps and fillers (10,949 um2 of
 standard cells) and 3,700 hold buffers (3,351 from the tree step, 349 at global route; the fifth
@@ -129,7 +133,68 @@ BUFx24), 94 um from its driver, ``clkbuf_3_7_0_clk_regs`` (BUFx24), whose net
 ``clknet_3_7_0_clk_regs`` also drives two BUFx24 about 25 um away. The tree step's last pass
 listed no net over its 62 ps target on the placement estimate.
 
-The fourth ECO (4a011ea) repaired
-as the second and third and took the wires off the 2,875 listed nets as well; its routing was
-running when this record was written. No sign-off run, own check, revision B or view has been
-made on this pass.
+The fourth ECO (4a011ea) repaired as the second and third and took the wires off the 2,875
+listed nets as well (``eco_timing: wires taken off 2875 more nets``). Its first routing attempt
+routed to 0 violations in 54.7 minutes (1,395,552 um, antennas 0), with no DRT-1231, and the
+report step read on the new wires' extraction::
+
+    eco_timing: after slow max worst 8.11 tns 0.00
+    eco_timing: after fast max worst 165.34 tns 0.00
+    eco_timing: after slow min worst 24.54 tns 0.00
+    eco_timing: after fast min worst 6.17 tns 0.00
+    eco_timing: after data slew violations 0 capacitance violations 0
+
+so no second pass ran. The stage took 60.5 minutes (the fifth pass's 186.5). Hold at FF ends at
+6.2 ps, short of the ECO's 10 ps aim but met. The final stage took 7.8 minutes. One routing
+attempt is one result, not a proof that the rule removes every such stop.
+
+Sign-off
+--------
+
+``signoff run signoff/pasodoble_sca.toml --record -j 6`` in the clone (at 1d718dd, which adds
+only records and the pending list to 4a011ea) on the final database took 38 minutes (drc 2,022 s)
+and ended in::
+
+    SIGNOFF PASS pasodoble_sca: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Every check passed, electrical (13 of 13: the data-slew row of the fifth pass is removed) and
+clocks (16 of 16) among them. The lock item was not applicable there because the clone has no
+locked limits beside it; it was not run against them on this database. This was not the
+release run (no ``--release``), and revision B was not run on this pass.
+
+.. list-table:: Worst slack from ``signoff run`` (ps), TNS 0 everywhere
+   :header-rows: 1
+
+   * - Mode and check
+     - SS
+     - TT
+     - FF
+   * - func setup
+     - +8.1
+     - +120.0
+     - +165.3
+   * - func hold
+     - +24.8
+     - +16.0
+     - +6.2
+   * - shift setup
+     - +4,488.0
+     - +4,642.5
+     - +4,720.9
+   * - shift hold
+     - +24.8
+     - +16.0
+     - +6.2
+
+Other figures: DRC 0 violations beyond a stock block's, IR drop 1.52%, power 168.3 mW, 78,426
+placed cells.
+
+The project's own checks on the same database, run by hand beside the drc check
+(``check_macro_skew.py`` and ``check_clock_slew.py`` on ``6_final.odb``): ``check_macro_skew``
+fails on 3 of 17 macros at SS (bank 1's macros 2 and 3 at -15.5 and -34.0 ps, bank 2's macro 2
+at -14.7 ps, against -25 within 8) and 2 at FF (bank 2's macro 3 and bank 3's macro 0, -33.7 and
+-33.5 ps). ``check_clock_slew`` fails on 11 of 15,677 core clock pins at SS, worst 86.7 ps at
+``macro_clock_buffer_3/Y``, the output of a BUFx4 SRAM clock buffer that the ECO's retune chose
+(its report read 59.8 ps on its own timing), and 1 at FF (``clkbuf_copy_68/A``, 75.9 ps). Spare
+cells, SLVT share, utilization, scan shift and the four-state simulation were not run on this
+database.

@@ -4,9 +4,9 @@ Pasodoble-SCA is one slice of the SRS covariance assembler of a 64T64R massive-M
 
 ![Routed layout, two lanes](runs/layout.png)
 
-The picture is the final layout of the fifth closure pass (runs/closure_pass5.rst): 16 bank macros in two rows with a lane channel in each bank, the vector buffer macro at the west edge, the logic in the central channel, and the M8 and M9 supply mesh over everything.
+The picture is the final layout of the sixth closure pass (runs/closure_pass6.rst): 16 bank macros in two rows with a lane channel in each bank, the vector buffer macro at the west edge, the logic in the central channel, and the M8 and M9 supply mesh over everything.
 
-The block is **not signed off**, and neither revision has a SIGNOFF PASS. The fifth closure pass (RTL of d4b50bf, flow of commit 9ea18ba) took the block to GDS, and `signoff run signoff/pasodoble_sca.toml --record` on it ends in SIGNOFF FAIL with 26 items passing. Setup and hold are met at every corner in both modes, port-register skew and clock-pin slew at TT are within their limits, DRC finds nothing beyond a stock block's rules, and IR drop is within its limit. What fails in sign-off is data slew on one 121-load net in bank 2 (330.7 ps against 320), whose wires the ECO's third routing attempt laid again after its slew repair; the ECO now checks slew after routing and makes a second pass (commit 03591bc, not yet run in a flow). Two of the project's own checks also fail: the SRAM clock offset (1 macro off at SS, 3 at FF) and the clock-tree slew against the constraints' 75 ps (89 pins at SS); the tree step of commit 61ccbce meets 62 ps on the placement estimate. A sixth closure pass with those changes, run from a fresh clone, routed clean through detailed routing (runs/closure_pass6.rst); its timing ECO stopped on a retune bug (fixed) and on DRT-1231 at scan flop pins, whose cause the record gives, and it has not reached GDS or sign-off. Revision B's ECO with its spare repeaters routed clean on the fourth pass's database and passed frozen, slack, electrical and drc there; it has not run on the fifth.
+Revision A's sixth closure pass (RTL of d4b50bf, flow of commit 4a011ea, built from a fresh clone) ends its whole `signoff run signoff/pasodoble_sca.toml --record` in **SIGNOFF PASS** (27 items passed; the lock item was not applicable in the clone, which has no locked limits beside it), with setup +8.1 ps and hold +6.2 ps at their worst corners (runs/closure_pass6.rst). The block is not released: two of the project's own checks fail on that layout, the SRAM clock offset of the plan (3 of 17 macros off at SS, 2 at FF) and the constraints' 75 ps clock-tree slew (11 pins at SS, worst 86.7 ps at SRAM clock buffers that the ECO's retune sized; 1 at FF), and revision B, the hand-off views and the release run (`make signoff SIGNOFF_FLAGS=--release`) have not run on it. Revision B's ECO with its spare repeaters routed clean on the fourth pass's database and passed frozen, slack, electrical and drc there.
 
 ## Targets and measured results
 
