@@ -10,7 +10,7 @@ Revision A's sixth closure pass (RTL of d4b50bf, flow of commit 4a011ea, built f
 
 ## Targets and measured results
 
-Figures marked "closure 5" come from `signoff run signoff/pasodoble_sca.toml --record -j 6` on the layout of `python3 flow/scripts/run_flow.py --to final` with the flow of commit 9ea18ba (runs/closure_pass5.rst, runs/signoff.csv), or from the project's own checks on that layout (`make -f flow/flow.mk flow-final-checks`). Figures marked "closure 4", "closure 3", "closure 2" and "first full pass" come from commits 15ce91b, 74ece0f, bca6525 and 3960ec1 (runs/closure_pass4.rst, runs/closure_pass3.rst, runs/closure_pass2.rst, runs/first_full_pass.rst).
+The table below still gives the fifth closure pass's figures; the sixth pass's whole sign-off run (SIGNOFF PASS, setup +8.1 ps at SS, hold +6.2 ps at FF, data slew met, IR 1.52%, power 168.3 mW, 78,426 placed cells) and its own checks are in runs/closure_pass6.rst, and runs/signoff.csv now holds that run. Figures marked "closure 5" come from `signoff run signoff/pasodoble_sca.toml --record -j 6` on the layout of `python3 flow/scripts/run_flow.py --to final` with the flow of commit 9ea18ba (runs/closure_pass5.rst, runs/signoff.csv), or from the project's own checks on that layout (`make -f flow/flow.mk flow-final-checks`). Figures marked "closure 4", "closure 3", "closure 2" and "first full pass" come from commits 15ce91b, 74ece0f, bca6525 and 3960ec1 (runs/closure_pass4.rst, runs/closure_pass3.rst, runs/closure_pass2.rst, runs/first_full_pass.rst).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
