@@ -44,10 +44,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Give each SRAM outside its tolerance a chain of up to three delay buffers between its clock
-# buffer and its clock pin, and try every chain with every size of the clock buffer and of its
-# feed. The buffer's input wire and the feed's wire stay as routed, and the chain sits at the
-# clock pin, so that only short new wires enter the estimate.
+# Give each SRAM outside its tolerance a chain of up to three delay buffers ahead of its clock
+# buffer, and try every chain with every size of the clock buffer and of its feed. The feed's
+# wire and the buffer's output wire stay as routed. The chain sits at the buffer's input, so
+# that the small delay buffers drive only the next buffer's input and the clock buffer alone
+# drives the macro's pin. On the sixth closure pass the chain sat at the clock pin, where a
+# small buffer's slew is far over the limit, so that no chain was ever taken and nine SRAMs
+# got a BUFx4 whose output slew read 86 ps at SS.
 set guard 2.0
 set chain_masters {}
 foreach name {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R} {
@@ -63,21 +66,50 @@ foreach size {BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f BUFx24} {
     lappend buffer_masters $master
   }
 }
-# Worst slew that a macro's buffer and chain drive, at the clock pin and the chain's inputs.
-# The constraints hold every clock pin to 75 ps, and a small buffer on a 25 fF macro pin
-# reaches 160 ps at SS, so a setting over 65 ps is taken only where none is under.
+# Worst slew at every pin of a macro's feed, chain, buffer and clock pin, drivers' outputs
+# included. check_clock_slew reads each clock-tree pin, and on the sixth closure pass an SRAM
+# buffer's output read 86 ps where its macro's clock pin read 60. The constraints hold every
+# clock pin to 75 ps, and a small buffer on a 25 fF macro pin reaches 160 ps at SS, so a
+# setting over 65 ps is taken only where none is under.
 set ::macro_slew_limit 65.0
 proc macro_slew { name entry count } {
-  lassign $entry macro targets pin first buffer feed chain
-  set pins [list [get_pins $name/clk]]
-  for {set index 0} {$index < $count} {incr index} {
-    lappend pins [get_pins [[lindex $chain $index] getName]/A]
+  lassign $entry macro targets pin input buffer feed chain
+  set pins [list [get_pins $name/clk] [get_pins [$buffer getName]/A] [get_pins [$buffer getName]/Y]]
+  if { $feed != {} } {
+    lappend pins [get_pins [$feed getName]/Y]
   }
-  set worst 0.0
+  for {set index 0} {$index < $count} {incr index} {
+    set delay [[lindex $chain $index] getName]
+    lappend pins [get_pins $delay/A] [get_pins $delay/Y]
+  }
+  set worst [expr { [dict exists $::macro_input_slew $name] ? [dict get $::macro_input_slew $name] : 0.0 }]
   foreach sta_pin $pins {
     set worst [expr { max($worst, [get_property $sta_pin slew_max_rise], [get_property $sta_pin slew_max_fall]) }]
   }
   return $worst
+}
+
+# The timer keeps a routed net's extracted wire only to the pins that it had when the
+# parasitics were read: a pin disconnected and connected again, or a new pin, hangs on the
+# driver with no wire, and a swap of master keeps it. Rewiring a buffer's input drops the input
+# wire's delay, which depends on the input pin's size. Each macro's arrival is therefore
+# measured with each buffer size twice, with its wires whole and rewired, and the difference for
+# the size at the input wire's end (the buffer's, or the first delay buffer's) is added to every
+# later measurement. The input pin's slew with the wire whole stands as a floor for the slew of
+# every setting. On the sixth closure pass's routed database the rewired readings were 4 to
+# 21 ps early, and with one correction for all sizes a macro read 2 ps off at FF.
+set ::macro_corrections {}
+set ::macro_input_slew {}
+proc pin_master_key { master } {
+  return [string map {_ASAP7_75t_R _ASAP7_75t_L} [$master getName]]
+}
+proc tuned_offsets { name targets pin_master } {
+  set offsets [macro_offsets $name $targets]
+  set key [pin_master_key $pin_master]
+  if { ![dict exists $::macro_corrections $name $key] } {
+    utl::error FLW 963 "eco_clock: no wire correction for $name with $key at its input"
+  }
+  return [dict map {corner value} $offsets { expr { $value + [dict get $::macro_corrections $name $key $corner] } }]
 }
 
 # Each change of size or each delay buffer costs half a picosecond against a better arrival,
@@ -96,8 +128,7 @@ set tuned {}
 dict for {name entry} $macros {
   lassign $entry macro targets offsets
   set pin [$macro findITerm clk]
-  set first [$pin getNet]
-  set buffer [net_driver $first]
+  set buffer [net_driver [$pin getNet]]
   if { $buffer == "NULL" || ![string match macro_clock_buffer_* [$buffer getName]] } {
     utl::error FLW 961 "eco_clock: $name/clk is not driven by its own clock buffer"
   }
@@ -105,7 +136,10 @@ dict for {name entry} $macros {
   if { $feed == "NULL" || ![string match macro_clock_feed_* [$feed getName]] } {
     set feed {}
   }
-  set slew [macro_slew $name [list $macro $targets $pin $first $buffer] 0]
+  set input [[$buffer findITerm A] getNet]
+  set input_pin [get_pins [$buffer getName]/A]
+  set input_slew [expr { max([get_property $input_pin slew_max_rise], [get_property $input_pin slew_max_fall]) }]
+  set slew [macro_slew $name [list $macro $targets $pin $input $buffer $feed] 0]
   if { [worst_offset $offsets] <= $::macro_clock_tolerance - $guard && $slew <= $::macro_slew_limit } {
     continue
   }
@@ -116,40 +150,42 @@ dict for {name entry} $macros {
     set delay [odb::dbInst_create $block [lindex $chain_masters 0] "[$buffer getName]_delay_$index"]
     $delay setLocation $x $y
     $delay setPlacementStatus PLACED
-    set net [odb::dbNet_create $block "[$first getName]_delay_$index"]
+    set net [odb::dbNet_create $block "[$buffer getName]_delay_net_$index"]
     $net setSigType CLOCK
     [$delay findITerm Y] connect $net
     lappend chain $delay
     lappend nets $net
   }
   set routed [list [$buffer getMaster] [expr { $feed == {} ? {} : [$feed getMaster] }]]
-  set entry [list $macro $targets $pin $first $buffer $feed $chain $nets {} $routed]
+  set entry [list $macro $targets $pin $input $buffer $feed $chain $nets {} $routed]
   set best [list [worst_offset $offsets] {*}$routed 0 [lindex $chain_masters 0] $offsets \
     [macro_slew $name $entry 0]]
   dict set tuned $name [lreplace $entry 8 8 $best]
+  dict set ::macro_input_slew $name $input_slew
 }
 puts "eco_clock: [dict size $tuned] SRAM clocks outside [expr { $::macro_clock_tolerance - $guard }] ps or over\
   $::macro_slew_limit ps of slew try delay chains"
 
-# Wire a macro's clock through the first count buffers of its chain
+# Wire a macro's clock buffer's input through the first count buffers of its chain
 proc wire_chain { entry count chain_master } {
-  lassign $entry macro targets pin first buffer feed chain nets
-  $pin disconnect
+  lassign $entry macro targets pin input buffer feed chain nets
+  set buffer_input [$buffer findITerm A]
+  $buffer_input disconnect
   foreach delay $chain {
     [$delay findITerm A] disconnect
     set_master $delay $chain_master
   }
-  set net $first
+  set net $input
   for {set index 0} {$index < $count} {incr index} {
     [[lindex $chain $index] findITerm A] connect $net
     set net [lindex $nets $index]
   }
-  $pin connect $net
+  $buffer_input connect $net
 }
 
 # Set a macro's buffer sizes and chain
 proc set_macro { entry buffer_master feed_master count chain_master } {
-  lassign $entry macro targets pin first buffer feed
+  lassign $entry macro targets pin input buffer feed
   set_master $buffer $buffer_master
   if { $feed != {} } {
     set_master $feed $feed_master
@@ -157,12 +193,48 @@ proc set_macro { entry buffer_master feed_master count chain_master } {
   wire_chain $entry $count $chain_master
 }
 
+# Measure every tuned macro with each buffer size, first with its wires whole, then rewired, and
+# keep the differences
+proc measure_sizes { tuned masters } {
+  set readings {}
+  foreach master $masters {
+    dict for {name entry} $tuned {
+      set_master [lindex $entry 4] $master
+    }
+    dict for {name entry} $tuned {
+      dict set readings $name [pin_master_key $master] [macro_offsets $name [lindex $entry 1]]
+    }
+  }
+  dict for {name entry} $tuned {
+    set_master [lindex $entry 4] [lindex $entry 9 0]
+  }
+  return $readings
+}
+set whole [measure_sizes $tuned $buffer_masters]
+dict for {name entry} $tuned {
+  lassign [lindex $entry 9] buffer_master feed_master
+  set_macro $entry $buffer_master $feed_master 0 [lindex $chain_masters 0]
+}
+set rewired [measure_sizes $tuned $buffer_masters]
+dict for {name entry} $tuned {
+  dict for {key offsets} [dict get $whole $name] {
+    dict set ::macro_corrections $name $key [dict map {corner value} $offsets {
+      expr { $value - [dict get $rewired $name $key $corner] } }]
+  }
+  set routed_key [pin_master_key [lindex $entry 9 0]]
+  puts [format "eco_clock: %s as routed %s with its wires whole (was %s), rewired early by %s" $name \
+    [join [lmap {corner value} [dict get $whole $name $routed_key] { format "%s %+.1f" $corner $value }] ", "] \
+    [join [lmap {corner value} [lindex [dict get $macros $name] 2] { format "%s %+.1f" $corner $value }] ", "] \
+    [join [lmap {key correction} [dict get $::macro_corrections $name] {
+      format "%s %s" [lindex [split $key _] 0] [join [lmap {corner value} $correction { format %.1f $value }] /] }] ", "]]
+}
+
 # Measure each tuned macro in the setting given, and keep its best so far
 proc measure_tuned { tuned settings } {
   dict for {name entry} $tuned {
-    lassign $entry macro targets pin first buffer feed chain nets best routed
+    lassign $entry macro targets pin input buffer feed chain nets best routed
     lassign [dict get $settings $name] buffer_master feed_master count chain_master
-    set offsets [macro_offsets $name $targets]
+    set offsets [tuned_offsets $name $targets [expr { $count > 0 ? $chain_master : $buffer_master }]]
     set setting [list [worst_offset $offsets] $buffer_master $feed_master $count $chain_master $offsets \
       [macro_slew $name $entry $count]]
     if { [setting_cost $setting $routed] < [setting_cost $best $routed] } {
@@ -207,12 +279,75 @@ foreach master $buffer_masters {
   set tuned [dict merge $tuned [measure_tuned $fed $settings]]
 }
 
-# Keep each macro's best setting and take its unused delay buffers out
+# Measure a macro in the setting that it has now
+proc measure_now { entry setting } {
+  lassign $entry macro targets pin input buffer feed chain nets best routed
+  lassign $setting buffer_master feed_master count chain_master
+  set name [$macro getName]
+  set offsets [tuned_offsets $name $targets [expr { $count > 0 ? $chain_master : $buffer_master }]]
+  return [list [worst_offset $offsets] $buffer_master $feed_master $count $chain_master $offsets \
+    [macro_slew $name $entry $count]]
+}
+
+# Apply each macro's best setting, then measure every macro again with all of them applied.
+# Each setting above was measured while every other macro had the same sizes, and macros whose
+# buffers hang on one tree net move each other's arrival through its load, so that on the
+# sixth closure pass's routed database one macro read 8 ps from what its sweep had measured.
+# A macro outside its tolerance or over the slew limit is then swept again alone, the others
+# held, for up to three rounds.
+dict for {name entry} $tuned {
+  lassign [lindex $entry 8] worst buffer_master feed_master count chain_master
+  set_macro $entry $buffer_master $feed_master $count $chain_master
+}
+for {set round 0} {$round < 3} {incr round} {
+  set off {}
+  dict for {name entry} $tuned {
+    lassign [lindex $entry 8] worst buffer_master feed_master count chain_master
+    set now [measure_now $entry [list $buffer_master $feed_master $count $chain_master]]
+    dict set tuned $name [lreplace $entry 8 8 $now]
+    if { [lindex $now 0] > $::macro_clock_tolerance - $guard || [lindex $now 6] > $::macro_slew_limit } {
+      lappend off $name
+    }
+  }
+  set outside [expr { $::macro_clock_tolerance - $guard }]
+  puts "eco_clock: round $round, [llength $off] SRAM clocks outside $outside ps or over $::macro_slew_limit ps\
+    with every setting applied"
+  if { [llength $off] == 0 } {
+    break
+  }
+  foreach name $off {
+    set entry [dict get $tuned $name]
+    set routed [lindex $entry 9]
+    set best [lindex $entry 8]
+    set feed_masters [expr { [lindex $entry 5] == {} ? [list [lindex $best 2]] : $buffer_masters }]
+    foreach master $buffer_masters {
+      foreach feed_master $feed_masters {
+        foreach chain_master $chain_masters {
+          for {set count 0} {$count <= 3} {incr count} {
+            set setting [list $master $feed_master $count $chain_master]
+            set_macro $entry {*}$setting
+            set now [measure_now $entry $setting]
+            if { [setting_cost $now $routed] < [setting_cost $best $routed] } {
+              set best $now
+            }
+          }
+        }
+      }
+    }
+    lassign $best worst buffer_master feed_master count chain_master
+    set_macro $entry $buffer_master $feed_master $count $chain_master
+    dict set tuned $name [lreplace $entry 8 8 $best]
+  }
+}
+
+# Keep each macro's setting, measured once more with every setting applied, and take its unused
+# delay buffers out
 set added 0
 dict for {name entry} $tuned {
-  lassign $entry macro targets pin first buffer feed chain nets best
-  lassign $best worst buffer_master feed_master count chain_master offsets slew
-  set_macro $entry $buffer_master $feed_master $count $chain_master
+  lassign $entry macro targets pin input buffer feed chain nets best
+  lassign $best worst buffer_master feed_master count chain_master
+  lassign [measure_now $entry [list $buffer_master $feed_master $count $chain_master]] \
+    worst buffer_master feed_master count chain_master offsets slew
   for {set index $count} {$index < 3} {incr index} {
     odb::dbInst_destroy [lindex $chain $index]
     odb::dbNet_destroy [lindex $nets $index]
@@ -223,7 +358,7 @@ dict for {name entry} $tuned {
     [$chain_master getName] [join [lmap {corner value} $offsets { format "%s %+.1f" $corner $value }] ", "] \
     $slew]
 }
-puts "eco_clock: $added delay buffers at SRAM clock pins"
+puts "eco_clock: $added delay buffers ahead of SRAM clock buffers"
 
 # Registers of the data ports, whose clocks sign-off holds near each clock's mean at every corner
 set port_cells {}
@@ -499,3 +634,83 @@ foreach inst [$block getInsts] {
     [$routed getName] [$kept getName] $slew $start]
 }
 puts "eco_clock: $upsized own clock buffers upsized for slew over $own_slew_limit ps"
+
+# Downsize a tree buffer whose own input reads more clock slew than the limit on the extracted
+# wires, where its driver is already the largest buffer. A smaller buffer has a smaller input
+# pin at the far end of its driver's wire. On the sixth closure pass clkbuf_copy_68, a copy that
+# the tree step placed 94 um from its BUFx24 driver, read 77.1 ps at its input at SS before this
+# stage; as BUFx10 it read 71.6 ps there on the same wires, and its loads' arrival moved by
+# 3.3 ps at most. The size kept brings its input under the limit and its own loads under
+# own_slew_limit, and moves their arrival least at each corner, by tree_move_limit ps at most.
+set tree_input_limit 72.0
+set tree_move_limit 4.0
+proc pin_slew { iterm } {
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  return [expr { max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) }]
+}
+proc load_arrivals { inst } {
+  set arrivals {}
+  foreach load [[[$inst findITerm Y] getNet] getITerms] {
+    if { ![$load isOutputSignal] } {
+      set pin [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+      dict set arrivals [get_full_name $pin] [corner_arrivals $pin]
+    }
+  }
+  return $arrivals
+}
+proc loads_slew { inst } {
+  set worst 0.0
+  foreach load [[[$inst findITerm Y] getNet] getITerms] {
+    if { ![$load isOutputSignal] } {
+      set worst [expr { max($worst, [pin_slew $load]) }]
+    }
+  }
+  return $worst
+}
+set downsized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set input [$inst findITerm A]
+  if { ![string match clkbuf_* $name] || ![string match BUFx24_* [[$inst getMaster] getName]]
+       || $input == "NULL" || [$input getNet] == "NULL" } {
+    continue
+  }
+  set start [pin_slew $input]
+  if { $start <= $tree_input_limit } {
+    continue
+  }
+  set routed [$inst getMaster]
+  set before [load_arrivals $inst]
+  set best {}
+  foreach size {BUFx16f BUFx12f BUFx10 BUFx8} {
+    set master [[ord::get_db] findMaster ${size}_ASAP7_75t_L]
+    if { $master == "NULL" } {
+      continue
+    }
+    set_master $inst $master
+    set slew [pin_slew $input]
+    set driven [loads_slew $inst]
+    set moved 0.0
+    dict for {pin corners} [load_arrivals $inst] {
+      dict for {corner time} $corners {
+        set moved [expr { max($moved, abs($time - [dict get $before $pin $corner])) }]
+      }
+    }
+    puts [format "eco_clock: %s as %s, input slew %.1f ps, its loads %.1f ps, their arrival moved %.1f ps" \
+      $name $size $slew $driven $moved]
+    if { $slew <= $tree_input_limit && $driven <= $own_slew_limit && $moved <= $tree_move_limit
+         && ($best == {} || $moved < [lindex $best 1]) } {
+      set best [list $master $moved $slew]
+    }
+  }
+  if { $best == {} } {
+    set_master $inst $routed
+    puts [format "eco_clock: %s stays %s, input slew %.1f ps" $name [$routed getName] $start]
+    continue
+  }
+  set_master $inst [lindex $best 0]
+  incr downsized
+  puts [format "eco_clock: %s from %s to %s, input slew %.1f ps, was %.1f, its loads' arrival moved %.1f ps" \
+    $name [$routed getName] [[lindex $best 0] getName] [lindex $best 2] $start [lindex $best 1]]
+}
+puts "eco_clock: $downsized tree buffers downsized for input slew over $tree_input_limit ps"
