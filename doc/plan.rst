@@ -672,7 +672,14 @@ timing ECO moves port registers again on the extracted wires: one more than
 29 ps of it, at most three to a leaf. It also resizes a group's buffer and
 feed where the group stands within 8 ps of the limit, and steps up the own
 clock buffers of spare flops and groups whose registers see more than 70 ps
-of clock slew.
+of clock slew. A tree buffer whose own input reads over 72 ps on the extracted
+wires, where its driver is already a BUFx24, is stepped down (to BUFx16f,
+BUFx12f, BUFx10 or BUFx8) where that brings its input under 72 ps, its loads
+under 70 ps, and moves their arrival by 4 ps at most: on the sixth closure
+pass's routed database ``clkbuf_copy_68``, a tree-step copy 94 um from its
+driver, read 77.1 ps at SS and 71.6 ps as a BUFx10, with its loads' arrival
+moved by 3.3 ps. On the seventh closure pass's final database no clock-tree pin
+is over 75 ps (worst 70.2 ps at SS, at that buffer's input).
 The constraints are read again after the tree, so that the port budgets count
 from the built tree, and hold is repaired twice, the second time after
 legalization.
@@ -776,9 +783,9 @@ Two steps followed. The tree step now ranks taps, sizes and feeds by the worse
 of the two corners. The timing ECO then retunes every macro outside 6 ps of the
 target on the routed design's extracted parasitics
 (``flow/scripts/eco_clock_retune.tcl``): it tries each size of the macro's
-buffer and feed with a chain of up to three delay buffers at the clock pin,
-each setting timed at both corners on the extracted wires, and keeps the
-macro pin under 65 ps of slew. On the third closure pass the tree step left 3
+buffer and feed with a chain of up to three delay buffers, each setting timed
+at both corners on the extracted wires, and keeps every pin of the feed, the
+chain, the buffer and the macro under 65 ps of slew. On the third closure pass the tree step left 3
 macros off at SS and 6 at FF on the placement estimate, the routed design 14
 of 17 outside the tolerance, and the retune 6 by its own timing. The
 final database has 5 macros off at SS (-35.0 to +1.4 ps against -25 ps) and 6
@@ -786,6 +793,37 @@ at FF (-7.0 to -14.8 ps), so the target still fails ``check_macro_skew``. The
 retune's predictions miss where it resizes a feed, whose long net is then
 routed again: bank 3's macro 1 was timed at -26.7 ps at SS and came out at
 +1.4 ps (run record Third closure pass).
+
+On the sixth closure pass's final database 3 macros were off at SS and 2 at
+FF, and nine SRAM clock buffers, BUFx4, read 85 to 86 ps of slew at their
+outputs. Four faults of the retune were read on that database. The chain sat
+at the clock pin, where a BUFx2 to BUFx4 drives the 25 fF macro pin far over
+the slew limit, so no chain was ever taken and the weakest buffer that passed
+gave the delay. The slew was read at the macro pin only, where the BUFx4
+settings read 60 ps while their outputs read 86. The timer keeps a routed
+net's extracted wire only to the pins that it had when the parasitics were
+read: a pin disconnected and connected again hangs on the driver with no wire,
+while a swap of master keeps it, so that every rewired macro read 3 to 22 ps
+early. And macros whose buffers share a tree net move each other, while the
+sweep timed each setting with every other macro at the same size. The chain
+now sits ahead of the macro's buffer, so that the delay buffers drive only
+the next buffer's input and the buffer alone drives the macro; the slew limit
+holds at every pin; each macro is timed with every buffer size once with its
+wires whole and once rewired, and the difference for the size at the input
+wire's end is added to every later reading; and each macro outside 6 ps with
+every setting applied is swept again alone, for up to three rounds. On the
+sixth pass's routed database and extraction the repair step then put every
+macro within 5.9 ps of its target at both corners by its own corrected timing,
+and check_clock_slew passed on the repaired database (worst 71.6 ps). A
+reading from a fresh session on the old parasitics agrees with the retune's
+within 0.5 ps for macros whose buffer input was not rewired, and with its
+uncorrected reading for those with a chain, whose new first pin has no wire in
+that extraction. On the seventh closure pass, the ECO run again with this
+retune on the sixth pass's routing, ``check_macro_skew`` passes at both corners
+on the final database: 11 of the 13 retuned macros read within 2.2 ps of the
+retune's timing, and bank 0's macros 1 and 3, whose delay buffers hang on one
+tree net that the ECO routed again, came out 7.1 and 7.7 ps from the target at
+SS, inside the 8 ps (run record Seventh closure pass).
 
 Scan
 ----

@@ -200,14 +200,17 @@ GDS and its whole sign-off run), `clock_slew_trial.rst` and
 `closure_pass3.rst` (the third closure pass, with the timing ECO's clock
 retune and second pass), `closure_pass4.rst` (the fourth, with the port
 registers' own clock groups), `closure_pass5.rst` (the fifth, with the
-groups aimed as sign-off measures) and `closure_pass6.rst` (the sixth, from a fresh clone, with
-the tree step's slew fix and the cause of DRT-1231 at the ECO's routing). ``closure_placement.png`` is the flow's
+groups aimed as sign-off measures), `closure_pass6.rst` (the sixth, from a fresh clone, with
+the tree step's slew fix and the cause of DRT-1231 at the ECO's routing) and `closure_pass7.rst`
+(the seventh: the timing ECO again on the sixth pass's routing, with the SRAM clock retune
+mended). ``closure_placement.png`` is the flow's
 placement picture of the closure pass.
 ``placement.png`` is the flow's placement picture of the re-pipelined run
 (``flow/scripts/save_images.tcl``). ``closure2_clocks.png`` is the flow's final-report picture of the second
 closure pass's clock nets, ``closure3_clocks.png`` that of the third closure pass's first ECO pass,
 ``closure4_clocks.png`` that of the fourth closure pass, ``closure5_clocks.png`` that of the
-fifth, ``layout.png`` and ``closure6_clocks.png`` those (all layers, clock nets) of the sixth, and
+fifth, ``closure6_clocks.png`` that of the sixth, ``layout.png`` and ``closure7_clocks.png``
+those (all layers, clock nets) of the seventh, and
 ``congestion.png`` and ``ir_drop.png`` those of the first full pass, each
 scaled to 800 pixels wide. ``signoff.csv`` is written by ``signoff run
 --record``.

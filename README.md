@@ -4,9 +4,9 @@ Pasodoble-SCA is one slice of the SRS covariance assembler of a 64T64R massive-M
 
 ![Routed layout, two lanes](runs/layout.png)
 
-The picture is the final layout of the sixth closure pass (runs/closure_pass6.rst): 16 bank macros in two rows with a lane channel in each bank, the vector buffer macro at the west edge, the logic in the central channel, and the M8 and M9 supply mesh over everything.
+The picture is the final layout of the seventh closure pass (runs/closure_pass7.rst): 16 bank macros in two rows with a lane channel in each bank, the vector buffer macro at the west edge, the logic in the central channel, and the M8 and M9 supply mesh over everything.
 
-Revision A's sixth closure pass (RTL of d4b50bf, flow of commit 4a011ea, built from a fresh clone) ends its whole `signoff run signoff/pasodoble_sca.toml --record` in **SIGNOFF PASS** (27 items passed; the lock item was not applicable in the clone, which has no locked limits beside it), with setup +8.1 ps and hold +6.2 ps at their worst corners (runs/closure_pass6.rst). The block is not released: two of the project's own checks fail on that layout, the SRAM clock offset of the plan (3 of 17 macros off at SS, 2 at FF) and the constraints' 75 ps clock-tree slew (11 pins at SS, worst 86.7 ps at SRAM clock buffers that the ECO's retune sized; 1 at FF), and revision B, the hand-off views and the release run (`make signoff SIGNOFF_FLAGS=--release`) have not run on it. Revision B's ECO with its spare repeaters routed clean on the fourth pass's database and passed frozen, slack, electrical and drc there.
+Revision A's sixth closure pass (RTL of d4b50bf, flow of commit 4a011ea, built from a fresh clone) ended its whole `signoff run signoff/pasodoble_sca.toml --record` in **SIGNOFF PASS** (27 items passed; the lock item was not applicable in the clone, which has no locked limits beside it), with setup +8.1 ps and hold +6.2 ps at their worst corners (runs/closure_pass6.rst), while two of the project's own checks failed on it: the SRAM clock offset of the plan and the constraints' 75 ps clock-tree slew. The seventh closure pass ran the timing ECO again on the same routing with the SRAM clock retune mended (commit 1cc20e5): on its final database both own checks pass (every SRAM within 8 ps of the plan's offset, worst 7.7 ps; worst clock-tree pin 70.2 ps), and the ECO's own report reads setup +7.98 ps at SS and hold +1.46 ps at FF. Its whole sign-off run, revision B on it, the hand-off views and the release run (`make signoff SIGNOFF_FLAGS=--release`) had not run when this was written, so the block is not released.
 
 ## Targets and measured results
 
