@@ -76,14 +76,21 @@ $(REVB_NETLIST): $(REVB_DIR)/rtl/patched
 	  VERILOG_FILES="$(addprefix $(abspath $(REVB_DIR))/,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))"
 
 # Spare-cell ECO on revision A's final database, written as the fill stage of the revb variant.
-# The final report and the GDS then come from the flow's own steps. A detailed routing that stops
-# on pins without access is run again with their nets' wires taken off too, and the third attempt
-# takes every net's wires off and routes the whole layout again from its guides.
-$(REVB_RESULTS)/6_1_fill.odb: $(REVB_BASE)/6_final.odb $(REVB_BASE)/6_final.sdc flow/scripts/revb_eco.tcl
+# The final report and the GDS then come from the flow's own steps. Before the first attempt,
+# eco_pin_contacts.py lists the nets whose wires meet a scan flop's strip pin across a routing-cell
+# line from its access point, as the timing ECO does, and their wires come off too: on the seventh
+# closure pass's final database the first attempt without that list stopped on DRT-1231 at a scan
+# enable pin. A detailed routing that stops on pins without access is run again with their nets'
+# wires taken off too, and the third attempt takes every net's wires off and routes the whole
+# layout again from its guides.
+$(REVB_RESULTS)/6_1_fill.odb: $(REVB_BASE)/6_final.odb $(REVB_BASE)/6_final.sdc flow/scripts/revb_eco.tcl \
+                              flow/scripts/eco_pin_contacts.py
 	mkdir -p $(REVB_RESULTS) $(REVB_LOGS)
 	cp $(REVB_BASE)/6_final.sdc $(REVB_RESULTS)/6_1_fill.sdc
 	cp $(REVB_BASE)/6_final.sdc $(REVB_RESULTS)/6_final.sdc
 	if [ $(REVB_BASE)/6_final.odb -nt $(REVB_REROUTE) ]; then rm -f $(REVB_REROUTE); fi
+	if [ ! -f $(REVB_REROUTE) ]; then \
+	  openroad -python -exit flow/scripts/eco_pin_contacts.py $(REVB_BASE)/6_final.odb --append $(REVB_REROUTE); fi
 	for attempt in 1 2 3; do \
 	  flock $(REVB_ROUTE_LOCK) $(MAKE) --no-print-directory -f flow/revb.mk revb-eco-session \
 	    REVB_ATTEMPT=$$attempt REVB_ROUTE_ALL=$$([ $$attempt = 3 ] && echo 1 || echo 0); \

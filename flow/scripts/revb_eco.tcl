@@ -280,24 +280,40 @@ dict for {name net} $touched {
 }
 puts "revb_eco: wires taken off $destroyed of [dict size $touched] touched nets"
 
-# Take the wires off the nets of pins that an earlier attempt found without access. The
-# router can stop on such a pin (DRT-1231) on a net that was not touched.
+# Take the wires off the nets listed before the first attempt ('net NAME', from
+# eco_pin_contacts.py) and the nets of pins that an earlier attempt found without access (a pin
+# name a line). The router can stop on such a pin (DRT-1231) on a net that was not touched.
 set reroute $::env(RESULTS_DIR)/6_0_revb_reroute.txt
 if { [file exists $reroute] } {
   set file [open $reroute]
-  foreach name [split [string trim [read $file]] "\n"] {
-    set iterm [$block findITerm $name]
+  set listed 0
+  foreach line [split [string trim [read $file]] "\n"] {
+    if { [string match "net *" $line] } {
+      set name [string range $line 4 end]
+      set net [$block findNet $name]
+      if { $net == "NULL" } {
+        puts "revb_eco: no net $name to reroute"
+        continue
+      }
+      if { [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+        incr listed
+      }
+      continue
+    }
+    set iterm [$block findITerm $line]
     if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
-      puts "revb_eco: no pin $name to reroute"
+      puts "revb_eco: no pin $line to reroute"
       continue
     }
     set net [$iterm getNet]
     if { [$net getWire] != "NULL" } {
       odb::dbWire_destroy [$net getWire]
-      puts "revb_eco: wires taken off [$net getName] for $name"
+      puts "revb_eco: wires taken off [$net getName] for $line"
     }
   }
   close $file
+  puts "revb_eco: wires taken off $listed listed nets"
 }
 global_route -end_incremental
 
