@@ -10,7 +10,8 @@ THREADS ?= 8
 # closure pass, so 6 jobs fit in 47 GB with nothing else running
 SIGNOFF_JOBS ?= 6
 
-# Extra flags for every whole sign-off run, such as --release or --record
+# Extra flags for every whole sign-off run: --release or --record, never both, since a release
+# compares its figures with the record that a run of its own wrote
 SIGNOFF_FLAGS ?=
 
 # Database of the placed-design checks. PLACED=3_3_place_gp.odb stops at global placement, where
