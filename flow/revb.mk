@@ -32,7 +32,7 @@ REVB_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath
   FLOW_VARIANT=revb WORK_HOME=$(REVB_WORK) NUM_CORES=$(REVB_THREADS)
 
 .PHONY: revb revb-rtl revb-patch revb-check-patch revb-bench revb-synth revb-eco-session revb-xor \
-        revb-spares revb-checks revb-signoff
+        revb-spares revb-macro-skew revb-clock-slew revb-scan revb-checks revb-signoff
 
 revb: $(REVB_RESULTS)/6_final.gds
 
@@ -119,7 +119,19 @@ revb-spares: $(REVB_RESULTS)/6_final.odb
 	openroad -python -exit flow/checks/spare_report.py $(REVB_BASE)/6_final.odb --revb $< \
 	  --report $(REVB_DIR)/spare_report.txt
 
-revb-checks: revb-check-patch revb-xor revb-spares
+# The project's own clock checks and a scan shift on revision B's final layout. Revision B
+# cannot change a cell, but its routing is new, so the SRAM clock offset and the clock-tree
+# slew are read again on its own extraction.
+revb-macro-skew: $(REVB_RESULTS)/6_final.gds
+	openroad -python -exit flow/checks/check_macro_skew.py $(REVB_RESULTS)/6_final.odb
+
+revb-clock-slew: $(REVB_RESULTS)/6_final.gds
+	openroad -python -exit flow/checks/check_clock_slew.py $(REVB_RESULTS)/6_final.odb
+
+revb-scan: $(REVB_RESULTS)/6_final.gds
+	$(PYTHON) flow/checks/scan_shift/scan_shift.py $(REVB_RESULTS)/6_final.odb --build $(REVB_DIR)/scan_shift
+
+revb-checks: revb-check-patch revb-xor revb-spares revb-macro-skew revb-clock-slew revb-scan
 
 # Sign-off of revision B, with the same limits as revision A. Without the bench patch, the
 # design and bench checks fail on the missing bench.
