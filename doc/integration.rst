@@ -162,7 +162,12 @@ with the block as follows (``make -f flow/handoff.mk handoff-check`` on the
 second closure pass; on the fourth closure pass ``make -f flow/handoff.mk
 handoff-a`` gave the same setup figures and hold +2.1, +1.5 and +1.2 ps, worst
 ports ``apb_pwdata[15]``, ``apb_psel`` and ``apb_pwdata[0]`` for setup and
-``scan_out[7]`` and ``apb_prdata[30]`` for hold):
+``scan_out[7]`` and ``apb_prdata[30]`` for hold; on release 1.0's layout
+``make -f flow/handoff.mk handoff-a`` and ``handoff-b`` both passed with setup
++2.0, +1.5 and +1.2 ps and hold +2.1, +1.5 and +1.2 ps at the slow, typical and
+fast corners in both modes, worst setup ports ``apb_paddr[10]``, ``apb_psel``
+and ``apb_paddr[8]`` for revision A and ``apb_penable``, ``apb_pwdata[2]`` and
+``apb_psel`` for revision B, run record Release 1.0):
 
 .. list-table::
    :header-rows: 1
@@ -585,29 +590,49 @@ revision A's, and the view check judges each revision on its own.
 Known misses
 ------------
 
-The block is not signed off yet. The list below is replaced by the misses of
-the run that signs it off, from its sign-off report and ``signoff/pending``.
+Release 1.0 is signed off: the release runs of both revisions ended in SIGNOFF
+PASS with nothing open, on the seventh closure pass's layout (run record
+Release 1.0). What a top should still know:
 
-The misses open are listed in ``signoff/pending``, each with its figure. On
-the fifth closure pass, whose views were not written, setup and hold are met
-at every corner in both modes (hold 2.6 ps at the fast corner), every port
-register is within 44.4 ps of the clock's mean (worst 35.7 ps), register
-clock-pin slew at the typical corner is 49.1 ps, DRC finds nothing beyond a
-stock block's rules and the drop is within its limit. Still open there: data
-slew on one 121-load net inside bank 2 (330.7 ps against 320 ps at the slow
-corner), the SRAM clock offset of the plan (1 of 17 macros off at the slow
-corner, 3 at the fast) and the constraints' 75 ps limit on the clock tree's
-own pins (89 pins at the slow corner). None of them is at a pin or changes a
-budget or a view format.
+* Revision B misses the plan's SRAM clock offset at bank 0's macro 3 by 0.2 ps
+  at the slow corner (8.2 ps from the target against 8 ps; revision A 7.7 ps),
+  the one row in ``signoff/pending``. It is inside the block and changes no
+  port; it leaves that macro's write pins 0.2 ps less hold margin than the plan
+  aims for, inside the slack that sign-off reads.
+* Hold at the fast corner is met by 1.5 ps inside the block, in both
+  revisions, on the path from bank 0's macro enable register into its macro 1
+  (``ce_in``). A top timed
+  flat can read hold inside a block a few picoseconds worse than the block
+  alone: time that path flat, or allow for it when the views are used.
+* In revision A the SRAM clock offset of the plan is met with 0.3 ps to spare
+  at bank 0's macro 3 (7.7 ps from the target against 8 ps). It is inside the
+  block and changes no port.
+* The SRAM views are typical only, so paths through the macros and their power
+  are estimates.
+* Two mutants survive, both judged unobservable at the ports by reasoning that
+  no tool has proved (see *Design review*).
 
-On the fourth closure pass, from which the views come, setup and hold are met at every corner in both modes,
-every port register is within 44.4 ps of the clock's mean (worst 38.8 ps), DRC
-finds nothing beyond a stock block's rules and the drop is within its limit.
-Still open there: register clock-pin slew at the typical corner on two spare
-flops (62.8 ps against 60 ps, inside the block only), the SRAM clock offset of
-the plan (1 of 17 macros off at the slow corner, 3 at the fast), and the
-constraints' 75 ps limit on the clock tree's own pins (99 pins at the slow
-corner). None of them changes a pin, a budget or a view format.
+None of them is at a pin or changes a budget or a view format.
+
+On the sixth closure pass, whose views were not written, setup and hold were
+met at every corner in both modes (hold 6.2 ps at the fast corner); the SRAM
+clock offset of the plan missed on 3 of 17 macros at the slow corner and 2 at
+the fast, and the constraints' 75 ps limit on the clock tree's own pins on 11
+pins at the slow corner.
+
+On the fifth closure pass, whose views were not written, setup and hold were
+met at every corner in both modes (hold 2.6 ps at the fast corner). Open there:
+data slew on one 121-load net inside bank 2 (330.7 ps against 320 ps at the
+slow corner), the SRAM clock offset (1 of 17 macros off at the slow corner, 3
+at the fast) and the clock tree's own pins (89 pins over 75 ps at the slow
+corner).
+
+On the fourth closure pass, setup and hold were met at every corner in both
+modes, and every port register was within 44.4 ps of the clock's mean (worst
+38.8 ps). Open there: register clock-pin slew at the typical corner on two
+spare flops (62.8 ps against 60 ps), the SRAM clock offset (1 of 17 macros off
+at the slow corner, 3 at the fast), and the clock tree's own pins (99 pins at
+the slow corner).
 
 On the second closure pass the misses were: register clock-pin slew at the
 typical corner (72 pins up to 90.6 ps), port-register skew (16 of 814

@@ -916,6 +916,33 @@ flops can be cleared a cycle ahead of the logic and still meet the three-cycle
 limit. The path from the bank-port scheduling in the issue unit to the bank
 macro registers is still decided in one cycle.
 
+Release 1.0
+-----------
+
+Release 1.0 is the seventh closure pass's layout: RTL of d4b50bf, flow of
+commit 1cc20e5 (revision B's ECO of d91211c), built in a fresh clone. Its
+figures come from the release run at commit eb80be3 (run record Release 1.0):
+revision A's ``signoff run signoff/pasodoble_sca.toml --release`` ended in
+SIGNOFF PASS with nothing open and the locked limits compared, setup +8.0 ps at
+SS and hold +1.5 ps at FF; every project check passed on the same layout
+(spare cells, SLVT share, outline, SRAM clock offset, clock-tree slew, scan
+shift, revision B reserve, four-state simulation); revision B used 7 and 5
+spare gates, routed clean, kept its 16 layers below M1 identical to revision
+A's and passed its spare report; the hand-off views of both revisions passed
+their read-back check. Revision B's ``signoff run
+signoff/pasodoble_sca_revb.toml --release`` at commit 51901b1 ended in SIGNOFF
+PASS with nothing open (frozen, no cell added, removed, moved or resized,
+equivalence with the patched RTL); on its own database the clock-tree slew and
+scan shift pass and the SRAM clock offset misses by 0.2 ps at bank 0's macro 3
+(8.2 ps from the target at SS), which stays open in ``signoff/pending``.
+
+Open with the release: revision B's SRAM clock offset at bank 0's macro 3
+(above); hold at FF with 1.5 ps to spare and revision A's SRAM clock offset with
+0.3 ps to spare, both at bank 0's macros
+that the timing ECO's retune timed 6 to 7 ps early (section Clock tree); two
+surviving mutants judged unobservable at the ports by unproved reasoning; and
+SRAM views that are typical only.
+
 Reference model
 ---------------
 

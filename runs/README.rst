@@ -189,6 +189,17 @@ columns are empty for the placement runs.
      - 0 beyond stock
      - 78,426
      - 10,966
+   * - closure_pass7
+     - d4b50bf
+     - 2
+     - the timing ECO again on closure_pass6's routing (ECO 1cc20e5, one routing attempt), release run: SIGNOFF PASS
+     - +8.0
+     - 0
+     - +1.5
+     - 0
+     - 0 beyond stock
+     - 78,419
+     - 10,966
 
 The records of the runs that decided something are in this folder:
 `first_placement.rst` (lane count and the paths that the RTL then
@@ -203,7 +214,8 @@ registers' own clock groups), `closure_pass5.rst` (the fifth, with the
 groups aimed as sign-off measures), `closure_pass6.rst` (the sixth, from a fresh clone, with
 the tree step's slew fix and the cause of DRT-1231 at the ECO's routing) and `closure_pass7.rst`
 (the seventh: the timing ECO again on the sixth pass's routing, with the SRAM clock retune
-mended). ``closure_placement.png`` is the flow's
+mended), and `release_1_0.rst` (the release run of both revisions on the seventh pass's layout,
+with revision B and the hand-off views). ``closure_placement.png`` is the flow's
 placement picture of the closure pass.
 ``placement.png`` is the flow's placement picture of the re-pipelined run
 (``flow/scripts/save_images.tcl``). ``closure2_clocks.png`` is the flow's final-report picture of the second

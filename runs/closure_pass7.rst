@@ -192,3 +192,14 @@ and after was not compared). One result, not a proof that the retune holds every
 
 The clock tree after the ECO (``runs/closure7_clocks.png``) and the final layout
 (``runs/layout.png``) are the final report's pictures of this pass.
+
+Sign-off
+--------
+
+This pass's whole sign-off run is the release run of revision A (run record Release 1.0):
+``signoff run signoff/pasodoble_sca.toml -j 3 --release`` at commit eb80be3 ended in
+``SIGNOFF PASS`` with 29 items passed and nothing open, setup +8.0 ps at SS (TT +118.5, FF
++163.9) and hold +1.5 ps at FF (TT +15.4, SS +22.9), the same in ``shift`` for hold; DRC 0
+beyond a stock block's, IR drop 1.52%, power 168.4 mW, 78,419 placed cells. The sign-off hold
+at FF equals the ECO's own reading (1.46 ps) and its worst path ends at bank 0's macro 1
+(``ce_in``), one of the two macros that came out later than the retune read.

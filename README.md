@@ -6,36 +6,36 @@ Pasodoble-SCA is one slice of the SRS covariance assembler of a 64T64R massive-M
 
 The picture is the final layout of the seventh closure pass (runs/closure_pass7.rst): 16 bank macros in two rows with a lane channel in each bank, the vector buffer macro at the west edge, the logic in the central channel, and the M8 and M9 supply mesh over everything.
 
-Revision A's sixth closure pass (RTL of d4b50bf, flow of commit 4a011ea, built from a fresh clone) ended its whole `signoff run signoff/pasodoble_sca.toml --record` in **SIGNOFF PASS** (27 items passed; the lock item was not applicable in the clone, which has no locked limits beside it), with setup +8.1 ps and hold +6.2 ps at their worst corners (runs/closure_pass6.rst), while two of the project's own checks failed on it: the SRAM clock offset of the plan and the constraints' 75 ps clock-tree slew. The seventh closure pass ran the timing ECO again on the same routing with the SRAM clock retune mended (commit 1cc20e5): on its final database both own checks pass (every SRAM within 8 ps of the plan's offset, worst 7.7 ps; worst clock-tree pin 70.2 ps), and the ECO's own report reads setup +7.98 ps at SS and hold +1.46 ps at FF. Its whole sign-off run, revision B on it, the hand-off views and the release run (`make signoff SIGNOFF_FLAGS=--release`) had not run when this was written, so the block is not released.
+**Release 1.0 is signed off by `signoff` for both revisions.** Revision A's release run, `signoff run signoff/pasodoble_sca.toml --release -j 3` in the clean clone that built the sixth and seventh closure passes from a fresh `git clone`, at commit eb80be3 on the seventh closure pass's layout (RTL of d4b50bf, flow of commit 1cc20e5), ended in **SIGNOFF PASS** with 29 items passed and nothing open (not applicable: frozen, antenna, rebuilt, levels, faults), the locked limits compared; setup +8.0 ps at SS and hold +1.5 ps at FF are its worst slacks (runs/release_1_0.rst, runs/closure_pass7.rst). The project's own checks pass on the same layout: spare cells, SLVT share, outline, SRAM clock offset, clock-tree slew, scan shift, the revision B reserve and the four-state simulation. Revision B's ECO routed clean on that layout with 12 spare gates (7 for the decay gating, 5 for the sticky flag), its layers below M1 are identical to revision A's, and the hand-off views of both revisions pass their read-back check. Revision B's release run, `signoff run signoff/pasodoble_sca_revb.toml --release -j 8` at commit 51901b1, ended in **SIGNOFF PASS** with 30 items passed and nothing open (frozen, goals and equivalence with the patched RTL among them). One project check misses on revision B only: the plan's SRAM clock offset at bank 0's macro 3 reads 8.2 ps from the target at SS against 8 ps (7.7 ps on revision A), listed in `signoff/pending`; revision B cannot move a clock buffer, so its fix lies in revision A.
 
 ## Targets and measured results
 
-The table below still gives the fifth closure pass's figures; the sixth pass's whole sign-off run (SIGNOFF PASS, setup +8.1 ps at SS, hold +6.2 ps at FF, data slew met, IR 1.52%, power 168.3 mW, 78,426 placed cells) and its own checks are in runs/closure_pass6.rst, and runs/signoff.csv now holds that run. Figures marked "closure 5" come from `signoff run signoff/pasodoble_sca.toml --record -j 6` on the layout of `python3 flow/scripts/run_flow.py --to final` with the flow of commit 9ea18ba (runs/closure_pass5.rst, runs/signoff.csv), or from the project's own checks on that layout (`make -f flow/flow.mk flow-final-checks`). Figures marked "closure 4", "closure 3", "closure 2" and "first full pass" come from commits 15ce91b, 74ece0f, bca6525 and 3960ec1 (runs/closure_pass4.rst, runs/closure_pass3.rst, runs/closure_pass2.rst, runs/first_full_pass.rst).
+Figures marked "release" come from the release run of revision A, `signoff run signoff/pasodoble_sca.toml --release -j 3` in a fresh clone at commit eb80be3, on the layout of the seventh closure pass (runs/release_1_0.rst, runs/closure_pass7.rst), or from the project's own checks run by `make signoff` in that clone on the same layout. Figures marked "revision B" come from the same clone's `make revb` (commit d91211c) and `signoff run signoff/pasodoble_sca_revb.toml` (runs/release_1_0.rst). Figures marked "closure 6", "closure 5" and "first full pass" come from commits 4a011ea, 9ea18ba and 3960ec1 (runs/closure_pass6.rst, runs/closure_pass5.rst, runs/first_full_pass.rst).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, OCV | 888.9 ps | setup WNS +0.8 ps, TNS 0 (closure 4: +2.6 ps; first full pass: -55.2 ps) | signoff slack, closure 5 |
-| Setup at TT and FF, and in `shift` | met | met: TT +121.3 ps, FF +172.6 ps; `shift` +4,490.1 ps at SS | signoff slack, closure 5 |
-| Hold at every corner | 8 ps uncertainty, met | met: FF +2.6 ps, TT +13.1 ps, SS +22.8 ps in both modes (closure 3: -6.7 ps at FF) | signoff slack, closure 5 |
-| Throughput | at most 264 cycles a vector | 264 | bench workload run |
-| Export latency | at most 9 cycles | 9 (worst over every export of the workload run) | bench workload run |
-| Standard cells | about 50,000, ceiling 100,000 | 66,370 after synthesis, 79,752 placed with the 17 macros (taps and fillers left out), 5,354 of them hold buffers (first full pass 88,725 and 16,941; closure 3 had 5,499, published then as 3,318 by a count that missed names inside modules) | signoff size and record, check_spares, cells named hold<N> in 6_final.def, closure 5 |
-| Outline | 1.6:1, 46% utilization, die at most 121,400 um2 | core 435.4 x 271.9 um (118,381 um2, 1.601:1), die 439.5 x 276.2 um (121,366 um2), held fixed; 46.3% at the start | check_utilization, closure 5, and check_floorplan |
-| SLVT share | at most 35% of cells | 0.4% (356 of 79,735 standard cells) | check_slvt, closure 5 |
-| Static IR drop | at most 3% per rail | VDD 1.01%, VSS 1.53% at TT from the 465 planned bump points | signoff ir, closure 5 |
-| Power | | 167.5 mW on the workload run (most of it the SRAM macros, an estimate from their typical views) | signoff power, closure 5 |
-| DRC | no class of error beyond a stock block's | passes (first full pass: 230 M6.W.2 and 17 V7.M7.EN.1) | signoff drc, closure 5 |
-| Routing | clean | 0 router violations, no open or short | signoff routing, closure 5 |
-| Slew (Liberty 320 ps) | met | **fails**: one 121-load net in bank 2, 330.7 ps at SS (31 pins), 323.1 at TT, 335.6 at FF (closure 4: passed, 286.4 ps worst) | signoff electrical, closure 5 |
-| Clock-pin slew at TT | at most 60 ps | met: 49.1 ps worst (closure 4: 2 pins at 62.8 ps) | signoff clocks, closure 5 |
-| Clock-tree slew (constraints) | 75 ps at every pin of the tree, every corner | **fails**: 89 of 15,363 pins at SS (worst 152.7 ps), 77 at FF | check_clock_slew, closure 5 |
-| Port-register skew | within 44.4 ps of the mean | met: worst 35.7 ps at FF, 35.0 ps at SS (u_unpack/carry_upper_q[55]) (closure 3: 10 of 814 over at SS, 49.5 ps) | signoff clocks, closure 5 |
-| Spare cells | about 2%, each kind within 20 um | 1,700 spares and 340 ties (2.13%), farthest logic cell 15.9 um | check_spares, closure 5 |
-| SRAM clock offset (review R10) | 25 ps ahead of the registers' mean within 8 ps (plan, Clock tree) | **fails**: 1 of 17 off at SS (-16.0 ps), 3 at FF (-10.5 to -16.7 ps) (closure 4: 1 and 3; closure 3: 5 and 6) | check_macro_skew, closure 5 |
-| Scan | every chain shifts | 8 chains pass | scan_shift on 6_final.odb, closure 5 |
-| Revision B | two ECOs from spare cells, at most 30 gates each | 7 and 5 spare gates (spare AO22 repeaters on both long wires) on the closure 4 database, routed clean; layer comparison below M1 and spare report pass; frozen, slack (+2.3 ps setup, +2.8 ps hold), electrical and drc pass; clocks fails only on closure 4's clock-pin slew at TT; routing, lvs, ir, bench and equivalence not run there | make revb, revb-xor, revb-spares and `signoff run ... --only` on closure 4, run record Revision B trial |
-| Line and branch coverage | 90% | 100% and 100% | signoff coverage, closure 5 |
-| Mutants | 85% of 30, 70% of 20 | passes; survivors 6 and 22, both judged unobservable at the ports | signoff mutants, closure 5 |
+| Core clock at SS, 0.63 V, 100 C, OCV | 888.9 ps | setup WNS +8.0 ps, TNS 0 (closure 6: +8.1 ps; first full pass: -55.2 ps) | signoff slack, release |
+| Setup at TT and FF, and in `shift` | met | met: TT +118.5 ps, FF +163.9 ps; `shift` +4,488.1 ps at SS | signoff slack, release |
+| Hold at every corner | 8 ps uncertainty, met | met: FF +1.5 ps (bank 0's macro enable into its macro 1), TT +15.4 ps, SS +22.9 ps in both modes (closure 6: FF +6.2 ps) | signoff slack, release |
+| Throughput | at most 264 cycles a vector | 264 | bench workload run, release |
+| Export latency | at most 9 cycles | 9 (worst over every export of the workload run) | bench workload run, release |
+| Standard cells | about 50,000, ceiling 100,000 | 66,370 after synthesis, 78,419 placed with the 17 macros (taps and fillers left out), 3,879 of them hold buffers (first full pass 88,725 and 16,941) | signoff size and placement, cells named hold<N> in 6_final.def, release |
+| Outline | 1.6:1, 46% utilization, die at most 121,400 um2 | core 435.4 x 271.9 um (118,381 um2, 1.601:1), die 439.5 x 276.2 um (121,366 um2), held fixed; 46.3% at the start | signoff goals, check_utilization, release |
+| SLVT share | at most 35% of cells | 0.5% of 78,419 standard cells | check_slvt, release |
+| Static IR drop | at most 3% per rail | VDD 1.01%, VSS 1.52% at TT from the 465 planned bump points | signoff ir, release |
+| Power | | 168.4 mW on the workload run (most of it the SRAM macros, an estimate from their typical views) | signoff power, release |
+| DRC | no class of error beyond a stock block's | passes (first full pass: 230 M6.W.2 and 17 V7.M7.EN.1) | signoff drc, release |
+| Routing | clean | 0 router violations, no open or short | signoff routing, release |
+| Slew (Liberty 320 ps) | met | met: worst 289.5 ps at SS (closure 5: 330.7 ps on one 121-load net) | signoff electrical, release |
+| Clock-pin slew at TT | at most 60 ps | met: 45.9 ps worst | signoff clocks, release |
+| Clock-tree slew (constraints) | 75 ps at every pin of the tree, every corner | met: 0 of 15,697 pins over, worst 70.2 ps at SS (closure 6: 11 pins, worst 86.7 ps; closure 5: 89 pins) | check_clock_slew, release |
+| Port-register skew | within 44.4 ps of the mean | met: worst 31.2 ps at SS (u_export/cov_tdata[171]) | signoff clocks, release |
+| Spare cells | about 2%, each kind within 20 um | 1,700 spares and 340 ties (2.17%), farthest logic cell 15.9 um | check_spares, release |
+| SRAM clock offset (review R10) | 25 ps ahead of the registers' mean within 8 ps (plan, Clock tree) | met: every macro at both corners, farthest 7.7 ps from the target (bank 0's macro 3 at SS) (closure 6: 3 off at SS, 2 at FF) | check_macro_skew, release |
+| Scan | every chain shifts | 8 chains pass | scan_shift on 6_final.odb, release |
+| Revision B | two ECOs from spare cells, at most 30 gates each | 7 and 5 spare gates, no cell added, moved or resized; routed clean; 16 layers below M1 identical to revision A; frozen (placement, base layers, clock tree, pins, outline, ports) and goals (no cell added, removed, moved or resized) pass; equivalence proves the final netlist equal to the resynthesized patched RTL (11,901 registers, 300 outputs); setup +8.1 ps at SS, hold +1.5 ps at FF; release run SIGNOFF PASS (30 passed); the project's clock-tree slew and scan shift pass on it, and its SRAM clock offset misses by 0.2 ps at bank 0's macro 3 (8.2 ps against 8 at SS) | revb_eco, layer_xor, spare_report, check_macro_skew, check_clock_slew, scan_shift and signoff --release on revision B, release |
+| Line and branch coverage | 90% | 100% and 100% | signoff coverage, release |
+| Mutants | 85% of 30, 70% of 20 | passes (93.3% and 100%); survivors 6 and 22, both judged unobservable at the ports | signoff mutants, release |
 
 ## Tools
 
@@ -50,7 +50,7 @@ The project needs these installed tools, and nothing from outside its own checko
 | Command | What it does |
 |---|---|
 | `make ci` | What CI runs: lock, design, bench, coverage and mutants through `signoff`, the model's tests, the four-state simulation, the flow through detailed placement (in the background, beside the function checks), the revision B hook check as soon as synthesis is done, then side by side the placed-design checks (floorplan and scan plan, `check_setup`, constraints that match nothing, `signoff run --early`), the layout checks (spare cells, SLVT share and outline) and the revision B slack reserve. The test command. The floorplan check needs legal cells and connected supplies, so the flow cannot stop at global placement. It took 17.6 minutes (9 of 9 steps passing) from a clean clone at commit 65df09a with an empty HOME on an otherwise idle machine, against an aim of 20 (17.7 at 4dc38a3, 19.6 at ececc82 held to 7 cores beside a detailed routing, 21.6 at 742742a beside a routing on shared cores). |
-| `make signoff` | Builds every stage through GDS (`make final`), then runs the whole `signoff` and the project's own checks on the final layout: spare cells, SLVT share, outline, SRAM clock skew, clock-tree slew, scan shift, the revision B reserve and the four-state simulation, and revision B's build, sign-off and checks. It fails if any of them fails. `SIGNOFF_FLAGS=--release` (or `--record`) is passed to both whole sign-off runs, which take 6 jobs (`SIGNOFF_JOBS`), since a job of the routing check took up to about 9 GB. The fifth closure pass took 5.8 hours for the flow on 8 threads from the tree (tree 32.5 min, global route 19.3, detailed routing 102.1 with 11 min held back, the timing ECO 186.5 with three routing attempts, final 8.5) and 38 minutes for `signoff run` with 6 jobs. |
+| `make signoff` | Builds every stage through GDS (`make final`), then runs the whole `signoff` and the project's own checks on the final layout: spare cells, SLVT share, outline, SRAM clock skew, clock-tree slew, scan shift, the revision B reserve and the four-state simulation, and revision B's build, sign-off and checks. It fails if any of them fails. `SIGNOFF_FLAGS=--release` or `--record` (never both: a release compares its figures with the record that a run of its own wrote) is passed to both whole sign-off runs, which take 6 jobs (`SIGNOFF_JOBS`), since a job of the routing check took up to about 9 GB. The sixth closure pass took 3.1 hours for the flow on 8 threads from a fresh clone (synthesis through placement 14.7 min, tree 19.8, global route 9.9, detailed routing 73.4, the timing ECO 60.5 in one routing attempt, final 7.8) and 38 minutes for `signoff run` with 6 jobs; the seventh's ECO took 59.3 minutes and revision B's 50.6 minutes of routing. |
 | `make bench` | The 12 bench runs through `signoff`. |
 | `make four-state` | The four-state reset simulation in Icarus. |
 | `make model` | The two Murphi models (outside CI, under two minutes). |
@@ -74,17 +74,15 @@ Results go under `build/`, which is not committed. The flow runs on 8 threads, a
 
 ## Status
 
-The RTL is frozen (see *Pasodoble-SCA plan*, section RTL freeze), and was changed after the freeze for the five causes that the first pass's reports named (commit d4b50bf). Closed in this state: the specification, reference model and protocol models; the RTL; the self-checking bench (12 runs, all passing, on RTL and on the synthesized and final netlists); coverage and mutants above their bars; the floorplan, power grid, spare cells, scan, clock tree and routing scripts; five layouts through GDS with whole `signoff` runs. On the fifth closure pass setup, hold, port-register skew and clock-pin slew at TT are met at every corner (run record Fifth closure pass).
+Release 1.0 is the layout of the seventh closure pass, RTL of d4b50bf and flow of commit 1cc20e5, with the figures of the release run at commit eb80be3 (runs/release_1_0.rst). The RTL is frozen (see *Pasodoble-SCA plan*, section RTL freeze), and was changed after the freeze for the five causes that the first pass's reports named (commit d4b50bf). Closed in this state: the specification, reference model and protocol models; the RTL; the self-checking bench (12 runs, all passing, on RTL and on the synthesized and final netlists); coverage and mutants above their bars; the floorplan, power grid, spare cells, scan, clock tree, routing and timing ECO scripts; revision A signed off with every own check passing; revision B signed off, its ECO, layer comparison, spare report, clock-tree slew and scan shift passing; the hand-off views of both revisions. `signoff/pending` lists one item, revision B's SRAM clock offset (below).
 
-Open, each with its figure in `signoff/pending`:
+Weaknesses and misses that stay:
 
-- Data slew (one 121-load net in bank 2, 330.7 ps against 320 at SS): the timing ECO's third routing attempt routed every net again after its slew repair, and its report step read only slack. The ECO now counts data slew and capacitance violations after routing and makes a second pass where any remain (commit 03591bc), which has not yet run in a flow.
-- SRAM clock offset (review R10): 1 of 17 macros off at SS and 3 at FF (the same counts as the fourth pass, other macros). The ECO retunes each macro's buffer, feed and a chain of delay buffers on extracted wires; it misses where a feed's net is routed again.
-- `check_clock_slew`: the constraints hold every clock path to 75 ps, and 89 tree pins exceed it at SS, worst 152.7 ps: spare and SRAM feeds on long trunk nets, and TritonCTS's trunk nets that drive several BUFx24 leaves over long wires. The tree step of commit 61ccbce fixes the tree builder's slow nets without adding a stage and relays the feeds: 0 pins over 70 ps at SS on the placement estimate, 0 over 75 ps on global-route parasitics (run record Clock tree slew trial). It has not been routed.
-- The timing ECO's detailed routing stops on DRT-1231 at scan flop pins (D, SI, SE) on nets whose wires the ECO kept. Read on the databases of five such stops (fifth and sixth passes), a GCELL line ran between where the kept wire met the pin and the pin's access point, so a routing window can see the pin without its access point (run record Sixth closure pass, section DRT-1231 at the ECO's routing). The ECO now takes those nets' wires off before routing (b78dccd, 4a011ea: 2,875 nets on the sixth pass); whether that removes every stop is judged by the sixth pass's routing, still running when this was written.
-- Revision B has not run on the fifth closure pass. On the fourth pass's database its ECO with spare AO22 repeaters routed clean and passed frozen, slack, electrical and drc; its whole sign-off and views were not run.
-- Hand-off views: `check_views` passes on the fourth closure pass's layout (revision A, `make -f flow/handoff.mk handoff-a`), every nominal port slack of the Liberty model within 2.1 ps of the block's. They were not written for the fifth pass or for revision B.
-- The hold margin at FF is 2.6 ps in sign-off. A top timed flat can read hold inside a block a few picoseconds worse than the block alone, so the ECO now repairs hold to 10 ps (commit fd4eca1), not yet run in a flow.
+- Revision B misses the plan's SRAM clock offset at bank 0's macro 3 by 0.2 ps at SS (8.2 ps from the target against 8; revision A 7.7 ps), run by hand on its final database and listed in `signoff/pending`. Revision B changes no cell and cannot move the macro's clock; its new routing and extraction move it by 0.5 ps. `make signoff` now runs this check, the clock-tree slew and the scan shift on revision B too (revb-checks).
+- Hold at FF is met by 1.5 ps in both revisions (bank 0's macro enable register into its macro 1). The ECO repaired hold while the timer read the macros that its retune had rewired without their input wire, so it saw their clocks early; on the routed wires bank 0's macros 1 and 3 came out 6 to 7 ps later than the retune read (run record Seventh closure pass). A top timed flat can read hold inside a block a few picoseconds worse than the block alone, so a top should time this path flat.
+- The SRAM clock offset passes with 0.3 ps to spare at bank 0's macro 3 (7.7 ps from the target against 8 ps), for the same cause.
+- Revision B's routing and the timing ECO's take the wires off the nets whose wires meet a scan flop's strip pin across a routing-cell line from its access point, which has ended the DRT-1231 stops in three routing runs so far (sixth and seventh passes, revision B). That is three results, not a proof.
 - Two mutants survive: the tracker's registered slot strobe losing its reset (matters only for a strobe in the last internal reset cycle) and the vector buffer's head marker register with bit 1 of its reset value inverted (loaded from the marker array on the first edge after reset, before any vector can be pushed). Neither shows at the ports by this reasoning, which no tool has proved; both are listed as known misses. The mutant score stays above both bars.
 - The SRAM views are typical only, so paths through the macros and their power are estimates.
 - An event in the same cycle as a STATUS[2] clear cannot be told from the ports (a clear-wins design only moves the switch point by one cycle), so only equivalence covers that rule of revision B.
+- The release is three `make` calls in one clean clone, not one `make signoff`: `make signoff SIGNOFF_FLAGS="--release --record"` is not a valid call, since a release compares its figures with the record that a run of its own writes. That call ran the project checks; revision A's release run then ran with 3 jobs beside revision B's recording run, and revision B's release run after it (runs/release_1_0.rst). Revision B's SRAM offset, clock-tree slew and scan shift were run by hand on its database and are part of `make signoff` only from commit 09ccf3b on.
