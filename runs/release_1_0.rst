@@ -54,7 +54,7 @@ Sequence
      - 30 min
      - revision B: ``SIGNOFF PASS``, nothing open
 
-``make signoff`` as the issue of release asks for it could not run as one call with both flags:
+A release as one ``make signoff`` call with both flags could not run:
 a release compares its figures with ``runs/signoff.csv``, and only a run without ``--release``
 writes that file. Revision A's record (from the sixth closure pass) held within the record
 check's bounds (17 of 17 figures), so its release ran on it; revision B had no record, so its
