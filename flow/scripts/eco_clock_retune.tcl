@@ -717,3 +717,278 @@ foreach inst [$block getInsts] {
     $name [$routed getName] [[lindex $best 0] getName] [lindex $best 2] $start [lindex $best 1]]
 }
 puts "eco_clock: $downsized tree buffers downsized for input slew over $tree_input_limit ps"
+
+# Bring the spare flops on branches of their own into the core registers' range. The tree step
+# hangs a spare flop with no register within 20 um on a buffer of its own beside a leaf, or on a
+# repeater branch below such a buffer, and aims it at the registers' mean on placement
+# estimates. On release 1.1's tree database that estimate left nine spare flops in the core's
+# top-left corner 0.4 to 42 ps later at SS than the latest register, on branches from
+# clkbuf_copy_80 and clkbuf_2_1_0_clk_regs. A branch's head shares its input net with the tree,
+# and a tree net whose pins change is routed again, which moves every register below it, so the
+# heads keep their size. Each branch whose spare flops read outside the range less the routing
+# margin, at either corner, tries each common size of its repeaters on the extracted wires, and
+# takes the one that brings its spare flops furthest inside the range, then nearest the
+# registers' mean. A spare flop still outside then moves to the net of another spare buffer
+# within spare_reach um where that puts it inside and leaves that net's spare flops no worse.
+# A repeater left with no load is removed; a head left with no load stays, with its input wire.
+# No setting takes a spare flop's clock slew over own_slew_limit.
+set spare_reach 30.0
+set spare_sizes {}
+foreach size {BUFx4 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f} {
+  set master [[ord::get_db] findMaster ${size}_ASAP7_75t_L]
+  if { $master != "NULL" && [get_lib_cells -quiet */${size}_ASAP7_75t_L] != {} } {
+    lappend spare_sizes $master
+  }
+}
+proc spare_buffer { inst } {
+  set name [$inst getName]
+  return [expr { [string match clkbuf_leaf_spare_* $name] || [string match spare_clock_repeater_* $name] }]
+}
+
+# The core registers' range and mean at each corner, from their late rising arrivals, as the
+# spare-cell check reads them
+set core_low {}
+set core_high {}
+set core_sums {}
+set core_count 0
+dict for {iterm entry} $latency {
+  lassign $entry clock times pin name
+  if { $clock != "core_clk" || [string match spare_* $name] } {
+    continue
+  }
+  dict for {corner time} [corner_arrivals $pin] {
+    if { ![dict exists $core_low $corner] || $time < [dict get $core_low $corner] } {
+      dict set core_low $corner $time
+    }
+    if { ![dict exists $core_high $corner] || $time > [dict get $core_high $corner] } {
+      dict set core_high $corner $time
+    }
+    set core_sums [add_to $core_sums $corner $time]
+  }
+  incr core_count
+}
+if { $core_count == 0 } {
+  utl::error FLW 964 "eco_clock: no core register arrivals to range the spare flops by"
+}
+set core_mean [dict map {corner sum} $core_sums { expr { $sum / $core_count } }]
+set ::spare_core_low $core_low
+set ::spare_core_high $core_high
+set ::spare_core_mean $core_mean
+set ::spare_guard $guard
+dict for {corner mean} $core_mean {
+  puts [format "eco_clock: core registers at %s %.1f to %.1f ps, mean %.1f ps" $corner \
+    [dict get $core_low $corner] [dict get $core_high $corner] $mean]
+}
+
+# How far a branch's spare flops lie outside the range less the margin, summed over flops and
+# corners, and their worst distance from the mean
+proc spare_score { flops { wire 0.0 } } {
+  set guard $::spare_guard
+  set outside 0.0
+  set distance 0.0
+  set slew 0.0
+  foreach pin $flops {
+    dict for {corner time} [corner_arrivals $pin] {
+      set time [expr { $time + $wire }]
+      set low [expr { [dict get $::spare_core_low $corner] + $guard }]
+      set high [expr { [dict get $::spare_core_high $corner] - $guard }]
+      set outside [expr { $outside + max(0.0, $low - $time, $time - $high) }]
+      set distance [expr { max($distance, abs($time - [dict get $::spare_core_mean $corner])) }]
+    }
+    set slew [expr { max($slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) }]
+  }
+  return [list $outside $distance $slew]
+}
+
+# Each branch: its head, its repeaters, its spare flops' clock pins, and the head's input net's
+# other pins
+set branches {}
+foreach inst [$block getInsts] {
+  if { ![spare_buffer $inst] } {
+    continue
+  }
+  set input [[$inst findITerm A] getNet]
+  set driver [net_driver $input]
+  if { $driver != "NULL" && [spare_buffer $driver] } {
+    continue
+  }
+  set repeaters {}
+  set flops {}
+  set front [list $inst]
+  while { $front != {} } {
+    set next {}
+    foreach buffer $front {
+      foreach load [[output_net $buffer] getITerms] {
+        if { [$load isOutputSignal] } {
+          continue
+        }
+        set other [$load getInst]
+        if { [spare_buffer $other] } {
+          lappend repeaters $other
+          lappend next $other
+        } elseif { [dict exists $latency $load] && [string match spare_* [$other getName]] } {
+          lappend flops [lindex [dict get $latency $load] 2]
+        }
+      }
+    }
+    set front $next
+  }
+  if { $flops != {} } {
+    dict set branches $inst [list $repeaters $flops]
+  }
+}
+
+proc spare_key_less { key best } {
+  return [expr { $best == {} || [lindex $key 0] < [lindex $best 0]
+                 || ([lindex $key 0] == [lindex $best 0] && [lindex $key 1] < [lindex $best 1]) }]
+}
+
+# Size each late or early branch's repeaters
+set spare_tuned 0
+dict for {head entry} $branches {
+  lassign $entry repeaters flops
+  set start [spare_score $flops]
+  if { [lindex $start 0] == 0.0 || $repeaters == {} } {
+    continue
+  }
+  set routed [lmap repeater $repeaters { $repeater getMaster }]
+  set best {}
+  foreach master $spare_sizes {
+    foreach repeater $repeaters {
+      set_master $repeater $master
+    }
+    lassign [spare_score $flops] outside distance slew
+    if { $slew > $own_slew_limit } {
+      continue
+    }
+    # Each size other than the routed one costs half a picosecond, since it is routed again
+    set key [list $outside [expr { $distance + 0.5 * ($master != [lindex $routed 0]) }]]
+    if { [spare_key_less $key [lindex $best 0]] } {
+      set best [list $key $master]
+    }
+  }
+  foreach repeater $repeaters master $routed {
+    set_master $repeater [expr { $best == {} ? $master : [lindex $best 1] }]
+  }
+  set final [spare_score $flops]
+  if { $best != {} && [lindex $best 1] != [lindex $routed 0] } {
+    incr spare_tuned
+  }
+  puts [format "eco_clock: spare branch %s (%s, %d repeaters as %s, %d spare flops): %.1f ps outside the range\
+    less %.1f ps, %.1f ps from the mean; was %.1f and %.1f" [$head getName] [[$head getMaster] getName] \
+    [llength $repeaters] [[[lindex $repeaters 0] getMaster] getName] [llength $flops] [lindex $final 0] \
+    $guard [lindex $final 1] [lindex $start 0] [lindex $start 1]]
+}
+puts "eco_clock: $spare_tuned spare clock branches resized"
+
+# Move each spare flop still outside to a nearby spare buffer's net. A new pin hangs on its
+# driver with no extracted wire until it is routed, so a move adds the Elmore delay of a clock
+# wire from the net's nearest pin, at the platform's clock wire estimate (0.0514 kohm and
+# 0.1445 fF a micron) into a 0.6 fF clock pin: 4.3 ps over 30 um.
+proc spare_wire_delay { distance } {
+  return [expr { 0.0514 * $distance * (0.1445 * $distance / 2.0 + 0.6) }]
+}
+set units [$block getDbUnitsPerMicron]
+set reach [expr { $spare_reach * $units }]
+set spare_nets {}
+foreach inst [$block getInsts] {
+  if { [spare_buffer $inst] } {
+    lappend spare_nets [output_net $inst]
+  }
+}
+proc spare_net_flops { net latency } {
+  set flops {}
+  foreach load [$net getITerms] {
+    if { ![$load isOutputSignal] && [dict exists $latency $load] && [string match spare_* [[$load getInst] getName]] } {
+      lappend flops [lindex [dict get $latency $load] 2]
+    }
+  }
+  return $flops
+}
+set spare_moved 0
+set spare_left 0
+foreach net $spare_nets {
+  foreach pin [spare_net_flops $net $latency] {
+    set start [spare_score [list $pin]]
+    if { [lindex $start 0] == 0.0 } {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [[$iterm getInst] getLocation] x y
+    set best [list [lrange $start 0 1] $net 0.0]
+    foreach other $spare_nets {
+      if { $other == $net } {
+        continue
+      }
+      set nearest {}
+      foreach load [$other getITerms] {
+        lassign [[$load getInst] getLocation] load_x load_y
+        set distance [expr { abs($load_x - $x) + abs($load_y - $y) }]
+        if { $nearest == {} || $distance < $nearest } {
+          set nearest $distance
+        }
+      }
+      if { $nearest == {} || $nearest > $reach } {
+        continue
+      }
+      set wire [spare_wire_delay [expr { $nearest / double($units) }]]
+      set others [spare_net_flops $other $latency]
+      set others_before [lindex [spare_score $others] 0]
+      $iterm disconnect
+      $iterm connect $other
+      lassign [spare_score [list $pin] $wire] outside distance slew
+      lassign [spare_score $others] others_after - others_slew
+      $iterm disconnect
+      $iterm connect $net
+      if { $slew > $own_slew_limit || $others_slew > $own_slew_limit || $others_after > $others_before } {
+        continue
+      }
+      set key [list $outside $distance]
+      if { [spare_key_less $key [lindex $best 0]] } {
+        set best [list $key $other $wire]
+      }
+    }
+    set target [lindex $best 1]
+    if { $target != $net } {
+      $iterm disconnect
+      $iterm connect $target
+      incr spare_moved
+    }
+    set final [spare_score [list $pin] [lindex $best 2]]
+    if { [lindex $final 0] > 0.0 } {
+      incr spare_left
+    }
+    puts [format "eco_clock: spare flop %s from %s to %s (wire estimate %.1f ps): %.1f ps outside the range\
+      less %.1f ps, %.1f ps from the mean, was %.1f" [[$iterm getInst] getName] [[net_driver $net] getName] \
+      [[net_driver $target] getName] [lindex $best 2] [lindex $final 0] $guard [lindex $final 1] [lindex $start 0]]
+  }
+}
+
+# Remove repeaters left with no load, up their branch
+set spare_removed 0
+set found 1
+while { $found } {
+  set found 0
+  foreach inst [$block getInsts] {
+    if { ![string match spare_clock_repeater_* [$inst getName]] } {
+      continue
+    }
+    set output [output_net $inst]
+    if { [llength [$output getITerms]] > 1 } {
+      continue
+    }
+    puts "eco_clock: [$inst getName] has no load left and is removed"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr spare_removed
+    set found 1
+    break
+  }
+}
+foreach inst [$block getInsts] {
+  if { [string match clkbuf_leaf_spare_* [$inst getName]] && [llength [[output_net $inst] getITerms]] == 1 } {
+    puts "eco_clock: [$inst getName] has no load left and stays on its tree net"
+  }
+}
+puts "eco_clock: $spare_moved spare flops moved, $spare_removed repeaters removed, $spare_left spare flops\
+  still outside the range less $guard ps"
