@@ -650,7 +650,17 @@ its drivers up the tree, and BUFx8 repeaters at most 40 um apart, starting as
 many levels up as makes its spares arrive nearest the leaf's registers. The
 spare report gives each spare flop's leaf, its clock gate if any, and its
 arrival at both corners, and the spare-cell check holds every one inside the
-range of the core registers' own arrivals at both corners.
+range of the core registers' own arrivals at both corners. The placement
+estimate times a long branch early: on release 1.1's tree database nine spare
+flops in the core's top-left corner, on four branches, read up to 42 ps later
+at SS than the latest register. The timing ECO's first pass therefore takes
+each branch whose spare flops lie outside the range less the routing margin
+(section SRAM clock offset) on the extracted wires, tries each common size of
+its repeaters (the branch's first buffer keeps its size, since its input is a
+tree net), and then moves a spare flop that is still outside onto another
+spare buffer's net within 30 um, counting an Elmore estimate of its new wire;
+a repeater left without a load is removed. Spare nets are exclusive to spare
+flops, so none of this moves a register.
 
 The constraints hold every clock path to 75 ps of slew, and the tree is built
 to 62 ps on the placement estimate, which leaves room for the routed wires.

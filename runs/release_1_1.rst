@@ -135,10 +135,12 @@ and corrects any SRAM that moved (*Pasodoble-SCA plan*, section SRAM clock
 offset).
 
 ``check_macro_skew --keep-margin`` holds revision A to the 8 ps tolerance less
-the 1.5 ps routing margin. On the rebuild's final database it fails, as it
-should: bank 0's macros 1 and 3 at 7.1 and 7.7 ps and bank 2's macro 1 at
-6.5 ps at SS, and bank 0's macro 3 and bank 3's macro 1 at 6.7 and 6.5 ps at
-FF, against 6.5 ps.
+the routing margin. It was first run with a margin of 1.5 ps, against 6.5 ps,
+and on the rebuild's final database it failed, as it should: bank 0's macros 1
+and 3 at 7.1 and 7.7 ps and bank 2's macro 1 at 6.5 ps at SS, and bank 0's
+macro 3 and bank 3's macro 1 at 6.7 and 6.5 ps at FF. The margin is now 2.5 ps
+(next section), so revision A is held to 5.5 ps; the check was not run again
+on that database with the new margin.
 
 Revision B's routing and the SRAM clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
