@@ -8,10 +8,14 @@
 # kept only where it brings the macro nearer its target than the best direct tap.
 #
 # Uses from post_cts.tcl: macro_buffers, results, targets (slow corner), corner_targets, tree_nets,
-# block, and the procedures pin_arrival, macro_error, nearest_pin and distance_to_net.
+# block, and the procedures pin_arrival, macro_error, nearest_pin and distance_to_net, and from
+# clock_feed.tcl tap_feed, drop_relay and feed_stages.
 
 set feed_reach 150.0
-set feed_sizes {BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f BUFx24}
+# A feed's input loads the tree net that it taps, and the relay's repeaters drive the long wire,
+# so a feed is at most a BUFx8 (0.82 fF at its input, against 2.26 fF for BUFx12f to BUFx24)
+set feed_sizes {BUFx2 BUFx3 BUFx4 BUFx6f BUFx8}
+set feed_buffer_sizes {BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f BUFx24}
 
 # Measure each fed macro's arrival, and keep its best feed setting so far
 proc measure_feeds { feeds corner_targets feed_results } {
@@ -31,88 +35,13 @@ proc measure_feeds { feeds corner_targets feed_results } {
   return $feed_results
 }
 
-# Tap a feed on a net at its pin nearest the macro's buffer, and relay the feed's output to the
-# buffer
-proc tap_feed { repeater net buffer } {
-  lassign [$buffer getLocation] buffer_x buffer_y
-  set pin [nearest_pin $net $buffer_x $buffer_y]
-  set inst [[ord::get_db_block] findInst [string range $pin 0 [expr { [string last / $pin] - 1 }]]]
-  lassign [$inst getLocation] x y
-  set input [$repeater findITerm A]
-  $input disconnect
-  $input connect $net
-  $repeater setLocation $x $y
-  relay_feed $repeater $buffer
-}
-
-# Drive a buffer from a feed through repeaters at most 40 um apart. A feed that drove the whole
-# wire alone left its buffer's input at up to 113.6 ps of slew at SS on the placement estimate.
-set ::feed_relays {}
-proc relay_feed { feed buffer } {
-  drop_relay $feed
-  set input [$buffer findITerm A]
-  $input disconnect
-  lassign [$feed getLocation] feed_x feed_y
-  lassign [$buffer getLocation] buffer_x buffer_y
-  set prefix [expr { [string match port_* [$feed getName]] ? "port_clock" : "macro_clock" }]
-  set first $::clock_repeaters
-  set end [relay_clock [[$feed findITerm Y] getNet] $feed_x $feed_y $buffer_x $buffer_y \
-    [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] $prefix]
-  $input connect $end
-  set created {}
-  for {set index $first} {$index < $::clock_repeaters} {incr index} {
-    set block [ord::get_db_block]
-    lappend created [$block findInst "${prefix}_repeater_$index"] [$block findNet "${prefix}_relay_$index"]
-  }
-  dict set ::feed_relays [$feed getName] $created
-}
-
-# Take out the repeaters behind a feed, and hand the feed's own net back to the buffer
-proc drop_relay { feed } {
-  if { ![dict exists $::feed_relays [$feed getName]] } {
-    return
-  }
-  set relay [dict get $::feed_relays [$feed getName]]
-  dict unset ::feed_relays [$feed getName]
-  if { [llength $relay] == 0 } {
-    return
-  }
-  set end [lindex $relay end]
-  set loads {}
-  foreach iterm [$end getITerms] {
-    if { ![$iterm isOutputSignal] } {
-      lappend loads $iterm
-    }
-  }
-  foreach {inst net} $relay {
-    odb::dbInst_destroy $inst
-  }
-  foreach {inst net} $relay {
-    odb::dbNet_destroy $net
-  }
-  foreach iterm $loads {
-    $iterm connect [[$feed findITerm Y] getNet]
-  }
-}
-
-# The cells from a feed to its buffer
-proc feed_stages { feed buffer } {
-  set stages [list $feed $buffer]
-  if { [dict exists $::feed_relays [$feed getName]] } {
-    foreach {inst net} [dict get $::feed_relays [$feed getName]] {
-      lappend stages $inst
-    }
-  }
-  return $stages
-}
-
 # Give each macro still outside its tolerance a feed, and list the nets within the feed's reach
 # with their arrival at the pin nearest the macro. The direct tap's delay from its nearest pin to
 # the macro pin is the first guide to the delay through the feed.
 set feeds {}
 set feed_candidates {}
 set feed_through {}
-set feed_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set feed_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 dict for {name entry} $macro_buffers {
   lassign [dict get $results $name] error net master arrival
   if { $error <= $::macro_clock_tolerance } {
@@ -185,7 +114,7 @@ dict for {name feed} $feeds {
   tap_feed $repeater $net $buffer
 }
 foreach stage {0 1} {
-  foreach size $feed_sizes {
+  foreach size [expr { $stage == 0 ? $feed_sizes : $feed_buffer_sizes }] {
     set size_master [[ord::get_db] findMaster ${size}_ASAP7_75t_L]
     if { $size_master == "NULL" } {
       continue

@@ -20,6 +20,34 @@ proc pin_arrival { name } {
   return [get_property [get_pins $name] arrival_max_rise]
 }
 
+# Name the output pin that drives a net
+proc tapped_driver_pin { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return {}
+}
+
+# Find the pin of a net nearest a point, where a new tap would join it
+proc nearest_pin { net x y } {
+  set best {}
+  set nearest {}
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] cell_x cell_y
+    set distance [expr { abs($cell_x - $x) + abs($cell_y - $y) }]
+    if { $best == {} || $distance < $best } {
+      set best $distance
+      set nearest "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return $nearest
+}
+
+# Feed buffers and their repeaters, which the port groups and the SRAM clocks share
+source [file join [file dirname [file normalize [info script]]] clock_feed.tcl]
+
 # Mean late arrival at the clock pins of an SRAM's registers
 proc macro_register_mean { macro_name } {
   set sum 0.0
@@ -697,257 +725,6 @@ dict for {name entry} $hookup {
 puts "post_cts: [dict size $hookup] spare flops, $on_leaves on existing leaves (farthest [format %.1f $farthest] um\
   from a register of the leaf), the rest on [llength $far_groups] buffers beside leaves, $gated behind a clock gate"
 
-# Place each SRAM clock buffer against its macro's clock pin, half a micron outside the halo
-# (2 um from macro placement where the macro keeps none), and drive it first from the input
-# net of the nearest ungated leaf
-set macro_buffers {}
-set count 0
-foreach pin $::macro_clock_pins {
-  lassign $pin macro net_name
-  if { ![dict exists $leaves $net_name] } {
-    utl::error FLW 952 "post_cts: no leaf of the tree from $net_name for [$macro getName]"
-  }
-  set iterm [$macro findITerm clk]
-  lassign [$iterm getAvgXY] found x y
-  set nearest {}
-  set best 0
-  foreach leaf [dict get $leaves $net_name] {
-    lassign [$leaf getLocation] leaf_x leaf_y
-    set distance [expr { abs($leaf_x - $x) + abs($leaf_y - $y) }]
-    if { $nearest == {} || $distance < $best } {
-      set nearest $leaf
-      set best $distance
-    }
-  }
-  set master [$nearest getMaster]
-  set buffer [odb::dbInst_create $block $master "macro_clock_buffer_$count"]
-  set output [odb::dbNet_create $block "macro_clock_$count"]
-  $output setSigType CLOCK
-  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
-  [$buffer findITerm Y] connect $output
-  $iterm connect $output
-
-  set outline [$macro getBBox]
-  set halo [expr { 2 * $units }]
-  if { [$macro getHalo] != "NULL" } {
-    set halo [expr { max([[$macro getHalo] xMin], [[$macro getHalo] xMax]) }]
-  }
-  set halo [expr { $halo + $units / 2 }]
-  if { $x - [$outline xMin] < [$outline xMax] - $x } {
-    set buffer_x [expr { [$outline xMin] - $halo - [$master getWidth] }]
-  } else {
-    set buffer_x [expr { [$outline xMax] + $halo }]
-  }
-  set buffer_y [expr { $y - [$master getHeight] / 2 }]
-  $buffer setLocation $buffer_x $buffer_y
-  $buffer setPlacementStatus PLACED
-  dict set macro_buffers [$macro getName] [list $buffer $net_name $x $y]
-  incr count
-}
-puts "post_cts: $count SRAM clock buffers placed at their pins"
-
-# Legalize the new buffers before timing them
-detailed_placement
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-# Name the output pin that drives a net
-proc tapped_driver_pin { net } {
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-  }
-  return {}
-}
-
-# Find the pin of a net nearest a point, where a new tap would join it
-proc nearest_pin { net x y } {
-  set best {}
-  set nearest {}
-  foreach iterm [$net getITerms] {
-    lassign [[$iterm getInst] getLocation] cell_x cell_y
-    set distance [expr { abs($cell_x - $x) + abs($cell_y - $y) }]
-    if { $best == {} || $distance < $best } {
-      set best $distance
-      set nearest "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-  }
-  return $nearest
-}
-
-# Measure every macro against its target with the taps and buffer sizes in place, and keep each
-# macro's best setting so far
-proc measure_macros { macro_buffers corner_targets results } {
-  estimate_parasitics -placement
-  dict for {name entry} $macro_buffers {
-    set buffer [lindex $entry 0]
-    set arrival [pin_arrival $name/clk]
-    set error [macro_error $name $corner_targets]
-    # Rank a setting over the slew target behind every setting within it
-    if { [stage_slew [list $buffer]] > $::clock_slew_target } {
-      set error [expr { $error + 1000.0 }]
-    }
-    if { ![dict exists $results $name] || $error < [lindex [dict get $results $name] 0] } {
-      dict set results $name [list $error [[$buffer findITerm A] getNet] [$buffer getMaster] $arrival]
-    }
-  }
-  return $results
-}
-
-# Time the first taps
-set targets {}
-set corner_targets {}
-dict for {name entry} $macro_buffers {
-  dict set targets $name [expr { [macro_register_mean $name] + $::macro_clock_offset }]
-  dict set corner_targets $name [macro_corner_targets $name]
-}
-set results [measure_macros $macro_buffers $corner_targets {}]
-
-# Rank other taps of the same tree near each buffer by the arrival that they would give, taking
-# the first tap's delay from its nearest pin to the macro pin as the guide. A tap adds only a
-# buffer input and a short wire to its net, so the rest of the tree keeps its skew.
-set reach 60.0
-set candidates {}
-dict for {name entry} $macro_buffers {
-  lassign $entry buffer root
-  lassign [$buffer getLocation] buffer_x buffer_y
-  set first [[$buffer findITerm A] getNet]
-  set through [expr { [lindex [dict get $results $name] 3] - \
-    [pin_arrival [nearest_pin $first $buffer_x $buffer_y]] }]
-  set target [dict get $targets $name]
-  set ranked {}
-  foreach net [dict get $tree_nets $root] {
-    if { $net == $first || [distance_to_net $net $buffer_x $buffer_y] > $reach } {
-      continue
-    }
-    set predicted [expr { [pin_arrival [nearest_pin $net $buffer_x $buffer_y]] + $through }]
-    lappend ranked [list [expr { abs($predicted - $target) }] $net]
-  }
-  dict set candidates $name [lrange [lsort -real -index 0 $ranked] 0 4]
-}
-
-# Try the five best taps of every macro at once
-for {set round 0} {$round < 5} {incr round} {
-  dict for {name entry} $macro_buffers {
-    set candidate [lindex [dict get $candidates $name] $round]
-    if { $candidate != {} } {
-      set input [[lindex $entry 0] findITerm A]
-      $input disconnect
-      $input connect [lindex $candidate 1]
-    }
-  }
-  set results [measure_macros $macro_buffers $corner_targets $results]
-}
-
-# Return each buffer to its best tap, then trim the arrival with the buffer's size
-dict for {name entry} $macro_buffers {
-  set input [[lindex $entry 0] findITerm A]
-  $input disconnect
-  $input connect [lindex [dict get $results $name] 1]
-}
-foreach size {BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f BUFx24} {
-  set master [[ord::get_db] findMaster ${size}_ASAP7_75t_L]
-  if { $master == "NULL" } {
-    continue
-  }
-  dict for {name entry} $macro_buffers {
-    [lindex $entry 0] swapMaster $master
-  }
-  set results [measure_macros $macro_buffers $corner_targets $results]
-}
-
-# Keep the best tap and size of each macro
-dict for {name entry} $macro_buffers {
-  lassign [dict get $results $name] error net master
-  set buffer [lindex $entry 0]
-  set input [$buffer findITerm A]
-  $input disconnect
-  $input connect $net
-  $buffer swapMaster $master
-}
-source [file join $script_dir macro_clock_feed.tcl]
-
-# Delay SRAM clocks that still arrive early at every corner with buffers in front of their clock
-# buffer, one at a time. Weak buffers and long wires delayed them before, at the cost of the
-# clock slew limit.
-set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set delays 0
-estimate_parasitics -placement
-for {set round 0} {$round < 4} {incr round} {
-  set trials {}
-  dict for {name entry} $macro_buffers {
-    set offsets [macro_offsets $name [dict get $corner_targets $name]]
-    set error [worst_offset $offsets]
-    if { $error <= $::macro_clock_tolerance || [tcl::mathfunc::max {*}[dict values $offsets]] > 0.0 } {
-      continue
-    }
-    set buffer [lindex $entry 0]
-    set input [$buffer findITerm A]
-    set source [$input getNet]
-    set delay [odb::dbInst_create $block $delay_master "macro_clock_delay_$delays"]
-    set delayed [odb::dbNet_create $block "macro_clock_delayed_$delays"]
-    incr delays
-    $delayed setSigType CLOCK
-    [$delay findITerm A] connect $source
-    [$delay findITerm Y] connect $delayed
-    $input disconnect
-    $input connect $delayed
-    $delay setLocation {*}[$buffer getLocation]
-    $delay setPlacementStatus PLACED
-    lappend trials [list $name $buffer $delay $source $delayed $error]
-  }
-  if { [llength $trials] == 0 } {
-    break
-  }
-  estimate_parasitics -placement
-  set kept 0
-  foreach trial $trials {
-    lassign $trial name buffer delay source delayed error
-    set after [worst_offset [macro_offsets $name [dict get $corner_targets $name]]]
-    if { $after < $error && [stage_slew [list $delay $buffer]] <= $::clock_slew_target } {
-      incr kept
-      continue
-    }
-    set input [$buffer findITerm A]
-    $input disconnect
-    $input connect $source
-    odb::dbInst_destroy $delay
-    odb::dbNet_destroy $delayed
-  }
-  puts "post_cts: delay round $round, [llength $trials] early SRAM clocks tried a delay buffer, $kept kept"
-  if { $kept == 0 } {
-    break
-  }
-  estimate_parasitics -placement
-}
-detailed_placement
-estimate_parasitics -placement
-dict for {name entry} $macro_buffers {
-  set buffer [lindex $entry 0]
-  set offsets {}
-  dict for {corner arrival} [corner_arrivals [get_pins $name/clk]] {
-    lappend offsets [format "%s %+.1f" $corner \
-      [expr { $arrival - [dict get $corner_targets $name $corner] + $::macro_clock_offset }]]
-  }
-  set tap [[$buffer findITerm A] getNet]
-  set via {}
-  set driver [tapped_driver_pin $tap]
-  while { [string match macro_clock_repeater_* $driver] } {
-    set tap [[[[ord::get_db_block] findInst [lindex [split $driver /] 0]] findITerm A] getNet]
-    set driver [tapped_driver_pin $tap]
-  }
-  foreach iterm [$tap getITerms] {
-    if { [$iterm isOutputSignal] && [string match macro_clock_feed_* [[$iterm getInst] getName]] } {
-      set feed [$iterm getInst]
-      set tap [[$feed findITerm A] getNet]
-      set via " through [$feed getName] ([[$feed getMaster] getName])"
-    }
-  }
-  puts [format "post_cts: %s on %s%s by %s, %s ps from its registers' mean (target %+.1f)" $name \
-    [$tap getName] $via [[$buffer getMaster] getName] [join $offsets ", "] $::macro_clock_offset]
-}
-
 # Reorder the scan chains by clock leaf, in a scope of its own so that its variables leave
 # this script's alone
 proc reorder_scan_chains { script } {
@@ -1369,7 +1146,11 @@ while { [llength $stranded] > 0 } {
         continue
       }
       set stage_best {}
-      foreach size {BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f BUFx24} {
+      # The feed's input loads the tree net that it taps (release 1.1's tree took seven feeds,
+      # most of them BUFx12f to BUFx24 at 2.26 fF each, on clknet_1_0_1_clk_regs, and the level
+      # below it came 24 ps later at SS; with BUFx8 feeds 10 ps), so the feed is at most a BUFx8
+      set sizes [expr { $stage == "feed" ? {BUFx4 BUFx6f BUFx8} : {BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f BUFx24} }]
+      foreach size $sizes {
         set master [[ord::get_db] findMaster ${size}_ASAP7_75t_L]
         if { $master == "NULL" } {
           continue
@@ -1428,6 +1209,240 @@ while { [llength $stranded] > 0 } {
   incr port_groups_built
 }
 
+# The SRAM clocks are aimed last, once the port groups' feeds load the tree nets that they
+# tap. On release 1.1's tree the thirteen port groups, aimed after the SRAMs, put seven feeds
+# on clknet_1_0_1_clk_regs and more on the nets below it, and made bank 0's macros 1 and 3 and
+# the vector buffer's macro 19 to 26 ps later against their registers than their aim.
+
+# Place each SRAM clock buffer against its macro's clock pin, half a micron outside the halo
+# (2 um from macro placement where the macro keeps none), and drive it first from the input
+# net of the nearest ungated leaf
+set macro_buffers {}
+set count 0
+foreach pin $::macro_clock_pins {
+  lassign $pin macro net_name
+  if { ![dict exists $leaves $net_name] } {
+    utl::error FLW 952 "post_cts: no leaf of the tree from $net_name for [$macro getName]"
+  }
+  set iterm [$macro findITerm clk]
+  lassign [$iterm getAvgXY] found x y
+  set nearest {}
+  set best 0
+  foreach leaf [dict get $leaves $net_name] {
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set distance [expr { abs($leaf_x - $x) + abs($leaf_y - $y) }]
+    if { $nearest == {} || $distance < $best } {
+      set nearest $leaf
+      set best $distance
+    }
+  }
+  set master [$nearest getMaster]
+  set buffer [odb::dbInst_create $block $master "macro_clock_buffer_$count"]
+  set output [odb::dbNet_create $block "macro_clock_$count"]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  [$buffer findITerm Y] connect $output
+  $iterm connect $output
+
+  set outline [$macro getBBox]
+  set halo [expr { 2 * $units }]
+  if { [$macro getHalo] != "NULL" } {
+    set halo [expr { max([[$macro getHalo] xMin], [[$macro getHalo] xMax]) }]
+  }
+  set halo [expr { $halo + $units / 2 }]
+  if { $x - [$outline xMin] < [$outline xMax] - $x } {
+    set buffer_x [expr { [$outline xMin] - $halo - [$master getWidth] }]
+  } else {
+    set buffer_x [expr { [$outline xMax] + $halo }]
+  }
+  set buffer_y [expr { $y - [$master getHeight] / 2 }]
+  $buffer setLocation $buffer_x $buffer_y
+  $buffer setPlacementStatus PLACED
+  dict set macro_buffers [$macro getName] [list $buffer $net_name $x $y]
+  incr count
+}
+puts "post_cts: $count SRAM clock buffers placed at their pins"
+
+# Legalize the new buffers before timing them
+detailed_placement
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Measure every macro against its target with the taps and buffer sizes in place, and keep each
+# macro's best setting so far
+proc measure_macros { macro_buffers corner_targets results } {
+  estimate_parasitics -placement
+  dict for {name entry} $macro_buffers {
+    set buffer [lindex $entry 0]
+    set arrival [pin_arrival $name/clk]
+    set error [macro_error $name $corner_targets]
+    # Rank a setting over the slew target behind every setting within it
+    if { [stage_slew [list $buffer]] > $::clock_slew_target } {
+      set error [expr { $error + 1000.0 }]
+    }
+    if { ![dict exists $results $name] || $error < [lindex [dict get $results $name] 0] } {
+      dict set results $name [list $error [[$buffer findITerm A] getNet] [$buffer getMaster] $arrival]
+    }
+  }
+  return $results
+}
+
+# Time the first taps
+set targets {}
+set corner_targets {}
+dict for {name entry} $macro_buffers {
+  dict set targets $name [expr { [macro_register_mean $name] + $::macro_clock_offset }]
+  dict set corner_targets $name [macro_corner_targets $name]
+}
+set results [measure_macros $macro_buffers $corner_targets {}]
+
+# Rank other taps of the same tree near each buffer by the arrival that they would give, taking
+# the first tap's delay from its nearest pin to the macro pin as the guide. A tap adds only a
+# buffer input and a short wire to its net, so the rest of the tree keeps its skew.
+set reach 60.0
+set candidates {}
+dict for {name entry} $macro_buffers {
+  lassign $entry buffer root
+  lassign [$buffer getLocation] buffer_x buffer_y
+  set first [[$buffer findITerm A] getNet]
+  set through [expr { [lindex [dict get $results $name] 3] - \
+    [pin_arrival [nearest_pin $first $buffer_x $buffer_y]] }]
+  set target [dict get $targets $name]
+  set ranked {}
+  foreach net [dict get $tree_nets $root] {
+    if { $net == $first || [distance_to_net $net $buffer_x $buffer_y] > $reach } {
+      continue
+    }
+    set predicted [expr { [pin_arrival [nearest_pin $net $buffer_x $buffer_y]] + $through }]
+    lappend ranked [list [expr { abs($predicted - $target) }] $net]
+  }
+  dict set candidates $name [lrange [lsort -real -index 0 $ranked] 0 4]
+}
+
+# Try the five best taps of every macro at once
+for {set round 0} {$round < 5} {incr round} {
+  dict for {name entry} $macro_buffers {
+    set candidate [lindex [dict get $candidates $name] $round]
+    if { $candidate != {} } {
+      set input [[lindex $entry 0] findITerm A]
+      $input disconnect
+      $input connect [lindex $candidate 1]
+    }
+  }
+  set results [measure_macros $macro_buffers $corner_targets $results]
+}
+
+# Return each buffer to its best tap, then trim the arrival with the buffer's size
+dict for {name entry} $macro_buffers {
+  set input [[lindex $entry 0] findITerm A]
+  $input disconnect
+  $input connect [lindex [dict get $results $name] 1]
+}
+foreach size {BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f BUFx24} {
+  set master [[ord::get_db] findMaster ${size}_ASAP7_75t_L]
+  if { $master == "NULL" } {
+    continue
+  }
+  dict for {name entry} $macro_buffers {
+    [lindex $entry 0] swapMaster $master
+  }
+  set results [measure_macros $macro_buffers $corner_targets $results]
+}
+
+# Keep the best tap and size of each macro
+dict for {name entry} $macro_buffers {
+  lassign [dict get $results $name] error net master
+  set buffer [lindex $entry 0]
+  set input [$buffer findITerm A]
+  $input disconnect
+  $input connect $net
+  $buffer swapMaster $master
+}
+source [file join $script_dir macro_clock_feed.tcl]
+
+# Delay SRAM clocks that still arrive early at every corner with buffers in front of their clock
+# buffer, one at a time. Weak buffers and long wires delayed them before, at the cost of the
+# clock slew limit.
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set delays 0
+estimate_parasitics -placement
+for {set round 0} {$round < 4} {incr round} {
+  set trials {}
+  dict for {name entry} $macro_buffers {
+    set offsets [macro_offsets $name [dict get $corner_targets $name]]
+    set error [worst_offset $offsets]
+    if { $error <= $::macro_clock_tolerance || [tcl::mathfunc::max {*}[dict values $offsets]] > 0.0 } {
+      continue
+    }
+    set buffer [lindex $entry 0]
+    set input [$buffer findITerm A]
+    set source [$input getNet]
+    set delay [odb::dbInst_create $block $delay_master "macro_clock_delay_$delays"]
+    set delayed [odb::dbNet_create $block "macro_clock_delayed_$delays"]
+    incr delays
+    $delayed setSigType CLOCK
+    [$delay findITerm A] connect $source
+    [$delay findITerm Y] connect $delayed
+    $input disconnect
+    $input connect $delayed
+    $delay setLocation {*}[$buffer getLocation]
+    $delay setPlacementStatus PLACED
+    lappend trials [list $name $buffer $delay $source $delayed $error]
+  }
+  if { [llength $trials] == 0 } {
+    break
+  }
+  estimate_parasitics -placement
+  set kept 0
+  foreach trial $trials {
+    lassign $trial name buffer delay source delayed error
+    set after [worst_offset [macro_offsets $name [dict get $corner_targets $name]]]
+    if { $after < $error && [stage_slew [list $delay $buffer]] <= $::clock_slew_target } {
+      incr kept
+      continue
+    }
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect $source
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $delayed
+  }
+  puts "post_cts: delay round $round, [llength $trials] early SRAM clocks tried a delay buffer, $kept kept"
+  if { $kept == 0 } {
+    break
+  }
+  estimate_parasitics -placement
+}
+detailed_placement
+estimate_parasitics -placement
+dict for {name entry} $macro_buffers {
+  set buffer [lindex $entry 0]
+  set offsets {}
+  dict for {corner arrival} [corner_arrivals [get_pins $name/clk]] {
+    lappend offsets [format "%s %+.1f" $corner \
+      [expr { $arrival - [dict get $corner_targets $name $corner] + $::macro_clock_offset }]]
+  }
+  set tap [[$buffer findITerm A] getNet]
+  set via {}
+  set driver [tapped_driver_pin $tap]
+  while { [string match macro_clock_repeater_* $driver] } {
+    set tap [[[[ord::get_db_block] findInst [lindex [split $driver /] 0]] findITerm A] getNet]
+    set driver [tapped_driver_pin $tap]
+  }
+  foreach iterm [$tap getITerms] {
+    if { [$iterm isOutputSignal] && [string match macro_clock_feed_* [[$iterm getInst] getName]] } {
+      set feed [$iterm getInst]
+      set tap [[$feed findITerm A] getNet]
+      set via " through [$feed getName] ([[$feed getMaster] getName])"
+    }
+  }
+  puts [format "post_cts: %s on %s%s by %s, %s ps from its registers' mean (target %+.1f)" $name \
+    [$tap getName] $via [[$buffer getMaster] getName] [join $offsets ", "] $::macro_clock_offset]
+}
+
+# Read the constraints again, so that the port budgets count from the tree with the SRAM clock
+# buffers and their feeds in place
+source $::env(CONSTRAINTS_SDC)
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
