@@ -684,7 +684,12 @@ group gets a clock buffer of its own at its centre, with a feed buffer at the
 tree net whose arrival puts the group nearest the mean at both corners, each
 against its own mean (tap and sizes chosen on the estimate, reach 160 um,
 BUFx8 repeaters on the wire, and BUFx4 delay buffers where no tap comes
-within 5 ps). Where they stand, among gated leaves, every ungated leaf
+within 5 ps). A feed, an SRAM's or a port group's, is at most a BUFx8 (0.82 fF
+at its input), and the SRAM clocks are aimed after the port groups: on
+release 1.1's first tree thirteen groups put feeds of up to BUFx24 (2.26 fF)
+on the trunk nets after the SRAMs had been aimed, and the subtree below one
+trunk came 24 ps later, its SRAMs and port registers with it (run record
+Release 1.1). Where they stand, among gated leaves, every ungated leaf
 hangs from the far end of a long trunk net, which the estimate times too
 early: on the third closure pass the export registers were +22 ps from the
 mean at the tree and 49.5 to 61 ps in sign-off; with their own group on the

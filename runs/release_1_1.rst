@@ -6,17 +6,24 @@ clone, then the two release runs and ``make handoff`` on the same databases.
 This record gives that sequence as far as it has run, and the measurements on
 release 1.0 that its changes answer.
 
-Sequence
---------
+First clone (commit e548605)
+----------------------------
 
-The clone was made from commit e548605 into a new folder under /var/cache, with
-an empty build folder, and ``make signoff SIGNOFF_FLAGS=--record`` started there
-with ``ECO_ROUTE_LOCK`` and ``REVB_ROUTE_LOCK`` naming one lock file, so that its
-detailed routings wait for the rebuild of release 1.0 routing beside it. During
-the placement stage, before the tree step read its scripts, the clone was moved
-forward to commit 5397cd4 by ``git pull --ff-only``; that commit changed only
-the tree step's hookup of the far spare flops (run record Spare flop clocks),
-and synthesis through placement have the same inputs in both commits.
+The first clone was made from commit e548605 into a new folder under
+/var/cache, with an empty build folder, and ``make signoff
+SIGNOFF_FLAGS=--record`` started there with ``ECO_ROUTE_LOCK`` and
+``REVB_ROUTE_LOCK`` naming one lock file, so that its detailed routings wait
+for any other routing on the machine. During the placement stage, before the
+tree step read its scripts, the clone was moved forward to commit 5397cd4 by
+``git pull --ff-only``; that commit changed only the tree step's hookup of the
+far spare flops (run record Spare flop clocks). It was moved forward again
+during the tree step, to commit ddd8886 (documents, CI's installer and the
+timing ECO's routing margin), and before the ECO stage began to commit 7450568
+(the ECO's spare branch step, below). The flow's stage table stamps each stage
+by the content of its inputs, so each stage ran with the scripts of the commit
+that the clone held when it started. The session ended during detailed
+routing, which ran again from its start when ``make signoff`` was called again
+in the same clone.
 
 .. list-table::
    :header-rows: 1
@@ -46,14 +53,77 @@ and synthesis through placement have the same inputs in both commits.
      - setup -31.50 ps before repair and +1.33 ps after, 541 hold buffers,
        overflow 0
    * - detailed route
-     - running when this record was written
+     - 72.7 min
+     - (the run that the session's end stopped is not counted)
+   * - timing ECO
+     - see below
      -
 
-The clone was moved forward again, to commit ddd8886, during the tree step;
-that commit changed only documents, CI's installer and the timing ECO's routing
-margin and retune aim, none of them an input of the tree step. The flow's stage
-table stamps each stage by the content of its inputs, so a later ``make
-signoff`` in this clone resumes at the first stage that has not finished.
+Why the first clone is not the release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``check_macro_skew`` on the tree database (placement estimate) read six SRAMs
+outside the tolerance, up to 31.5 ps from the target: bank 0's macros 1 and 3
+about 30 ps late and the vector buffer's macro 17 ps late at SS. The tree
+step's own log had aimed all of them within 8 ps. On the extraction before the
+timing ECO, 11 macros were off at SS (farthest 26.1 ps) and 7 at FF, and the
+input port registers of ``u_unpack`` read up to 53.2 ps after the clock's mean
+at SS (``u_unpack/carry_q[118]``), where sign-off allows 44.4 ps.
+
+The cause is the order of the tree step. The SRAM clocks were aimed first and
+the port groups built after them. Release 1.1's tree holds 181 input port
+registers within 20 ps of the mean with 13 port groups (release 1.0: 2), and
+each group's feed buffer taps a trunk net: seven of them, mostly BUFx12f to
+BUFx24 with 2.26 fF at their input, on ``clknet_1_0_1_clk_regs``. Measured on
+the tree database (placement estimate, SS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group feeds
+     - ``clkbuf_3_0_0_clk_regs/A``
+     - Bank 0's macro 1 against its registers
+   * - as built
+     - 337.2 ps
+     - +5.4 ps (target -25)
+   * - all 13 taken off
+     - 312.8 ps
+     - -20.4 ps
+   * - all 13 as BUFx8 (0.82 fF)
+     - 322.6 ps
+     - -10.1 ps
+
+The feeds made the whole subtree below that trunk 24 ps later, the SRAMs that
+it clocks among them, and the port registers that the groups had just aimed
+too. Commit 24cdfaf aims the SRAM clocks after the port groups, holds every
+feed (an SRAM's or a port group's) to BUFx8 at most, and reads the constraints
+once more before repair. A tree step change means a new tree, so release 1.1
+is built again in a second fresh clone (below). The first clone was kept
+running through its timing ECO, which is the first run of the ECO's two passes,
+and its results are recorded here as measurements, not as the release.
+
+Timing ECO of the first clone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Pass 1 (retune only) on the detailed route's extraction: setup -4.89 ps at SS
+and hold +0.75 ps at FF before it. Its spare branch step, first run here:
+
+- five branches' repeaters resized (one to BUFx12f, one to BUFx6f, three to
+  BUFx4), five spare flops moved to other spare buffers' nets
+  (``spare_sdfh_290``, 304 and 305 onto ``spare_clock_repeater_2891``,
+  ``spare_sdfh_324`` and 325 onto ``spare_clock_repeater_2875``), three
+  repeaters left without a load removed, and two branch heads
+  (``clkbuf_leaf_spare_42`` and 53) left without a load on their tree nets;
+- no spare flop outside the core registers' range less the 2.5 ps routing
+  margin on the extracted wires, by the step's own reading (the new wires
+  counted by an Elmore estimate).
+
+Its SRAM retune could not bring six macros within 5.5 ps: the four of bank 0
+and the vector buffer's macro were late (up to +18.1 ps at SS and +26.6 ps at
+FF after the retune), and a late clock can only be made earlier by an earlier
+tap, which the ECO does not make. The first routing attempt of pass 1 stopped
+on DRT-1231 at ``g_lane[0].u_lane/g_result[1].result_q[33]$_DFF_P_/D`` after
+38 minutes; the second attempt took that net's wires off too.
 
 Release 1.0, rebuilt
 --------------------
