@@ -204,12 +204,13 @@ def route_eco(overrides, settings, eco_pass):
             return None
     # Kept wires that meet a scan flop's pin across a routing-cell line from its access point come
     # off before the first attempt, since the router can stop on such a pin (DRT-1231). The clock
-    # pass changes a few dozen cells beside the SRAMs and port registers, and leaves them on.
-    if eco_pass > 1:
-        contacts = ["openroad", "-python", "-exit", os.path.join(FLOW_DIR, "scripts", "eco_pin_contacts.py"),
-                    os.path.join(settings["RESULTS_DIR"], "5_4_eco_repair.odb"), "--append", reroute]
-        if subprocess.run(contacts).returncode != 0:
-            return None
+    # pass too: it changes only a few dozen cells beside the SRAMs, port registers and spare
+    # flops, but on release 1.1's first clone its first attempt stopped after 38 minutes on
+    # DRT-1231 at a scan flop's D pin.
+    contacts = ["openroad", "-python", "-exit", os.path.join(FLOW_DIR, "scripts", "eco_pin_contacts.py"),
+                os.path.join(settings["RESULTS_DIR"], "5_4_eco_repair.odb"), "--append", reroute]
+    if subprocess.run(contacts).returncode != 0:
+        return None
     attempts = int(settings["ECO_ROUTE_ATTEMPTS"])
     tried = set()
     attempt = 0
