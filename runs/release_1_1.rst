@@ -125,6 +125,102 @@ tap, which the ECO does not make. The first routing attempt of pass 1 stopped
 on DRT-1231 at ``g_lane[0].u_lane/g_result[1].result_q[33]$_DFF_P_/D`` after
 38 minutes; the second attempt took that net's wires off too.
 
+Second clone (commit 24cdfaf)
+-----------------------------
+
+A second fresh clone was made from commit 24cdfaf, with an empty build folder,
+and ``make signoff SIGNOFF_FLAGS=--record`` started there at 20:21 with the same
+lock settings. Once global routing had ended, and before detailed routing had
+begun its work, ``make`` was stopped, the clone moved forward to commit 5f744f2
+(the ECO's clock pass takes the pin-contact list too; no input of an earlier
+stage changed), and ``make signoff`` called again; it found synthesis through
+global routing up to date.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - synthesis
+     - 1.4 min
+     -
+   * - floorplan
+     - 1.2 min
+     -
+   * - global placement
+     - 5.4 min
+     -
+   * - placement
+     - 6.1 min
+     -
+   * - tree
+     - 48.6 min
+     - 7 port groups, 77 port registers moved, 3,289 hold buffers, setup
+       -13.60 ps after the tree's repair
+   * - global route
+     - 9.3 min
+     - setup -49.33 ps before repair and +0.23 ps after, 443 hold buffers,
+       overflow 0
+   * - detailed route
+     - running when this record was written
+     -
+
+The tree and global route against release 1.0's rebuild at the same stages
+(section Release 1.0, rebuilt, which reproduced run record Sixth closure pass),
+and against the first clone; the tree figures
+are on the placement estimate, read by the project's checks on ``4_cts.odb``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - First clone
+     - Second clone
+   * - SRAM offset, farthest from the target (check_macro_skew)
+     - 11.1 ps (bank 3's macro 0, early)
+     - 31.5 ps, 6 macros off at SS
+     - 10.1 ps at SS (bank 3's macro 0, early), 7.5 ps at FF; 1 macro off
+   * - port groups; port registers moved
+     - 2; 55
+     - 13; 79
+     - 7; 77
+   * - clock-tree slew, worst pin (check_clock_slew)
+     - 61.1 ps
+     - 61.1 ps
+     - 61.1 ps
+   * - hold buffers, tree + global route
+     - 3,351 + 349
+     - 4,399 + 541
+     - 3,289 + 443
+   * - setup after the tree's repair
+     - -1.08 ps
+     - -33.90 ps
+     - -13.60 ps
+   * - setup at global route, before and after repair
+     - -18.17 / +1.76 ps
+     - -31.50 / +1.33 ps
+     - -49.33 / +0.23 ps
+   * - ``u_unpack/carry_q[118]`` from the registers' mean (SS)
+     -
+     - +50.6 ps
+     - +23.7 ps
+   * - spare flops outside the registers' range (spare_clocks.py)
+     - 279 of 340 at SS
+     - 9 at SS, 7 at FF
+     - 10 at SS, 7 at FF
+
+Two figures moved against release 1.0. Setup after the tree's repair and at
+global route before repair: the worst endpoints are bank 3's macro enable
+registers into macro 0, whose clock the tree step leaves 9.8 ps earlier than
+its target (the tree step's delay buffers in front of its clock buffer did not
+bring it nearer), which costs those paths that much; global route's repair ends at +0.23 ps, and the timing ECO's retune
+delays that clock on the extracted wires. Hold buffers: 3,732 in all against
+3,700 (0.9% more). Both are accepted. The spare flops outside the range are the
+far branches that the estimate times early; the timing ECO's spare branch step
+takes them on the extracted wires.
+
 Release 1.0, rebuilt
 --------------------
 
