@@ -98,9 +98,8 @@ it clocks among them, and the port registers that the groups had just aimed
 too. Commit 24cdfaf aims the SRAM clocks after the port groups, holds every
 feed (an SRAM's or a port group's) to BUFx8 at most, and reads the constraints
 once more before repair. A tree step change means a new tree, so release 1.1
-is built again in a second fresh clone (below). The first clone was kept
-running through its timing ECO, which is the first run of the ECO's two passes,
-and its results are recorded here as measurements, not as the release.
+is built again in a second fresh clone (below). The first clone's timing ECO
+had started by then; what it measured is recorded here, not as the release.
 
 Timing ECO of the first clone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -123,7 +122,21 @@ and the vector buffer's macro were late (up to +18.1 ps at SS and +26.6 ps at
 FF after the retune), and a late clock can only be made earlier by an earlier
 tap, which the ECO does not make. The first routing attempt of pass 1 stopped
 on DRT-1231 at ``g_lane[0].u_lane/g_result[1].result_q[33]$_DFF_P_/D`` after
-38 minutes; the second attempt took that net's wires off too.
+38 minutes. Commit 5f744f2 therefore gives the clock pass the pin-contact list
+that the later passes take.
+
+The first clone's ``make signoff`` was then stopped at 20:47 by a watcher
+script that was meant to stop it after the final stage, so that its sign-off
+runs would not share the machine with the second clone's routing; its pattern
+also matched the message of the failed routing attempt. The ECO was started
+again with ``make final`` and stopped at 21:34, during the clock pass's
+routing, to free the routing lock for the second clone. No second pass, final
+database or sign-off run exists for the first clone. ``eco_clock_drift.tcl``,
+the second pass's SRAM correction, was run once by hand on the clock pass's
+database with the extraction from before the ECO (so the new wires were
+missing, and its figures mean nothing for the layout): it ran in 7 seconds,
+resized one buffer, and left alone the macros whose buffer's input net serves
+other cells, as written.
 
 Second clone (commit 24cdfaf)
 -----------------------------
