@@ -10,7 +10,7 @@ The picture is the final layout of the seventh closure pass (runs/closure_pass7.
 
 Release 1.0 (runs/release_1_0.rst) came from three `make` calls in one clean clone. Its two release runs ended in SIGNOFF PASS with nothing open, revision A's at commit eb80be3 (29 items passed) and revision B's at commit 51901b1 (30 items passed), but `make signoff` fails on it, because revision B misses the plan's SRAM clock offset at bank 0's macro 3 (8.2 ps from the target at SS against 8 ps), and hold at FF is met by only 1.5 ps. Its spare flops are also clocked far from the registers around them (249 of 340 outside the core registers' range at SS on its final database).
 
-Release 1.1 is being built. Its changes are in the flow and the bench: the spare flops hang on the registers' own leaves or on buffers beside them aimed at the registers' mean (runs/spare_flop_clocks.rst), the timing ECO routes the retuned clocks before it repairs hold on them and keeps a margin for revision B's routing (*Pasodoble-SCA plan*, section SRAM clock offset), and the bench covers `slot_strobe` across both resets and revision B's age hold. Its clean `make signoff SIGNOFF_FLAGS=--record` runs in a fresh clone of commit e548605, moved to 5397cd4 during placement (runs/release_1_1.rst); until it ends, the figures below are release 1.0's.
+Release 1.1 is being built. Its changes are in the flow and the bench: the spare flops hang on the registers' own leaves or on buffers beside them aimed at the registers' mean, and the timing ECO brings the far ones into the registers' range on the extracted wires (runs/spare_flop_clocks.rst, *Pasodoble-SCA plan*, section Clock tree); the tree step aims the SRAM clocks after the port groups, with feed buffers of at most BUFx8; the timing ECO routes the retuned clocks before it repairs hold on them and keeps a margin for revision B's routing (*Pasodoble-SCA plan*, section SRAM clock offset); and the bench covers `slot_strobe` across both resets and revision B's age hold. A first clean clone (commit e548605) was given up after its tree put six SRAM clocks up to 31.5 ps from their target, because the port groups' feeds loaded the trunk nets after the SRAMs had been aimed. Its `make signoff SIGNOFF_FLAGS=--record` now runs in a second fresh clone of commit 24cdfaf, moved to 5f744f2 before detailed routing (runs/release_1_1.rst); until it ends, the figures below are release 1.0's.
 
 ## Targets and measured results
 
@@ -92,6 +92,6 @@ Weaknesses and misses that stay:
 - Two mutants survive in both revisions (revision A rows 6 and 22, revision B rows 6 and 23 of `mutants.csv`, the same two changes). Row 22 removes the reset of the tracker's registered slot strobe, so a strobe sampled at the last edge of the internal core reset adds one to every age. After a core reset no context is refreshed and a refresh sets its own age to 0, so no strobe before the first refresh shows at the ports (*Pasodoble-SCA interface*, section Resets). The reset_core run drives the strobe over the release up to each edge around it and passes with and without that mutant. Row 6 resets the vector buffer's head marker register to 0x002; it is loaded from the cleared marker array at the first edge after the internal release, and until then the buffer is empty, so the issue unit commits nothing. Neither shows at the ports by this reasoning, which no tool has proved (signoff's proof for each mutant stops at its 8-frame limit). Revision B's third survivor of release 1.0 (row 96, an age bit of context 2 inverted, 95% on the control-logic draw) is killed by the age-hold check in its bench patch's window run, and that draw now scores 100% on both revisions (`signoff run ... --only mutants`, both revisions, at commit 9fddabf's bench).
 - The SRAM views are typical only, so paths through the macros and their power are estimates.
 - Every spare flop is on the core clock; none is on `apb_clk`, although the architecture places spare flops on the leaves of both domains. The APB domain has 58 flops, and a metal-only change in it would have no spare flop on its own clock.
-- Release 1.1's tree step holds 181 input port registers within 20 ps of the clock's mean with 13 port groups, which costs about 1,200 hold buffers more than release 1.0 (runs/spare_flop_clocks.rst), and 9 spare flops in the core's top-left corner still read outside the core registers' range on its tree estimate.
+- Release 1.1's second tree holds the input port registers within 20 ps of the clock's mean with 7 port groups (release 1.0: 2), and takes 3,732 hold buffers at the tree and global route against release 1.0's 3,700; its setup at global route before repair is -49.3 ps (release 1.0: -18.2), on bank 3's macro enables into macro 0, whose clock the tree step leaves 9.8 ps early (runs/release_1_1.rst). On its placement estimate, 10 far spare flops read outside the core registers' range at SS and 7 at FF until the timing ECO's spare branch step takes them on the extracted wires; no final database has been measured yet.
 - An event in the same cycle as a STATUS[2] clear cannot be shown at the ports. A clear-wins register behaves as the event-wins register with the clear one cycle later, and the specification fixes neither the cycle at which the clear reaches the core (it crosses a synchronizer) nor the cycle of a saturation event within a vector. Revision B's arith run checks that a clear swept over a saturating vector switches the flag once, and only equivalence covers which side wins.
 - The release is three `make` calls in one clean clone, not one `make signoff`: `make signoff SIGNOFF_FLAGS="--release --record"` is not a valid call, since a release compares its figures with the record that a run of its own writes. That call ran the project checks; revision A's release run then ran with 3 jobs beside revision B's recording run, and revision B's release run after it (runs/release_1_0.rst). Revision B's SRAM offset, clock-tree slew and scan shift were run by hand on its database and are part of `make signoff` only from commit 09ccf3b on.
