@@ -861,8 +861,11 @@ was routed again after the retune had timed it. The ECO now runs in two
 routed passes. The first retunes the SRAM and port-register clocks and routes
 the changed clock nets alone. The second reads the first pass's own
 extraction, resizes the clock buffer of any SRAM that this routing moved
-outside the tolerance less the routing margin (where the buffer's input net
-serves it alone, so that no shared tree net is routed again), and then repairs
+outside the tolerance less the routing margin, with the repeaters of its feed's
+relay where it has one (where the buffer's input net serves it alone, so that
+no shared tree net is routed again; a late macro can be brought earlier only
+this way, since the first pass adds delay and sizes the buffer and feed), and
+then repairs
 slew, capacitance, setup and hold on the clocks as routed. A clock net now keeps
 its wires beside a changed cell and loses them only where its own pins or cells
 change. A third pass runs only where the second still fails.
