@@ -176,8 +176,11 @@ global routing up to date.
      - setup -49.33 ps before repair and +0.23 ps after, 443 hold buffers,
        overflow 0
    * - detailed route
+     - 72.4 min
+     - 0 violations
+   * - timing ECO
      - running when this record was written
-     -
+     - pass 1 routed in one attempt (below)
 
 The tree and global route against release 1.0's rebuild at the same stages
 (section Release 1.0, rebuilt, which reproduced run record Sixth closure pass),
@@ -233,6 +236,64 @@ delays that clock on the extracted wires. Hold buffers: 3,732 in all against
 3,700 (0.9% more). Both are accepted. The spare flops outside the range are the
 far branches that the estimate times early; the timing ECO's spare branch step
 takes them on the extracted wires.
+
+Timing ECO of the second clone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before the ECO, on the detailed route's extraction: setup +5.48 ps at SS, hold
++1.01 ps at FF. The clock pass (commit 5f744f2's scripts, pin-contact list
+included) took these steps:
+
+- SRAM retune: 13 macros outside 5.5 ps tried delay chains; 6 delay buffers
+  added; three stayed outside 5.5 ps on the retune's own timing: bank 0's
+  macro 0 at +8.0 ps and bank 3's macro 1 at +11.1 ps at SS (both late, both
+  fed through relays of BUFx8 repeaters) and bank 1's macro 3 at +6.9 ps at FF
+  (late, its buffer directly on ``clknet_3_6_0_clk_regs``);
+- port registers: none moved, every port group within 5.5 ps of the mean;
+- ``clkbuf_copy_68`` stepped down from BUFx24 to BUFx10 (input slew 76.1 to
+  70.7 ps, its loads moved 3.3 ps);
+- spare branch step: core registers at 379.5 to 446.9 ps at SS and 247.6 to
+  304.0 ps at FF on the extraction; ten branches' repeaters resized, five spare
+  flops moved to other spare buffers' nets, three repeaters removed, two branch
+  heads left without a load; no spare flop outside the range less 2.5 ps by
+  the step's own reading.
+
+It routed in one attempt (45 minutes). Its own report on that routing: setup
++5.01 ps at SS, hold -1.10 ps at FF (this pass repairs no hold), 182 data slew
+violations.
+
+The second pass was given commit 018d72a's drift step while the first pass was
+routing: it sizes the repeaters of a late SRAM's feed relay too, since a late
+macro cannot be made earlier by the first pass. On the first pass's routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - On the clock pass's routing (SS / FF)
+     - After the drift step
+   * - bank 0, macro 0
+     - +7.3 / +1.8 ps
+     - +1.4 / -0.7 ps (BUFx6f, 2 relay repeaters as BUFx16f)
+   * - bank 0, macro 3
+     - -5.5 / -4.9 ps
+     - -0.6 / +0.7 ps (BUFx24, 1 relay repeater as BUFx24)
+   * - bank 3, macro 1
+     - +10.3 / -0.4 ps
+     - +2.7 / -0.6 ps (BUFx8, 3 relay repeaters as BUFx16f)
+   * - bank 1, macro 3
+     - -1.3 / +7.2 ps
+     - unchanged: its buffer's input is a tree net that serves other cells
+
+Bank 1's macro 3 is within the plan's 8 ps but outside the 5.5 ps that revision
+A keeps for revision B's routing, and no ECO step reaches it: its SS and FF
+offsets lie 8.5 ps apart, so no single shift of its clock puts both within
+5.5 ps, and its buffer's input net is shared. The second pass then repaired 36
+slew violations (43 buffers), one setup endpoint and 249 hold endpoints (254
+hold buffers, margin 10 ps), and was routing when this record was written.
+Because the drift step changed after the ECO stage had started, the stage's
+stamp holds the earlier script's content, and the next ``make`` in this clone
+runs the ECO again from its first pass.
 
 Release 1.0, rebuilt
 --------------------
