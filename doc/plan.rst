@@ -684,8 +684,13 @@ group gets a clock buffer of its own at its centre, with a feed buffer at the
 tree net whose arrival puts the group nearest the mean at both corners, each
 against its own mean (tap and sizes chosen on the estimate, reach 160 um,
 BUFx8 repeaters on the wire, and BUFx4 delay buffers where no tap comes
-within 5 ps). A feed, an SRAM's or a port group's, is at most a BUFx8 (0.82 fF
-at its input), and the SRAM clocks are aimed after the port groups: on
+within 5 ps). The tree step aims each SRAM clock 5 ps ahead of its target: the timing ECO
+can delay an early SRAM clock as far as it needs but can bring a late one
+earlier only by sizing its buffer and its relay's repeaters, and on release
+1.1's second clone the extraction read the macros from 24.1 ps earlier to
+9.6 ps later than the tree's estimate (run record Release 1.1). A feed, an
+SRAM's or a port group's, is at most a BUFx8 (0.82 fF at its input), and the
+SRAM clocks are aimed after the port groups: on
 release 1.1's first tree thirteen groups put feeds of up to BUFx24 (2.26 fF)
 on the trunk nets after the SRAMs had been aimed, and the subtree below one
 trunk came 24 ps later, its SRAMs and port registers with it (run record

@@ -1287,6 +1287,19 @@ proc measure_macros { macro_buffers corner_targets results } {
   return $results
 }
 
+# Aim the SRAM clocks tree_aim_bias ps ahead of their target. The timing ECO can delay an early
+# SRAM clock on the extracted wires as far as it needs (delay buffers in front of its buffer),
+# but it can bring a late one earlier only through the sizes of its buffer and of its relay's
+# repeaters. On release 1.1's second clone the extraction read the macros from 24.1 ps earlier
+# to 9.6 ps later than this step's estimate at SS, and bank 1's macro 3, whose buffer taps a
+# tree net directly, 4.0 ps later at FF, which left it 6.9 ps late there, out of the ECO's
+# reach. The ECO aims at the target itself.
+set tree_aim_bias 5.0
+set sram_target_offset $::macro_clock_offset
+set ::macro_clock_offset [expr { $sram_target_offset - $tree_aim_bias }]
+puts "post_cts: SRAM clocks aimed at $::macro_clock_offset ps from their registers' mean, $tree_aim_bias ps\
+  ahead of the target"
+
 # Time the first taps
 set targets {}
 set corner_targets {}
@@ -1439,6 +1452,7 @@ dict for {name entry} $macro_buffers {
   puts [format "post_cts: %s on %s%s by %s, %s ps from its registers' mean (target %+.1f)" $name \
     [$tap getName] $via [[$buffer getMaster] getName] [join $offsets ", "] $::macro_clock_offset]
 }
+set ::macro_clock_offset $sram_target_offset
 
 # Read the constraints again, so that the port budgets count from the tree with the SRAM clock
 # buffers and their feeds in place
