@@ -295,6 +295,20 @@ Because the drift step changed after the ECO stage had started, the stage's
 stamp holds the earlier script's content, and the next ``make`` in this clone
 runs the ECO again from its first pass.
 
+Third clone (commit c87dd5d)
+----------------------------
+
+Because of bank 1's macro 3, the tree step now aims every SRAM clock 5 ps
+ahead of its target (commit c87dd5d; *Pasodoble-SCA plan*, section Clock tree):
+the ECO delays an early SRAM clock as far as needed, but a late one only by
+sizing. A third fresh clone of commit c87dd5d, with an empty build folder,
+started ``make signoff SIGNOFF_FLAGS=--record`` at 00:05 with the same lock
+settings, while the second clone's ECO was in its second pass. The second
+clone's ``make`` is stopped once its final stage ends, so that its sign-off runs
+do not share the machine with the third clone's routing; its final database is
+kept for measurement. The third clone is the candidate for release 1.1. It had
+not reached the tree step when this record was written.
+
 Release 1.0, rebuilt
 --------------------
 
