@@ -179,7 +179,7 @@ global routing up to date.
      - 72.4 min
      - 0 violations
    * - timing ECO
-     - running when this record was written
+     - stopped by the session's end in its second routing
      - pass 1 routed in one attempt (below)
 
 The tree and global route against release 1.0's rebuild at the same stages
@@ -286,11 +286,15 @@ macro cannot be made earlier by the first pass. On the first pass's routing:
      - unchanged: its buffer's input is a tree net that serves other cells
 
 Bank 1's macro 3 is within the plan's 8 ps but outside the 5.5 ps that revision
-A keeps for revision B's routing, and no ECO step reaches it: its SS and FF
-offsets lie 8.5 ps apart, so no single shift of its clock puts both within
-5.5 ps, and its buffer's input net is shared. The second pass then repaired 36
+A keeps for revision B's routing, and no ECO step reaches it: it is late at
+FF and early at SS, with the two offsets 8.5 ps apart. Only a shift earlier at
+both corners would bring its FF offset inside 5.5 ps while keeping its SS
+offset inside too, and the ECO can only delay a clock or size the repeaters
+of a relay that feeds it alone, whereas its buffer hangs on a tree net that
+serves other cells. The second pass then repaired 36
 slew violations (43 buffers), one setup endpoint and 249 hold endpoints (254
-hold buffers, margin 10 ps), and was routing when this record was written.
+hold buffers, margin 10 ps), and was 21 minutes into its routing (90% of the
+first iteration, 2,508 violations) when the session ended at 00:42.
 Because the drift step changed after the ECO stage had started, the stage's
 stamp holds the earlier script's content, and the next ``make`` in this clone
 runs the ECO again from its first pass.
@@ -303,11 +307,94 @@ ahead of its target (commit c87dd5d; *Pasodoble-SCA plan*, section Clock tree):
 the ECO delays an early SRAM clock as far as needed, but a late one only by
 sizing. A third fresh clone of commit c87dd5d, with an empty build folder,
 started ``make signoff SIGNOFF_FLAGS=--record`` at 00:05 with the same lock
-settings, while the second clone's ECO was in its second pass. The second
-clone's ``make`` is stopped once its final stage ends, so that its sign-off runs
-do not share the machine with the third clone's routing; its final database is
-kept for measurement. The third clone is the candidate for release 1.1. It had
-not reached the tree step when this record was written.
+settings, while the second clone's ECO was in its second pass. The third clone
+is the candidate for release 1.1. The session ended at 00:42, during the third
+clone's tree step and the second clone's second ECO routing, and every run
+stopped with it. The same ``make signoff SIGNOFF_FLAGS=--record`` was called
+again in the third clone at 01:01 (nothing pulled, no file changed); it found
+synthesis through placement up to date and ran the tree step from its start.
+The second clone was not resumed: its ECO stamp holds the drift step as it
+was before commit 018d72a, so its next ``make`` would run the whole ECO again,
+and the third clone supersedes it. It has no final database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - synthesis
+     - 1.5 min
+     -
+   * - floorplan
+     - 1.3 min
+     -
+   * - global placement
+     - 6.5 min
+     -
+   * - placement
+     - 7.1 min
+     -
+   * - tree
+     - 56.0 min (the run after the session's end)
+     - 7 port groups, 77 port registers moved, 3,256 hold buffers, setup
+       -14.78 ps after the tree's repair
+   * - global route
+     - 11.6 min
+     - setup -20.33 ps before repair and +0.44 ps after, 465 hold buffers,
+       overflow 0
+
+Its tree and global route against release 1.0's rebuild and the second clone,
+read as in the second clone's table on ``4_cts.odb`` (placement estimate):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Second clone
+     - Third clone
+   * - SRAM offset, farthest from the target (check_macro_skew)
+     - 11.1 ps (bank 3's macro 0, early)
+     - 10.1 ps at SS (bank 3's macro 0, early), 7.5 ps at FF; 1 macro off
+     - 10.1 ps at SS (bank 3's macro 0, early), 7.5 ps at FF; 1 macro off
+   * - port groups; port registers moved
+     - 2; 55
+     - 7; 77
+     - 7; 77
+   * - clock-tree slew, worst pin (check_clock_slew)
+     - 61.1 ps
+     - 61.1 ps
+     - 59.7 ps
+   * - hold buffers, tree + global route
+     - 3,351 + 349
+     - 3,289 + 443
+     - 3,256 + 465
+   * - setup after the tree's repair
+     - -1.08 ps
+     - -13.60 ps
+     - -14.78 ps
+   * - setup at global route, before and after repair
+     - -18.17 / +1.76 ps
+     - -49.33 / +0.23 ps
+     - -20.33 / +0.44 ps
+   * - ``u_unpack/carry_q[118]`` from the registers' mean (SS)
+     -
+     - +23.7 ps
+     - +22.9 ps
+   * - spare flops outside the registers' range (spare_clocks.py)
+     - 279 of 340 at SS
+     - 10 at SS, 7 at FF
+     - 7 at SS, 7 at FF
+
+The tree step's own log puts the SRAM clocks between -34.8 and -19.0 ps from
+their registers' mean at SS against its aim of -30.0 ps: bank 3's macro 3,
+whose delay buffer overshot, is the one late against the aim (6.0 ps later
+than the plan's target of -25 ps), and bank 1's macro 3 reads -29.8 ps at SS
+and -21.7 ps at FF. The same two figures moved against release 1.0 as in the
+second clone, setup after the tree's repair and the hold buffer count (3,721
+against 3,700, 0.6% more), and they are accepted for the same reasons; setup
+at global route before repair is 29 ps better than the second clone's.
 
 Release 1.0, rebuilt
 --------------------

@@ -10,7 +10,7 @@ The picture is the final layout of the seventh closure pass (runs/closure_pass7.
 
 Release 1.0 (runs/release_1_0.rst) came from three `make` calls in one clean clone. Its two release runs ended in SIGNOFF PASS with nothing open, revision A's at commit eb80be3 (29 items passed) and revision B's at commit 51901b1 (30 items passed), but `make signoff` fails on it, because revision B misses the plan's SRAM clock offset at bank 0's macro 3 (8.2 ps from the target at SS against 8 ps), and hold at FF is met by only 1.5 ps. Its spare flops are also clocked far from the registers around them (249 of 340 outside the core registers' range at SS on its final database).
 
-Release 1.1 is being built. Its changes are in the flow and the bench: the spare flops hang on the registers' own leaves or on buffers beside them aimed at the registers' mean, and the timing ECO brings the far ones into the registers' range on the extracted wires (runs/spare_flop_clocks.rst, *Pasodoble-SCA plan*, section Clock tree); the tree step aims the SRAM clocks after the port groups, with feed buffers of at most BUFx8; the timing ECO routes the retuned clocks before it repairs hold on them and keeps a margin for revision B's routing (*Pasodoble-SCA plan*, section SRAM clock offset); and the bench covers `slot_strobe` across both resets and revision B's age hold. A first clean clone (commit e548605) was given up after its tree put six SRAM clocks up to 31.5 ps from their target, because the port groups' feeds loaded the trunk nets after the SRAMs had been aimed. A second fresh clone (commit 24cdfaf, moved to 5f744f2 before detailed routing and to 018d72a during the timing ECO, whose second pass now also sizes a late SRAM's relay repeaters) left bank 1's macro 3 7.2 ps from its target at FF after the ECO's SRAM steps, inside the plan's 8 ps but outside the 5.5 ps that revision A keeps for revision B's routing, where no ECO step reaches a late clock whose buffer taps a tree net directly. The tree step therefore now aims every SRAM clock 5 ps ahead of its target, and `make signoff SIGNOFF_FLAGS=--record` runs in a third fresh clone of commit c87dd5d, the candidate for release 1.1 (runs/release_1_1.rst); until it ends, the figures below are release 1.0's.
+Release 1.1 is being built. Its changes are in the flow and the bench: the spare flops hang on the registers' own leaves or on buffers beside them aimed at the registers' mean, and the timing ECO brings the far ones into the registers' range on the extracted wires (runs/spare_flop_clocks.rst, *Pasodoble-SCA plan*, section Clock tree); the tree step aims the SRAM clocks after the port groups, with feed buffers of at most BUFx8; the timing ECO routes the retuned clocks before it repairs hold on them and keeps a margin for revision B's routing (*Pasodoble-SCA plan*, section SRAM clock offset); and the bench covers `slot_strobe` across both resets and revision B's age hold. A first clean clone (commit e548605) was given up after its tree put six SRAM clocks up to 31.5 ps from their target, because the port groups' feeds loaded the trunk nets after the SRAMs had been aimed. A second fresh clone (commit 24cdfaf, moved to 5f744f2 before detailed routing and to 018d72a during the timing ECO, whose second pass now also sizes a late SRAM's relay repeaters) left bank 1's macro 3 7.2 ps from its target at FF after the ECO's SRAM steps, inside the plan's 8 ps but outside the 5.5 ps that revision A keeps for revision B's routing, where no ECO step reaches a late clock whose buffer taps a tree net directly. The tree step therefore now aims every SRAM clock 5 ps ahead of its target, and `make signoff SIGNOFF_FLAGS=--record` runs in a third fresh clone of commit c87dd5d, the candidate for release 1.1 (runs/release_1_1.rst). Its tree put the SRAM clocks within 10.1 ps of the target at SS on the placement estimate (bank 3's macro 0, early, which the timing ECO delays) and 7.5 ps at FF, and its global route ended at +0.44 ps of setup with no overflow; until it ends, the figures below are release 1.0's.
 
 ## Targets and measured results
 
@@ -54,7 +54,7 @@ The project needs these installed tools, and nothing from outside its own checko
 
 | Command | What it does |
 |---|---|
-| `make ci` | What CI runs: lock, design, bench, coverage and mutants through `signoff`, the model's tests, the four-state simulation, the flow through detailed placement (in the background, beside the function checks), the revision B hook check as soon as synthesis is done, then side by side the placed-design checks (floorplan and scan plan, `check_setup`, constraints that match nothing, `signoff run --early`), the layout checks (spare cells, SLVT share and outline) and the revision B slack reserve. The test command. The floorplan check needs legal cells and connected supplies, so the flow cannot stop at global placement. It took 16.3 minutes (9 of 9 steps passing) from a clean clone at commit 5f744f2 with an empty HOME, beside a detailed routing, against an aim of 20 (18.2 at 970ca1d beside a detailed routing, 18.9 at 4b73330 beside a detailed routing and a tree step, 17.6 at 82144d8 on an otherwise idle machine, 17.6 at 65df09a, 16.5 at 1cc20e5 beside a detailed routing, 17.7 at 4dc38a3, 19.6 at ececc82 held to 7 cores beside a detailed routing, 21.6 at 742742a beside a routing on shared cores). |
+| `make ci` | What CI runs: lock, design, bench, coverage and mutants through `signoff`, the model's tests, the four-state simulation, the flow through detailed placement (in the background, beside the function checks), the revision B hook check as soon as synthesis is done, then side by side the placed-design checks (floorplan and scan plan, `check_setup`, constraints that match nothing, `signoff run --early`), the layout checks (spare cells, SLVT share and outline) and the revision B slack reserve. The test command. The floorplan check needs legal cells and connected supplies, so the flow cannot stop at global placement. It took 18.0 minutes (9 of 9 steps passing) from a clean clone at commit 989b7bc with an empty HOME, beside a tree step, against an aim of 20 (16.3 at 5f744f2 beside a detailed routing, 18.2 at 970ca1d beside a detailed routing, 18.9 at 4b73330 beside a detailed routing and a tree step, 17.6 at 82144d8 on an otherwise idle machine, 17.6 at 65df09a, 16.5 at 1cc20e5 beside a detailed routing, 17.7 at 4dc38a3, 19.6 at ececc82 held to 7 cores beside a detailed routing, 21.6 at 742742a beside a routing on shared cores). |
 | `make signoff` | Builds every stage through GDS (`make final`), then runs the whole `signoff` and the project's own checks on the final layout: spare cells and the spare flops' clocks, SLVT share, outline, SRAM clock skew (revision A within the tolerance less the 2.5 ps routing margin), clock-tree slew, scan shift, the revision B reserve and the four-state simulation, and revision B's build, sign-off and checks. It fails if any of them fails. `SIGNOFF_FLAGS=--release` or `--record` (never both: a release compares its figures with the record that a run of its own wrote) is passed to both whole sign-off runs, which take 6 jobs (`SIGNOFF_JOBS`), since a job of the routing check took up to about 9 GB. The sixth closure pass took 3.1 hours for the flow on 8 threads from a fresh clone (synthesis through placement 14.7 min, tree 19.8, global route 9.9, detailed routing 73.4, the timing ECO 60.5 in one routing attempt, final 7.8) and 38 minutes for `signoff run` with 6 jobs; the seventh's ECO took 59.3 minutes and revision B's 50.6 minutes of routing. |
 | `make bench` | The 12 bench runs through `signoff`. |
 | `make four-state` | The four-state reset simulation in Icarus. |
@@ -92,6 +92,6 @@ Weaknesses and misses that stay:
 - Two mutants survive in both revisions (revision A rows 6 and 22, revision B rows 6 and 23 of `mutants.csv`, the same two changes). Row 22 removes the reset of the tracker's registered slot strobe, so a strobe sampled at the last edge of the internal core reset adds one to every age. After a core reset no context is refreshed and a refresh sets its own age to 0, so no strobe before the first refresh shows at the ports (*Pasodoble-SCA interface*, section Resets). The reset_core run drives the strobe over the release up to each edge around it and passes with and without that mutant. Row 6 resets the vector buffer's head marker register to 0x002; it is loaded from the cleared marker array at the first edge after the internal release, and until then the buffer is empty, so the issue unit commits nothing. Neither shows at the ports by this reasoning, which no tool has proved (signoff's proof for each mutant stops at its 8-frame limit). Revision B's third survivor of release 1.0 (row 96, an age bit of context 2 inverted, 95% on the control-logic draw) is killed by the age-hold check in its bench patch's window run, and that draw now scores 100% on both revisions (`signoff run ... --only mutants`, both revisions, at commit 9fddabf's bench).
 - The SRAM views are typical only, so paths through the macros and their power are estimates.
 - Every spare flop is on the core clock; none is on `apb_clk`, although the architecture places spare flops on the leaves of both domains. The APB domain has 58 flops, and a metal-only change in it would have no spare flop on its own clock.
-- Release 1.1's second tree holds the input port registers within 20 ps of the clock's mean with 7 port groups (release 1.0: 2), and takes 3,732 hold buffers at the tree and global route against release 1.0's 3,700; its setup at global route before repair is -49.3 ps (release 1.0: -18.2), on bank 3's macro enables into macro 0, whose clock the tree step leaves 9.8 ps early (runs/release_1_1.rst). On its placement estimate, 10 far spare flops read outside the core registers' range at SS and 7 at FF until the timing ECO's spare branch step takes them on the extracted wires; no final database has been measured yet.
+- Release 1.1's third tree holds the input port registers within 20 ps of the clock's mean with 7 port groups (release 1.0: 2), and takes 3,721 hold buffers at the tree and global route against release 1.0's 3,700; its setup after the tree's repair is -14.8 ps (release 1.0: -1.1) and at global route before repair -20.3 ps (release 1.0: -18.2) (runs/release_1_1.rst). On its placement estimate, 7 far spare flops read outside the core registers' range at each corner until the timing ECO's spare branch step takes them on the extracted wires; no final database has been measured yet.
 - An event in the same cycle as a STATUS[2] clear cannot be shown at the ports. A clear-wins register behaves as the event-wins register with the clear one cycle later, and the specification fixes neither the cycle at which the clear reaches the core (it crosses a synchronizer) nor the cycle of a saturation event within a vector. Revision B's arith run checks that a clear swept over a saturating vector switches the flag once, and only equivalence covers which side wins.
 - The release is three `make` calls in one clean clone, not one `make signoff`: `make signoff SIGNOFF_FLAGS="--release --record"` is not a valid call, since a release compares its figures with the record that a run of its own writes. That call ran the project checks; revision A's release run then ran with 3 jobs beside revision B's recording run, and revision B's release run after it (runs/release_1_0.rst). Revision B's SRAM offset, clock-tree slew and scan shift were run by hand on its database and are part of `make signoff` only from commit 09ccf3b on.
