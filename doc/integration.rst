@@ -207,7 +207,9 @@ Outline and pins
 The block is 439.466 x 276.166 um, with its origin at the south-west corner.
 Every signal pin is on the die edge, on M4 on the west and east edges and on
 M5 on the south edge. The table gives each group's span along its edge in um,
-from the south-west corner (first pass).
+from the south-west corner, read on the placed database of release 1.1's
+third clone (commit c87dd5d); no later stage moves a pin. On the first pass
+``rst_n`` stood at 184.2 um and the east pins 5 to 11 um further south.
 
 .. list-table::
    :header-rows: 1
@@ -223,31 +225,31 @@ from the south-west corner (first pass).
      - west
      - M4
      - 192
-     - 105.6 to 173.9 (y)
+     - 104.7 to 172.9 (y)
      - between the macro rows
    * - ``est_tvalid``, ``est_tready``, ``est_tuser``, ``est_tlast``
      - west
      - M4
      - 12
-     - 172.7 to 173.8 (y)
+     - 171.8 to 172.8 (y)
      -
    * - ``slot_strobe``
      - west
      - M4
      - 1
-     - 182.1 (y)
+     - 182.0 (y)
      -
    * - ``cov_tdata``
      - east
      - M4
      - 256
-     - 68.0 to 137.7 (y)
+     - 73.0 to 146.1 (y)
      - between the macro rows
    * - ``cov_tvalid``, ``cov_tready``, ``cov_tuser``, ``cov_tlast``
      - east
      - M4
      - 10
-     - 131.4 to 133.6 (y)
+     - 140.9 to 144.4 (y)
      -
    * - APB (``apb_p*``)
      - south
@@ -265,13 +267,13 @@ from the south-west corner (first pass).
      - south
      - M5
      - 17
-     - 97.7 to 114.2 (x)
+     - 97.8 to 114.4 (x)
      - in a gap of the south macro row
    * - ``rst_n``
      - south
      - M5
      - 1
-     - 184.2 (x)
+     - 97.7 (x)
      -
    * - ``clk``
      - south
