@@ -396,6 +396,51 @@ second clone, setup after the tree's repair and the hold buffer count (3,721
 against 3,700, 0.6% more), and they are accepted for the same reasons; setup
 at global route before repair is 29 ps better than the second clone's.
 
+Detailed routing took 88.8 minutes and ended with 0 violations (10 left for
+its stubborn-tile passes).
+
+Timing ECO of the third clone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before the ECO, on the detailed route's extraction: setup -4.04 ps at SS, hold
++0.33 ps at FF. The clock pass took these steps:
+
+- SRAM retune: 11 macros outside 5.5 ps tried delay chains, and 7 delay
+  buffers were kept. On the extraction, before the retune, the SRAM clocks
+  read between -33.2 and +5.3 ps from the target at SS and between -16.7 and
+  +1.1 ps at FF: the tree's 5 ps early aim left all but three of them early at
+  SS. After it, every other macro was within 5.4 ps at both corners by the
+  retune's own timing (the six inside 5.5 ps before it kept their setting). Bank 1's macro 3 read -10.2 ps at SS and +1.1 ps at FF
+  as routed, 11.3 ps apart, and its best setting (BUFx8, no chain) -5.2 and
+  +5.9 ps: a delay chain moves it later at both corners, and it is already
+  late at FF.
+- port registers: none moved; the seven port groups within 8.1 ps of the mean.
+- ``clkbuf_copy_68`` stepped down from BUFx24 to BUFx10 (input slew 74.5 to
+  69.2 ps, its loads moved 3.3 ps).
+- spare branch step: core registers at 379.7 to 446.3 ps at SS and 249.4 to
+  302.1 ps at FF; nine branches' repeaters resized, six spare flops moved to
+  other spare buffers' nets, three repeaters removed, two branch heads left
+  without a load; no spare flop outside the range less 2.5 ps by the step's
+  own reading.
+
+It routed in one attempt (62.5 minutes). Its own report on that routing:
+setup -2.49 ps at SS, hold -6.64 ps at FF (this pass repairs no hold), 179 data
+slew violations. The drift step read every SRAM clock on that routing's
+extraction within 5.5 ps of the target but bank 1's macro 3, at -4.7 ps at SS
+and +6.4 ps at FF, which it leaves, since its buffer's input net serves other
+cells; it resized nothing. The second pass's repair then took 31 slew
+violations (37 buffers), setup to +11.21 ps and hold to +10.01 ps on that
+extraction (295 hold buffers), and its routing began at 04:55.
+
+Bank 1's macro 3 is the same class of miss as in the second clone, by a
+different route: the tree's early aim brought its SS offset early, but its
+two corners lie 11 ps apart on the extracted wires, against 8.1 ps on the
+tree's estimate, so that no delay at its buffer puts both within 5.5 ps. Its
+buffer hangs on ``clknet_3_5_0_clk_regs`` at the end of a long wire, whose
+delay is the same at every corner (the kit has one set of extraction rules),
+while its registers' clock is almost all cell delay, which grows by half from
+FF to SS. Within the plan's 8 ps it passes.
+
 Release 1.0, rebuilt
 --------------------
 
