@@ -430,7 +430,19 @@ extraction within 5.5 ps of the target but bank 1's macro 3, at -4.7 ps at SS
 and +6.4 ps at FF, which it leaves, since its buffer's input net serves other
 cells; it resized nothing. The second pass's repair then took 31 slew
 violations (37 buffers), setup to +11.21 ps and hold to +10.01 ps on that
-extraction (295 hold buffers), and its routing began at 04:55.
+extraction (295 hold buffers), and its routing began at 04:55. It routed in
+one attempt (73.8 minutes, 0 violations); the ECO stage took 151.6 minutes in
+all. Its own report on that routing: setup +6.78 ps at SS, hold +6.81 ps at FF,
+no data slew or capacitance violation, so no third pass ran. Between the
+repair's reading and its routing's extraction, setup lost 4.4 ps and hold
+3.2 ps.
+
+``check_macro_skew.py --keep-margin`` on the ECO's database and its own SPEF
+(``5_4_eco.odb``, ``5_4_eco.spef``) reads every SRAM within 4.9 ps of the
+target at SS, and every one but bank 1's macro 3 within 5.5 ps at FF; that
+macro reads -18.8 ps from its registers' mean at FF, 6.2 ps from the target,
+inside the plan's 8 ps and outside the 5.5 ps that revision A keeps for
+revision B's routing, so the check fails.
 
 Bank 1's macro 3 is the same class of miss as in the second clone, by a
 different route: the tree's early aim brought its SS offset early, but its
@@ -440,6 +452,25 @@ buffer hangs on ``clknet_3_5_0_clk_regs`` at the end of a long wire, whose
 delay is the same at every corner (the kit has one set of extraction rules),
 while its registers' clock is almost all cell delay, which grows by half from
 FF to SS. Within the plan's 8 ps it passes.
+
+A relay was tried on the ECO's first-pass database (placement estimate for
+the changed nets, deltas against the same estimate without the relay): a
+BUFx8, BUFx12f or BUFx16f repeater at 5, 25 or 50% of the way from
+``clkbuf_3_5_0_clk_regs`` to the macro's buffer, with that buffer at BUFx4 to
+BUFx12f. Every setting delayed the macro at both corners, by 4.7 to 46.9 ps
+at SS and 1.5 to 22.0 ps at FF, and none made it earlier at FF; only a larger
+buffer without a relay did (BUFx12f: 13.6 ps at SS, 7.0 ps at FF), which
+leaves it 18 ps early at SS. A local change at the macro therefore does not
+reach this miss: its clock must start earlier at FF, which only the tree
+step's choice of tap sets.
+
+Three figures of the plan are short after the third clone's ECO: setup at SS
+(+6.78 ps against release 1.0's +8.0 ps), hold at FF (+6.81 ps against the
+plan's expected 8 ps, release 1.0 +1.46 ps) and bank 1's macro 3 (6.2 ps
+against the 5.5 ps kept for revision B). The clone's ``make signoff`` goes on
+to its sign-off runs and revision B, whose figures decide what goes into
+``signoff/pending``; its final stage was running when this record was
+written.
 
 Release 1.0, rebuilt
 --------------------
