@@ -475,12 +475,12 @@ Revision A's sign-off run (``signoff run signoff/pasodoble_sca.toml -j 6
 --record``) then began at 06:24. Its equivalence check (``equiv``, the final
 netlist against the synthesized one) ended in ERROR with 5 of 6 items
 passing: 101 of the 12,024 registers' next states are undecided, all of them
-spare flops (``points.txt`` lists spare_sdfh_10 to spare_sdfh_340 and others).
+spare flops (the check's ``points.txt`` lists them).
 Read against the tree's spare report, every one of the 101 is on a gated
 leaf, and no spare flop on an ungated leaf or on a spare buffer is among them;
 76 other gated spare flops were decided. In release 1.0 every spare flop hung
-on an ungated buffer of its own, and equivalence passed. The specification
-calls an undecided point a failure, so revision A of this clone cannot end in
+on an ungated buffer of its own, and equivalence passed. The sign-off
+command fails an undecided point, so revision A of this clone cannot end in
 SIGNOFF PASS as built: spare flops behind clock gates must go back to ungated
 clocks. The rest of the run was going on when this record was written.
 
