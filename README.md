@@ -54,7 +54,7 @@ The project needs these installed tools, and nothing from outside its own checko
 
 | Command | What it does |
 |---|---|
-| `make ci` | What CI runs: lock, design, bench, coverage and mutants through `signoff`, the model's tests, the four-state simulation, the flow through detailed placement (in the background, beside the function checks), the revision B hook check as soon as synthesis is done, then side by side the placed-design checks (floorplan and scan plan, `check_setup`, constraints that match nothing, `signoff run --early`), the layout checks (spare cells, SLVT share and outline) and the revision B slack reserve. The test command. The floorplan check needs legal cells and connected supplies, so the flow cannot stop at global placement. It took 18.0 minutes (9 of 9 steps passing) from a clean clone at commit 989b7bc with an empty HOME, beside a tree step, against an aim of 20 (16.3 at 5f744f2 beside a detailed routing, 18.2 at 970ca1d beside a detailed routing, 18.9 at 4b73330 beside a detailed routing and a tree step, 17.6 at 82144d8 on an otherwise idle machine, 17.6 at 65df09a, 16.5 at 1cc20e5 beside a detailed routing, 17.7 at 4dc38a3, 19.6 at ececc82 held to 7 cores beside a detailed routing, 21.6 at 742742a beside a routing on shared cores). |
+| `make ci` | What CI runs: lock, design, bench, coverage and mutants through `signoff`, the model's tests, the four-state simulation, the flow through detailed placement (in the background, beside the function checks), the revision B hook check as soon as synthesis is done, then side by side the placed-design checks (floorplan and scan plan, `check_setup`, constraints that match nothing, `signoff run --early`), the layout checks (spare cells, SLVT share and outline) and the revision B slack reserve. The test command. The floorplan check needs legal cells and connected supplies, so the flow cannot stop at global placement. It took 23.6 minutes (9 of 9 steps passing) from a clean clone at commit bf4194f with an empty HOME, beside a sign-off run with 6 jobs, over the aim of 20 (18.0 at 989b7bc beside a tree step, 16.3 at 5f744f2 beside a detailed routing, 18.2 at 970ca1d beside a detailed routing, 18.9 at 4b73330 beside a detailed routing and a tree step, 17.6 at 82144d8 on an otherwise idle machine, 17.6 at 65df09a, 16.5 at 1cc20e5 beside a detailed routing, 17.7 at 4dc38a3, 19.6 at ececc82 held to 7 cores beside a detailed routing, 21.6 at 742742a beside a routing on shared cores). |
 | `make signoff` | Builds every stage through GDS (`make final`), then runs the whole `signoff` and the project's own checks on the final layout: spare cells and the spare flops' clocks, SLVT share, outline, SRAM clock skew (revision A within the tolerance less the 2.5 ps routing margin), clock-tree slew, scan shift, the revision B reserve and the four-state simulation, and revision B's build, sign-off and checks. It fails if any of them fails. `SIGNOFF_FLAGS=--release` or `--record` (never both: a release compares its figures with the record that a run of its own wrote) is passed to both whole sign-off runs, which take 6 jobs (`SIGNOFF_JOBS`), since a job of the routing check took up to about 9 GB. The sixth closure pass took 3.1 hours for the flow on 8 threads from a fresh clone (synthesis through placement 14.7 min, tree 19.8, global route 9.9, detailed routing 73.4, the timing ECO 60.5 in one routing attempt, final 7.8) and 38 minutes for `signoff run` with 6 jobs; the seventh's ECO took 59.3 minutes and revision B's 50.6 minutes of routing. |
 | `make bench` | The 12 bench runs through `signoff`. |
 | `make four-state` | The four-state reset simulation in Icarus. |
