@@ -83,11 +83,16 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/pre_final_report.tcl
 # Timing ECO
 # Margins are in ps for timing and in percent for slew and capacitance. Give ECO_ROUTE_LOCK a
 # lock file on a shared machine, and each detailed routing session then waits for it.
-# Setup keeps 10 ps at SS, which covers what the second pass's routing moves
-export ECO_SETUP_MARGIN = 10
-# Hold keeps 10 ps after the ECO, because a top timed flat can read hold inside the block some
-# picoseconds worse than the block alone
-export ECO_HOLD_MARGIN = 10
+# The repair aims past the sign-off aim (ECO_SIGNOFF_AIM) by what the routing of its changes
+# took on release 1.1's third clone: from +11.21 to +6.78 ps for setup at SS (4.4 ps) and from
+# +10.01 to +6.81 ps for hold at FF (3.2 ps) (run record Release 1.1, third clone, timing ECO)
+export ECO_SETUP_MARGIN = 13
+export ECO_HOLD_MARGIN = 12
+# Setup and hold at every corner end at 8 ps or more after the ECO's routing, or a further pass
+# repairs again: the plan (section Timing budgets) expects about 8 ps of hold at sign-off, so
+# that a top timed flat, which can read hold inside the block some picoseconds worse than the
+# block alone, still meets it, and release 1.0 signed off setup at +8.0 ps at SS
+export ECO_SIGNOFF_AIM = 8
 export ECO_SLEW_MARGIN = 10
 export ECO_CAP_MARGIN = 10
 export ECO_ROUTE_ATTEMPTS = 3

@@ -91,6 +91,7 @@ def measure(arguments):
     for entry in registers:
         bins.setdefault((int(entry[4] // NEIGHBOUR_REACH_UM), int(entry[5] // NEIGHBOUR_REACH_UM)), []).append(entry)
     outside = 0
+    gated = 0
     worst = (0.0, None)
     rows = []
     for name, arrival, leaf, gate, x, y in sorted(spares):
@@ -107,15 +108,21 @@ def measure(arguments):
         outside += not inside
         if not inside:
             print(f"FAIL  {name}: {arrival:.1f} ps on {leaf}, outside {low:.1f} to {high:.1f}", flush=True)
+        # A spare flop behind a clock gate leaves its next state undecided in the sign-off
+        # equivalence check (run record Release 1.1, third clone), so it hangs on the ungated clock
+        if gate != "-":
+            gated += 1
+            print(f"FAIL  {name}: on {leaf} behind the clock gate {gate}", flush=True)
         rows.append(f"{name} {leaf} {gate} {arrival:.1f} {difference:+.1f} {len(near)}")
     print(f"info  worst difference to the neighbours' mean {worst[0]:+.1f} ps ({worst[1]})", flush=True)
     if arguments.table:
         with open(f"{arguments.table}.{arguments.corner}", "w") as file:
             file.write(f"# {arguments.corner} {low:.1f} {high:.1f} {mean:.1f}\n")
             file.write("\n".join(rows) + "\n")
-    print(f"{prefix}: {'FAIL' if outside else 'PASS'}, {len(spares)} spare flops, {outside} outside the registers'"
-          f" range, worst {worst[0]:+.1f} ps from their neighbours", flush=True)
-    sys.exit(1 if outside else 0)
+    failed = outside or gated
+    print(f"{prefix}: {'FAIL' if failed else 'PASS'}, {len(spares)} spare flops, {outside} outside the registers'"
+          f" range, {gated} behind a clock gate, worst {worst[0]:+.1f} ps from their neighbours", flush=True)
+    sys.exit(1 if failed else 0)
 
 
 def merge(tables, report):

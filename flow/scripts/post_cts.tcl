@@ -58,17 +58,30 @@ proc macro_register_mean { macro_name } {
   return [expr { $sum / [llength $pins] }]
 }
 
-# A macro's worst distance from its target over the corners
+# A macro's worst distance from its target over the corners, plus the spread of its offsets
+# between the corners beyond macro_spread_limit. The extraction widens that spread: on release
+# 1.1's third clone bank 1's macro 3, its buffer on a tree net through a long input wire, read
+# 8.1 ps later at FF than at SS here and 11.3 ps on the routed wires, and the timing ECO, which
+# moves both corners together, then could not bring both within revision A's tolerance less the
+# routing margin (8 - 2.5 ps, both ways, so at most 11 ps apart). The macros fed through a buffer
+# of their own read within 2 ps of each other at both corners. A setting whose spread exceeds
+# 6 ps here ranks behind one as far from the target with a narrower spread, which sends such a
+# macro to a feed.
+set ::macro_spread_limit 6.0
 proc macro_error { name corner_targets } {
   set worst 0.0
   set arrivals [corner_arrivals [get_pins $name/clk]]
   if { [dict size $arrivals] != [dict size [dict get $corner_targets $name]] } {
     utl::error FLW 956 "post_cts: no rising clock arrival at $name/clk at every corner ($arrivals)"
   }
+  set offsets {}
   dict for {corner arrival} $arrivals {
-    set worst [expr { max($worst, abs($arrival - [dict get $corner_targets $name $corner])) }]
+    set offset [expr { $arrival - [dict get $corner_targets $name $corner] }]
+    set worst [expr { max($worst, abs($offset)) }]
+    lappend offsets $offset
   }
-  return $worst
+  set spread [expr { [tcl::mathfunc::max {*}$offsets] - [tcl::mathfunc::min {*}$offsets] }]
+  return [expr { $worst + max(0.0, $spread - $::macro_spread_limit) }]
 }
 
 # Read the SRAM clock offset and its tolerance from the skew check, which holds them for both
@@ -218,6 +231,7 @@ proc leaf_registers { net } {
 # Collect the leaves of every register tree, gated or not: nets that a clock buffer or a clock
 # gate drives and that clock registers
 set spare_leaves {}
+set ungated_leaves {}
 set leaf_limit 0
 foreach net [$block getNets] {
   set driver {}
@@ -238,6 +252,9 @@ foreach net [$block getNets] {
     lappend locations [$inst getLocation]
   }
   dict lappend spare_leaves [clock_source_port $net] [list $net $locations]
+  if { [leaf_gate $net] == {} } {
+    dict lappend ungated_leaves [clock_source_port $net] [list $net $locations]
+  }
   set leaf_limit [expr { max($leaf_limit, [llength [$net getITerms]] - 1) }]
 }
 
@@ -259,22 +276,26 @@ proc leaves_by_distance { leaves port x y } {
   return [lsort -real -index 1 $ranked]
 }
 
-# Hang each spare flop on the nearest leaf of its clock, gated or not, so that it is clocked
-# with the registers around it and a metal-only change can use it on either side of them. A
-# leaf takes a spare whose nearest register on it is within 20 um, at most three spares, and
-# never more sinks than the tree builder gave any leaf. A leaf of spares alone once got its
-# buffer between two abutting macros, where legalization failed (DPL-0036), so the spares are
-# held off the tree while it is built.
+# Hang each spare flop on the nearest ungated leaf of its clock, so that it is clocked with the
+# registers around it and a metal-only change can use it on either side of them. A leaf takes a
+# spare whose nearest register on it is within 20 um, at most three spares, and never more sinks
+# than the tree builder gave any leaf. A leaf of spares alone once got its buffer between two
+# abutting macros, where legalization failed (DPL-0036), so the spares are held off the tree
+# while it is built. Leaves behind a clock gate are left out: on release 1.1's third clone the
+# sign-off equivalence check left the next state of all 101 undecided spare flops undecided,
+# each behind a clock gate, while it decided every spare flop on the ungated clock (run record
+# Release 1.1, third clone). A change that needs a lane's gated clock takes the gate's enable
+# into the spare flop's scan multiplexer or a spare gate instead.
 set spare_reach 20.0
 set spare_choices {}
 foreach entry $::spare_clock_pins {
   lassign $entry inst net_name
   set port [clock_source_port [$block findNet $net_name]]
-  if { ![dict exists $spare_leaves $port] } {
-    utl::error FLW 955 "post_cts: no register leaf of clock $port for [$inst getName]"
+  if { ![dict exists $ungated_leaves $port] } {
+    utl::error FLW 955 "post_cts: no ungated register leaf of clock $port for [$inst getName]"
   }
   lassign [$inst getLocation] x y
-  dict set spare_choices [$inst getName] [list $port [leaves_by_distance $spare_leaves $port $x $y]]
+  dict set spare_choices [$inst getName] [list $port [leaves_by_distance $ungated_leaves $port $x $y]]
 }
 
 # Read each leaf's registers and their mean before the spares join. A spare is aimed at the
@@ -463,7 +484,7 @@ while { [llength $far_spares] > 0 } {
   set center_x [expr { $sum_x / [llength $members] }]
   set center_y [expr { $sum_y / [llength $members] }]
   set ranked {}
-  foreach entry [dict get $spare_leaves $port] {
+  foreach entry [dict get $ungated_leaves $port] {
     set leaf [lindex $entry 0]
     set driver [net_driver $leaf]
     if { $driver == {} || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
@@ -534,7 +555,7 @@ foreach setting $settings {
 }
 
 # A group may take a branch instead: a BUFx8 beside the leaf's buffer or one of its drivers up
-# the tree (a clock gate included), on that driver's input net, and BUFx8 repeaters at most
+# the tree (never a clock gate, since the leaves are ungated), on that driver's input net, and BUFx8 repeaters at most
 # 40 um apart to the group. Each repeater adds a stage, so a branch that starts a level or more
 # above the leaf can arrive with the registers. Every group tries its three nearest leaves and
 # up to six levels above each, and keeps the branch where its spares arrive nearer the
@@ -724,6 +745,9 @@ dict for {name entry} $hookup {
 }
 puts "post_cts: [dict size $hookup] spare flops, $on_leaves on existing leaves (farthest [format %.1f $farthest] um\
   from a register of the leaf), the rest on [llength $far_groups] buffers beside leaves, $gated behind a clock gate"
+if { $gated > 0 } {
+  utl::error FLW 982 "post_cts: $gated spare flops hang behind a clock gate"
+}
 
 # Reorder the scan chains by clock leaf, in a scope of its own so that its variables leave
 # this script's alone

@@ -44,7 +44,7 @@ OWN_SETTINGS = {
     "route": ["FLOW_DONT_USE_CELLS"],
     "eco": ["FLOW_DONT_USE_CELLS", "CONSTRAINTS_SDC", "CORNERS", "RCX_RULES", "FILL_CELLS",
             "DETAILED_ROUTE_END_ITERATION", "ECO_SETUP_MARGIN", "ECO_HOLD_MARGIN", "ECO_SLEW_MARGIN",
-            "ECO_CAP_MARGIN", "ECO_ROUTE_ATTEMPTS", "ECO_PASSES", "ECO_ROUTING_MARGIN"],
+            "ECO_CAP_MARGIN", "ECO_ROUTE_ATTEMPTS", "ECO_PASSES", "ECO_ROUTING_MARGIN", "ECO_SIGNOFF_AIM"],
     "final": ["FLOW_DONT_USE_CELLS", "CONSTRAINTS_SDC"],
 }
 
@@ -170,8 +170,8 @@ def broken_routes(log):
 # kept nets whose wires meet a scan flop's pin across a routing-cell line from its access point.
 # A detailed routing that stops on a pin without access or a broken net is run again with those
 # nets' wires taken off too. The last attempt takes every net's wires off and routes the whole
-# design again from its guides. Where timing, slew or capacitance still fails on the new wires,
-# a further pass repairs and routes again.
+# design again from its guides. Where slew or capacitance still fails on the new wires, or setup
+# or hold at any corner ends under ECO_SIGNOFF_AIM ps, a further pass repairs and routes again.
 def run_eco(overrides, settings):
     passes = int(settings["ECO_PASSES"])
     if passes < 2:
@@ -183,7 +183,7 @@ def run_eco(overrides, settings):
         if not succeeded:
             return False
         slacks = slacks_after(log)
-        failing = {name: value for name, value in slacks.items() if value < 0}
+        failing = {name: value for name, value in slacks.items() if value < float(settings["ECO_SIGNOFF_AIM"])}
         failing.update({name: count for name, count in violations_after(log).items() if count > 0})
         if eco_pass > 1 and not failing:
             return True
