@@ -320,10 +320,15 @@ straight into the output FIFO's first flop, and each ``cov_`` output leaves from
 a register in the east region. The decay-enable flop and the spare status flop
 keep at least 100 ps of setup slack for revision B.
 
-Hold is repaired to 10 ps on the extracted wires in the timing ECO
-(``ECO_HOLD_MARGIN``), ahead of routing the changed nets. On the fourth
-closure pass a repair to 5 ps ended at 2.8 ps at FF once routed, the same as
-sign-off's figure, so 10 ps should leave about 8 ps. The block keeps that
+Hold is repaired on the extracted wires in the timing ECO
+(``ECO_HOLD_MARGIN``), ahead of routing the changed nets, and the block aims at
+8 ps of hold at FF and of setup at SS at sign-off (``ECO_SIGNOFF_AIM``). On the
+fourth closure pass a repair to 5 ps ended at 2.8 ps at FF once routed, the
+same as sign-off's figure, and on release 1.1's third clone a repair to
++10.01 ps of hold and +11.21 ps of setup ended at +6.81 and +6.78 ps once
+routed (run record Release 1.1). The repair therefore aims at 12 ps of hold
+and 13 ps of setup, and where the routed result still reads under 8 ps at any
+corner, a further ECO pass repairs and routes again. The block keeps that
 margin because a top timed flat can read hold inside a block a few
 picoseconds worse than the block alone (the sign-off command's notes on
 closing give 4 to 6 ps for an ASAP7 block). A repair at 10 ps in a scratch
@@ -632,10 +637,16 @@ The macros are disconnected from the clock net before the tree is built
 flops (review item R10). The spare flops are also held off the tree while it is
 built, because a leaf of spares alone got its buffer between two abutting
 macros, where no row is in reach, and the tree step's legalization failed
-(DPL-0036). After the tree each spare flop whose nearest register on some leaf
-of the core clock is within 20 um joins that leaf, gated or not, so it is
+(DPL-0036). After the tree each spare flop whose nearest register on some
+ungated leaf of the core clock is within 20 um joins that leaf, so it is
 clocked with the registers around it and a metal-only change can use it on
-either side of them. A leaf takes at most three spares, never more sinks than
+either side of them. Leaves behind a clock gate are not used: on release 1.1's
+third clone, which hung spares on gated leaves too, the sign-off equivalence
+check left 101 spare flops' next states undecided, every one of them behind a
+clock gate, and decided every spare flop on the ungated clock (run record
+Release 1.1). A change that needs a lane's gated clock takes the gate's enable
+into the spare flop's scan multiplexer or through a spare gate instead, and
+the spare-cell check fails a spare flop behind a clock gate. A leaf takes at most three spares, never more sinks than
 the tree builder gave any leaf, and no spare that pushes it over the slew
 target. The other spares stand in the channels between the SRAMs and along
 the core's edges, 20 to 130 um from any register, and hung on a leaf they
@@ -782,7 +793,15 @@ at SS, and read setup 131 ps or more.
 ``flow/scripts/post_cts.tcl`` places each macro's clock buffer against its
 clock pin, half a micron outside the halo, and tries taps on the ungated
 register tree within 60 um of the buffer and eight buffer sizes. It keeps the
-tap and size whose arrival, estimated from placement, is nearest the target.
+tap and size whose arrival, estimated from placement, is nearest the target at
+both corners, a setting whose offsets at SS and FF lie more than 6 ps apart
+ranking behind by the excess. A buffer on a far tap's long wire has a clock
+that is partly wire delay, the same at every corner, against its registers'
+clock of cell delays; on release 1.1's third clone bank 1's macro 3 read its
+offsets 8.1 ps apart here and 11.3 ps apart on the routed wires, which no
+delay at its buffer brings within the 5.5 ps that revision A keeps (section
+SRAM clock offset), while every macro on a feed of its own read them within
+about 2 ps. A macro over the spread therefore tries a feed too.
 ``check_macro_skew`` holds every macro to the target at both corners, and
 ``flow/checks/check_macro_skew.py`` holds both figures for the script and the
 check.
@@ -1014,10 +1033,12 @@ Release 1.1
 
 Release 1.1 replaces release 1.0's revision A, and its revision B is made by
 the same script on the new revision A. The RTL is unchanged. The tree step
-hangs the spare flops on the registers' own leaves or on buffers beside them
-aimed at the registers' mean (section Clock tree); the timing ECO routes the
-retuned clocks before it repairs hold on them and keeps a routing margin for
-revision B (section SRAM clock offset); and the bench covers ``slot_strobe``
+hangs the spare flops on the registers' own ungated leaves or on buffers
+beside them aimed at the registers' mean (section Clock tree) and ranks SRAM
+taps by their spread between the corners too; the timing ECO routes the
+retuned clocks before it repairs hold on them, keeps a routing margin for
+revision B (section SRAM clock offset) and repairs again until setup and hold
+read 8 ps once routed (section Timing budgets); and the bench covers ``slot_strobe``
 across both resets and revision B's age hold. Release 1.1 is built by one
 ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone, followed by the two
 release runs and ``make handoff`` on the same databases (run record Release

@@ -482,7 +482,17 @@ leaf, and no spare flop on an ungated leaf or on a spare buffer is among them;
 on an ungated buffer of its own, and equivalence passed. The sign-off
 command fails an undecided point, so revision A of this clone cannot end in
 SIGNOFF PASS as built: spare flops behind clock gates must go back to ungated
-clocks. The rest of the run was going on when this record was written.
+clocks. The run stopped with the session, before its other items ended.
+
+``flow/checks/spare_clocks.py`` on the third clone's final database and SPEF
+(``6_final.odb``, ``6_final.spef``), read after that session: 11,820 core
+registers at 380.1 to 448.4 ps at SS (mean 411.7) and 242.7 to 303.2 ps at FF
+(mean 272.0); all 340 spare flops inside that range at both corners, the worst
++42.4 ps from its neighbours' mean at SS (``spare_sdfh_324``) and +38.2 ps at
+FF (``spare_sdfh_265``). The check now also fails a spare flop behind a clock
+gate, and on this database it failed with 177 of them at each corner
+(``spare_clocks fast func: FAIL, 340 spare flops, 0 outside the registers'
+range, 177 behind a clock gate``), which is this rule's failing input.
 
 Release 1.0, rebuilt
 --------------------
