@@ -172,11 +172,26 @@ def broken_routes(log):
 # nets' wires taken off too. The last attempt takes every net's wires off and routes the whole
 # design again from its guides. Where slew or capacitance still fails on the new wires, or setup
 # or hold at any corner ends under ECO_SIGNOFF_AIM ps, a further pass repairs and routes again.
-def run_eco(overrides, settings):
+#
+# Each pass that leaves work for the next saves its routed database with the stage's key, so that
+# a run stopped during a later pass resumes at that pass.
+def run_eco(overrides, settings, key):
     passes = int(settings["ECO_PASSES"])
     if passes < 2:
         sys.exit("run_flow: ECO_PASSES must be 2 or more, since the first pass only retunes the clocks")
-    for eco_pass in range(1, passes + 1):
+    stamps = os.path.join(settings["WORK_HOME"], "stamps")
+    first = 1
+    for done in range(passes - 1, 0, -1):
+        saved = os.path.join(settings["RESULTS_DIR"], f"5_4_eco_pass{done}.odb")
+        stamp = os.path.join(stamps, f"eco_pass{done}")
+        if os.path.exists(saved) and os.path.exists(stamp) and open(stamp).read() == key:
+            first = done + 1
+            print(f"run_flow: eco resumes at pass {first} from its saved 5_4_eco_pass{done}.odb", flush=True)
+            break
+    for stale in range(first, passes):
+        if os.path.exists(os.path.join(stamps, f"eco_pass{stale}")):
+            os.remove(os.path.join(stamps, f"eco_pass{stale}"))
+    for eco_pass in range(first, passes + 1):
         if route_eco(overrides, settings, eco_pass) is None:
             return False
         succeeded, log = eco_session(overrides, settings, "report", eco_pass)
@@ -192,6 +207,8 @@ def run_eco(overrides, settings):
         if eco_pass < passes:
             shutil.copyfile(os.path.join(settings["RESULTS_DIR"], "5_4_eco.odb"),
                             os.path.join(settings["RESULTS_DIR"], f"5_4_eco_pass{eco_pass}.odb"))
+            with open(os.path.join(stamps, f"eco_pass{eco_pass}"), "w") as file:
+                file.write(key)
     return True
 
 
@@ -266,7 +283,7 @@ def main():
             print(f"run_flow: running {stage}", flush=True)
             start = time.time()
             if targets is None:
-                succeeded = run_eco(overrides, settings)
+                succeeded = run_eco(overrides, settings, key)
             else:
                 command = make_command(overrides, settings[dont_use_name]) + targets
                 # Detailed routing takes the ECO's lock too, since one routing fills most of the memory
