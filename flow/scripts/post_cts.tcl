@@ -554,38 +554,44 @@ foreach setting $settings {
   }
 }
 
-# A group may take a branch instead: a BUFx8 beside the leaf's buffer or one of its drivers up
-# the tree (never a clock gate, since the leaves are ungated), on that driver's input net, and BUFx8 repeaters at most
-# 40 um apart to the group. Each repeater adds a stage, so a branch that starts a level or more
-# above the leaf can arrive with the registers. Every group tries its three nearest leaves and
-# up to six levels above each, and keeps the branch where its spares arrive nearer the
-# registers' mean than on the buffer beside the leaf, or where that buffer is over the slew
-# target.
-proc ancestor_buffer { leaf levels } {
-  set driver [[net_driver $leaf] getInst]
-  for {set level 0} {$level < $levels} {incr level} {
-    set pin [expr { [string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A" }]
-    set above [net_driver [[$driver findITerm $pin] getNet]]
-    if { $above == {} || ![regexp {^(BUF|ICG)} [[[$above getInst] getMaster] getName]] } {
-      return {}
+# A group may take a branch instead: a BUFx8 at the pin nearest the group of a net of the ungated
+# register tree above the leaves, and BUFx8 repeaters at most 40 um apart from there to the group.
+# Branches that started beside a nearby leaf's buffer or one of its drivers up the tree ran from
+# the core's centre when the leaf's upper levels stood there: on release 1.1's fourth clone 28 of
+# 70 groups started at the tree's root buffer, and the groups arrived from 130 ps before to
+# 148 ps after the registers' mean, while the nearby leaves' registers moved by 17 to 27 ps. A
+# tap on any net of the tree near the group spreads the taps over the tree and starts each branch
+# near its group at an arrival of its own (the tree's nets arrive from under 50 to about 450 ps
+# at SS on release 1.1's third clone). Each round every group tries the untried net within 150 um whose arrival at its
+# nearest pin, plus the branch's delay, comes nearest the registers' mean; that delay starts at
+# 25 ps and 0.6 ps a micron, and each round measures it again for the group. The branch that
+# brings the group's spares nearest the mean, moving the tapped net's loads least, is kept where
+# it beats the buffer beside the leaf.
+proc nearest_iterm_location { net x y } {
+  set best {}
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] cell_x cell_y
+    set distance [expr { abs($cell_x - $x) + abs($cell_y - $y) }]
+    if { $best == {} || $distance < [lindex $best 0] } {
+      set best [list $distance $cell_x $cell_y "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     }
-    set driver [$above getInst]
   }
-  return $driver
+  return $best
 }
-proc build_branch { anchor members center index } {
+proc build_branch { net members center index } {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
-  lassign [$anchor getLocation] anchor_x anchor_y
+  lassign $center center_x center_y
+  lassign [nearest_iterm_location $net $center_x $center_y] distance pin_x pin_y
   set head [odb::dbInst_create $block $master "clkbuf_leaf_spare_$index"]
   set output [odb::dbNet_create $block "clknet_leaf_spare_$index"]
   $output setSigType CLOCK
-  set pin [expr { [string match ICG* [[$anchor getMaster] getName]] ? "CLK" : "A" }]
-  move_iterm [$head findITerm A] [[$anchor findITerm $pin] getNet]
+  move_iterm [$head findITerm A] $net
   [$head findITerm Y] connect $output
-  $head setLocation $anchor_x $anchor_y
+  lassign [clear_of_macros $pin_x $pin_y] head_x head_y
+  $head setLocation $head_x $head_y
   $head setPlacementStatus PLACED
-  set end [relay_clock $output $anchor_x $anchor_y {*}$center $master spare_clock]
+  set end [relay_clock $output $head_x $head_y $center_x $center_y $master spare_clock]
   foreach inst $members {
     [$inst findITerm CLK] connect $end
   }
@@ -628,52 +634,115 @@ proc remove_branch { head members } {
 }
 
 set branched {}
+set tap_candidates {}
+set tap_delay {}
+set tap_load_before {}
+set tap_reach 150.0
+set tap_per_um 0.6
 set index 0
 foreach group $far_groups {
+  lassign $group members center ranked
   dict set branched $index {}
+  lassign $center center_x center_y
+  set root [[tree_root_net [lindex $ranked 0 0]] getName]
+  set candidates {}
+  if { [dict exists $tree_nets $root] } {
+    foreach net [dict get $tree_nets $root] {
+      set driver [net_driver $net]
+      if { $driver == {} || [string match clkbuf_leaf* [[$driver getInst] getName]] } {
+        continue
+      }
+      lassign [nearest_iterm_location $net $center_x $center_y] distance
+      set distance [expr { $distance / double($units) }]
+      if { $distance <= $tap_reach } {
+        lappend candidates [list $net $distance]
+      }
+    }
+  }
+  dict set tap_candidates $index $candidates
+  dict set tap_delay $index 25.0
   incr index
 }
-set branch_settings {}
-foreach levels {0 1 2 3 4 5 6} {
-  foreach choice {0 1 2} {
-    lappend branch_settings [list $levels $choice]
-  }
-}
-foreach branch_setting $branch_settings {
-  lassign $branch_setting levels choice
-  set trials {}
-  dict for {index best} $branched {
-    lassign [lindex $far_groups $index] members center ranked
-    if { $choice >= [llength $ranked] } {
+# Read every candidate net's loads before any branch joins
+estimate_parasitics -placement
+dict for {index candidates} $tap_candidates {
+  foreach candidate $candidates {
+    set net [lindex $candidate 0]
+    if { [dict exists $tap_load_before [$net getName]] } {
       continue
     }
-    set leaf [lindex $ranked $choice 0]
-    set anchor [ancestor_buffer $leaf $levels]
-    if { $anchor != {} } {
-      lappend trials [list $index $leaf [build_branch $anchor $members $center $index]]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isOutputSignal] } {
+        set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        dict set loads $pin [pin_arrival $pin]
+      }
     }
+    dict set tap_load_before [$net getName] $loads
+  }
+}
+proc tap_arrival { net center } {
+  lassign $center center_x center_y
+  return [pin_arrival [lindex [nearest_iterm_location $net $center_x $center_y] 3]]
+}
+set tap_arrivals {}
+dict for {index candidates} $tap_candidates {
+  set center [lindex $far_groups $index 1]
+  foreach candidate $candidates {
+    dict set tap_arrivals $index [[lindex $candidate 0] getName] [tap_arrival [lindex $candidate 0] $center]
+  }
+}
+for {set round 0} {$round < 8} {incr round} {
+  set trials {}
+  dict for {index candidates} $tap_candidates {
+    lassign [lindex $far_groups $index] members center ranked
+    set best {}
+    set position 0
+    foreach candidate $candidates {
+      lassign $candidate net distance
+      set predicted [expr { [dict get $tap_arrivals $index [$net getName]] + [dict get $tap_delay $index] \
+        + $tap_per_um * $distance }]
+      set error [expr { abs($predicted - $::core_mean) }]
+      if { $best == {} || $error < [lindex $best 0] } {
+        set best [list $error $position]
+      }
+      incr position
+    }
+    if { $best == {} } {
+      continue
+    }
+    set position [lindex $best 1]
+    lassign [lindex $candidates $position] net distance
+    dict set tap_candidates $index [lreplace $candidates $position $position]
+    lappend trials [list $index $net $distance [build_branch $net $members $center $index]]
+  }
+  if { [llength $trials] == 0 } {
+    break
   }
   estimate_parasitics -placement
   foreach trial $trials {
-    lassign $trial index leaf head
+    lassign $trial index net distance head
     set members [lindex $far_groups $index 0]
     set slew [net_worst_slew [[$head findITerm A] getNet]]
-    foreach net [branch_nets $head] {
-      set slew [expr { max($slew, [net_worst_slew $net]) }]
+    foreach branch_net [branch_nets $head] {
+      set slew [expr { max($slew, [net_worst_slew $branch_net]) }]
     }
-    set error [expr { [mean_of [lmap inst $members { pin_arrival [$inst getName]/CLK }]] - $::core_mean }]
+    set arrival [mean_of [lmap inst $members { pin_arrival [$inst getName]/CLK }]]
+    set error [expr { $arrival - $::core_mean }]
+    dict set tap_delay $index [expr { $arrival - [dict get $tap_arrivals $index [$net getName]] \
+      - $tap_per_um * $distance }]
     set moved 0.0
-    dict for {pin arrival} [dict get $leaf_before [$leaf getName]] {
-      set moved [expr { max($moved, abs([pin_arrival $pin] - $arrival)) }]
+    dict for {pin before} [dict get $tap_load_before [$net getName]] {
+      set moved [expr { max($moved, abs([pin_arrival $pin] - $before)) }]
     }
     set rank [expr { abs($error) + $moved + ($slew > $::clock_slew_target ? 1000.0 + $slew : 0.0) }]
     set best [dict get $branched $index]
     if { $best == {} || $rank < [lindex $best 0] } {
-      dict set branched $index [list $rank $levels $error $slew $choice]
+      dict set branched $index [list $rank [$net getName] $error $slew $distance]
     }
   }
   foreach trial [lreverse $trials] {
-    lassign $trial index leaf head
+    lassign $trial index net distance head
     remove_branch $head [lindex $far_groups $index 0]
   }
 }
@@ -690,9 +759,9 @@ foreach group $far_groups {
   lassign [lindex $ranked $choice] leaf distance
   set branch [dict get $branched $index]
   if { $branch != {} && [lindex $branch 0] < $rank } {
-    lassign $branch rank levels error slew choice
-    lassign [lindex $ranked $choice] leaf distance
-    set copy [build_branch [ancestor_buffer $leaf $levels] $members $center $index]
+    lassign $branch rank net_name error slew
+    lassign [lindex $ranked 0] leaf distance
+    set copy [build_branch [$block findNet $net_name] $members $center $index]
     incr relayed
   } else {
     set copy [copy_leaf $leaf $members $center $fraction $index $master]
