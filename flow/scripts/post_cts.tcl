@@ -560,13 +560,15 @@ foreach setting $settings {
 # the core's centre when the leaf's upper levels stood there: on release 1.1's fourth clone 28 of
 # 70 groups started at the tree's root buffer, and the groups arrived from 130 ps before to
 # 148 ps after the registers' mean, while the nearby leaves' registers moved by 17 to 27 ps. A
-# tap on any net of the tree near the group spreads the taps over the tree and starts each branch
-# near its group at an arrival of its own (the tree's nets arrive from under 50 to about 450 ps
-# at SS on release 1.1's third clone). Each round every group tries the untried net within 150 um whose arrival at its
-# nearest pin, plus the branch's delay, comes nearest the registers' mean; that delay starts at
-# 25 ps and 0.6 ps a micron, and each round measures it again for the group. The branch that
-# brings the group's spares nearest the mean, moving the tapped net's loads least, is kept where
-# it beats the buffer beside the leaf.
+# tap on any net of the tree spreads the taps over the tree and starts each branch at an arrival
+# of its own (the tree's nets arrive from under 50 to about 450 ps at SS on release 1.1's third
+# clone). Each round every group tries the untried net whose arrival at its pin nearest the
+# group, plus the branch's delay, comes nearest the registers' mean. That delay is a fixed part
+# and a part a micron, fitted over every branch measured so far, plus what the group's own last
+# branch read beyond the fit; a trial with 150 um of reach and a fixed 0.6 ps a micron left 30 of
+# 70 groups more than 35 ps from the mean. A net takes at most three groups in a round and in the
+# end, so that its own loads move little. The branch that brings a group's spares nearest the
+# mean within the slew target is kept where it beats the buffer beside the leaf.
 proc nearest_iterm_location { net x y } {
   set best {}
   foreach iterm [$net getITerms] {
@@ -635,14 +637,19 @@ proc remove_branch { head members } {
 
 set branched {}
 set tap_candidates {}
-set tap_delay {}
-set tap_load_before {}
-set tap_reach 150.0
+set tap_tried {}
+set tap_residual {}
+set tap_samples {}
+set tap_results {}
+set tap_offset 25.0
 set tap_per_um 0.6
+set tap_share 3
 set index 0
 foreach group $far_groups {
   lassign $group members center ranked
   dict set branched $index {}
+  dict set tap_tried $index {}
+  dict set tap_residual $index 0.0
   lassign $center center_x center_y
   set root [[tree_root_net [lindex $ranked 0 0]] getName]
   set candidates {}
@@ -653,34 +660,13 @@ foreach group $far_groups {
         continue
       }
       lassign [nearest_iterm_location $net $center_x $center_y] distance
-      set distance [expr { $distance / double($units) }]
-      if { $distance <= $tap_reach } {
-        lappend candidates [list $net $distance]
-      }
+      lappend candidates [list $net [expr { $distance / double($units) }]]
     }
   }
   dict set tap_candidates $index $candidates
-  dict set tap_delay $index 25.0
   incr index
 }
-# Read every candidate net's loads before any branch joins
 estimate_parasitics -placement
-dict for {index candidates} $tap_candidates {
-  foreach candidate $candidates {
-    set net [lindex $candidate 0]
-    if { [dict exists $tap_load_before [$net getName]] } {
-      continue
-    }
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if { ![$iterm isOutputSignal] } {
-        set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-        dict set loads $pin [pin_arrival $pin]
-      }
-    }
-    dict set tap_load_before [$net getName] $loads
-  }
-}
 proc tap_arrival { net center } {
   lassign $center center_x center_y
   return [pin_arrival [lindex [nearest_iterm_location $net $center_x $center_y] 3]]
@@ -692,34 +678,62 @@ dict for {index candidates} $tap_candidates {
     dict set tap_arrivals $index [[lindex $candidate 0] getName] [tap_arrival [lindex $candidate 0] $center]
   }
 }
-for {set round 0} {$round < 8} {incr round} {
+# Least-squares line through the measured branch delays against their length
+proc fit_taps { samples offset per_um } {
+  set count [llength $samples]
+  if { $count < 3 } {
+    return [list $offset $per_um]
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  set sum_xx 0.0
+  set sum_xy 0.0
+  foreach sample $samples {
+    lassign $sample x y
+    set sum_x [expr { $sum_x + $x }]
+    set sum_y [expr { $sum_y + $y }]
+    set sum_xx [expr { $sum_xx + $x * $x }]
+    set sum_xy [expr { $sum_xy + $x * $y }]
+  }
+  set spread [expr { $count * $sum_xx - $sum_x * $sum_x }]
+  if { $spread <= 0.0 } {
+    return [list $offset $per_um]
+  }
+  set per_um [expr { min(2.0, max(0.1, ($count * $sum_xy - $sum_x * $sum_y) / $spread)) }]
+  return [list [expr { ($sum_y - $per_um * $sum_x) / $count }] $per_um]
+}
+for {set round 0} {$round < 12} {incr round} {
   set trials {}
+  set taken {}
   dict for {index candidates} $tap_candidates {
     lassign [lindex $far_groups $index] members center ranked
     set best {}
-    set position 0
     foreach candidate $candidates {
       lassign $candidate net distance
-      set predicted [expr { [dict get $tap_arrivals $index [$net getName]] + [dict get $tap_delay $index] \
-        + $tap_per_um * $distance }]
+      set name [$net getName]
+      if { [dict exists $tap_tried $index $name] || ([dict exists $taken $name] && [dict get $taken $name] >= $tap_share) } {
+        continue
+      }
+      set predicted [expr { [dict get $tap_arrivals $index $name] + $tap_offset + $tap_per_um * $distance \
+        + [dict get $tap_residual $index] }]
       set error [expr { abs($predicted - $::core_mean) }]
       if { $best == {} || $error < [lindex $best 0] } {
-        set best [list $error $position]
+        set best [list $error $net $distance]
       }
-      incr position
     }
     if { $best == {} } {
       continue
     }
-    set position [lindex $best 1]
-    lassign [lindex $candidates $position] net distance
-    dict set tap_candidates $index [lreplace $candidates $position $position]
+    lassign $best error net distance
+    dict set tap_tried $index [$net getName] 1
+    dict incr taken [$net getName]
     lappend trials [list $index $net $distance [build_branch $net $members $center $index]]
   }
   if { [llength $trials] == 0 } {
     break
   }
   estimate_parasitics -placement
+  set through {}
   foreach trial $trials {
     lassign $trial index net distance head
     set members [lindex $far_groups $index 0]
@@ -729,21 +743,43 @@ for {set round 0} {$round < 8} {incr round} {
     }
     set arrival [mean_of [lmap inst $members { pin_arrival [$inst getName]/CLK }]]
     set error [expr { $arrival - $::core_mean }]
-    dict set tap_delay $index [expr { $arrival - [dict get $tap_arrivals $index [$net getName]] \
-      - $tap_per_um * $distance }]
-    set moved 0.0
-    dict for {pin before} [dict get $tap_load_before [$net getName]] {
-      set moved [expr { max($moved, abs([pin_arrival $pin] - $before)) }]
-    }
-    set rank [expr { abs($error) + $moved + ($slew > $::clock_slew_target ? 1000.0 + $slew : 0.0) }]
-    set best [dict get $branched $index]
-    if { $best == {} || $rank < [lindex $best 0] } {
-      dict set branched $index [list $rank [$net getName] $error $slew $distance]
-    }
+    set delay [expr { $arrival - [dict get $tap_arrivals $index [$net getName]] }]
+    lappend tap_samples [list $distance $delay]
+    dict set through $index [list $distance $delay]
+    set rank [expr { abs($error) + ($slew > $::clock_slew_target ? 1000.0 + $slew : 0.0) }]
+    dict lappend tap_results $index [list $rank [$net getName] $error $slew $distance]
+  }
+  lassign [fit_taps $tap_samples $tap_offset $tap_per_um] tap_offset tap_per_um
+  dict for {index sample} $through {
+    lassign $sample distance delay
+    dict set tap_residual $index [expr { $delay - $tap_offset - $tap_per_um * $distance }]
   }
   foreach trial [lreverse $trials] {
     lassign $trial index net distance head
     remove_branch $head [lindex $far_groups $index 0]
+  }
+  puts [format "post_cts: spare branch round %d, %d groups tried a tap, branch delay %.1f ps + %.2f ps/um" \
+    $round [llength $trials] $tap_offset $tap_per_um]
+}
+# Give each group its best branch, the groups with the best branches first, at most tap_share
+# groups a net
+set order {}
+dict for {index results} $tap_results {
+  set results [lsort -real -index 0 $results]
+  dict set tap_results $index $results
+  lappend order [list [lindex $results 0 0] $index]
+}
+set shared {}
+foreach entry [lsort -real -index 0 $order] {
+  set index [lindex $entry 1]
+  foreach result [dict get $tap_results $index] {
+    set name [lindex $result 1]
+    if { [dict exists $shared $name] && [dict get $shared $name] >= $tap_share } {
+      continue
+    }
+    dict incr shared $name
+    dict set branched $index $result
+    break
   }
 }
 
