@@ -788,6 +788,7 @@ set copy_failures 0
 set relayed 0
 set index 0
 set kept_copies {}
+set kept_how {}
 foreach group $far_groups {
   lassign $group members center ranked
   lassign [dict get $best_settings $index] rank setting error slew moved
@@ -798,13 +799,137 @@ foreach group $far_groups {
     lassign $branch rank net_name error slew
     lassign [lindex $ranked 0] leaf distance
     set copy [build_branch [$block findNet $net_name] $members $center $index]
+    set how [list branch $net_name]
     incr relayed
   } else {
     set copy [copy_leaf $leaf $members $center $fraction $index $master]
+    set how [list copy $leaf $fraction $master]
   }
   lappend kept_copies [list $index $leaf $copy $members $distance]
+  dict set kept_how $index $how
   incr index
 }
+
+# Correct the groups in the tree as it now stands. Each group was measured while the other groups
+# tried other branches, and all of them together move the tree: on release 1.1's fifth clone 23
+# of 70 groups ended more than 35 ps from the registers' mean before the tree moved, up to
+# 151.6 ps, and an early spare flop then needed hold buffers at its scan input. Up to six rounds take every group more than
+# 15 ps from the registers' mean as they now arrive onto its next untried net, with the branch
+# delay fitted as above plus the group's own last reading beyond it; each group then keeps the
+# setting that came nearest the mean.
+proc core_register_mean { leaves } {
+  set sum 0.0
+  set count 0
+  dict for {port entries} $leaves {
+    foreach entry $entries {
+      foreach inst [leaf_registers [lindex $entry 0]] {
+        set sum [expr { $sum + [pin_arrival [$inst getName]/CLK] }]
+        incr count
+      }
+    }
+  }
+  return [expr { $sum / $count }]
+}
+proc build_how { how members center index } {
+  if { [lindex $how 0] == "branch" } {
+    return [build_branch [[ord::get_db_block] findNet [lindex $how 1]] $members $center $index]
+  }
+  lassign $how kind leaf fraction master
+  return [copy_leaf $leaf $members $center $fraction $index $master]
+}
+set fix_best {}
+set fix_tried {}
+for {set fix 0} {$fix < 7} {incr fix} {
+  estimate_parasitics -placement
+  set mean [core_register_mean $spare_leaves]
+  set redo {}
+  set used {}
+  foreach kept $kept_copies {
+    lassign $kept index leaf copy members distance
+    dict incr used [[[$copy findITerm A] getNet] getName]
+  }
+  set position 0
+  foreach kept $kept_copies {
+    lassign $kept index leaf copy members distance
+    set how [dict get $kept_how $index]
+    set arrival [mean_of [lmap inst $members { pin_arrival [$inst getName]/CLK }]]
+    set error [expr { $arrival - $mean }]
+    set slew [net_worst_slew [[$copy findITerm A] getNet]]
+    foreach net [branch_nets $copy] {
+      set slew [expr { max($slew, [net_worst_slew $net]) }]
+    }
+    set cost [expr { abs($error) + ($slew > $::clock_slew_target ? 1000.0 + $slew : 0.0) }]
+    if { ![dict exists $fix_best $index] || $cost < [lindex [dict get $fix_best $index] 0] } {
+      dict set fix_best $index [list $cost $how $error]
+    }
+    if { $fix == 6 || $cost <= 15.0 || ![dict exists $tap_candidates $index] } {
+      incr position
+      continue
+    }
+    set residual 0.0
+    if { [lindex $how 0] == "branch" } {
+      set name [lindex $how 1]
+      dict set fix_tried $index $name 1
+      foreach candidate [dict get $tap_candidates $index] {
+        if { [[lindex $candidate 0] getName] == $name } {
+          set residual [expr { $arrival - [dict get $tap_arrivals $index $name] - $tap_offset \
+            - $tap_per_um * [lindex $candidate 1] }]
+        }
+      }
+    }
+    set best {}
+    foreach candidate [dict get $tap_candidates $index] {
+      lassign $candidate net candidate_distance
+      set name [$net getName]
+      if { [dict exists $fix_tried $index $name] || ([dict exists $used $name] && [dict get $used $name] >= $tap_share) } {
+        continue
+      }
+      set predicted [expr { [dict get $tap_arrivals $index $name] + $tap_offset \
+        + $tap_per_um * $candidate_distance + $residual }]
+      if { $best == {} || abs($predicted - $mean) < [lindex $best 0] } {
+        set best [list [expr { abs($predicted - $mean) }] $name]
+      }
+    }
+    if { $best != {} } {
+      lappend redo [list $position [lindex $best 1]]
+      dict set fix_tried $index [lindex $best 1] 1
+      dict incr used [lindex $best 1]
+    }
+    incr position
+  }
+  if { [llength $redo] == 0 } {
+    break
+  }
+  foreach entry $redo {
+    lassign $entry position name
+    lassign [lindex $kept_copies $position] index leaf copy members distance
+    lassign [lindex $far_groups $index] group_members center
+    remove_branch $copy $members
+    set how [list branch $name]
+    set copy [build_how $how $members $center $index]
+    dict set kept_how $index $how
+    lset kept_copies $position [list $index $leaf $copy $members $distance]
+  }
+  puts [format "post_cts: spare correction round %d, %d groups more than 15 ps from the registers' mean\
+    (%.1f ps) tried another net" $fix [llength $redo] $mean]
+}
+# Give each group the setting that came nearest
+set restored 0
+set position 0
+foreach kept $kept_copies {
+  lassign $kept index leaf copy members distance
+  set best [lindex [dict get $fix_best $index] 1]
+  if { $best != [dict get $kept_how $index] } {
+    lassign [lindex $far_groups $index] group_members center
+    remove_branch $copy $members
+    set copy [build_how $best $members $center $index]
+    dict set kept_how $index $best
+    lset kept_copies $position [list $index $leaf $copy $members $distance]
+    incr restored
+  }
+  incr position
+}
+puts "post_cts: $restored spare groups went back to a setting that came nearer the mean"
 estimate_parasitics -placement
 foreach kept $kept_copies {
   lassign $kept index leaf copy members distance
