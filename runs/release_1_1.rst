@@ -494,6 +494,107 @@ gate, and on this database it failed with 177 of them at each corner
 (``spare_clocks fast func: FAIL, 340 spare flops, 0 outside the registers'
 range, 177 behind a clock gate``), which is this rule's failing input.
 
+Fourth clone (commit 09df774)
+-----------------------------
+
+The fourth clone answers the third's misses (commit 09df774; *Pasodoble-SCA
+plan*, sections Clock tree, SRAM clock offset and Timing budgets): the tree
+step hangs spare flops on ungated leaves only and on buffers beside them, and
+stops with an error if one is behind a clock gate; it ranks an SRAM's taps by
+the spread of its offsets between SS and FF beyond 6 ps too, which sends a
+macro like bank 1's macro 3 to a feed; the timing ECO repairs to 13 ps of
+setup and 12 ps of hold (the third clone's routing took 4.4 and 3.2 ps from
+its 10) and runs a further pass where the routed result reads under 8 ps at
+any corner (``ECO_SIGNOFF_AIM``); and ``spare_clocks.py`` fails a spare flop
+behind a clock gate. A fresh clone of commit 09df774 started ``make signoff
+SIGNOFF_FLAGS=--record`` at 07:22 on 27 December with the same lock settings.
+At 07:27, during global placement, it was stopped, commit 5875723 was pulled
+(the ECO saves each pass's routed database with the stage's key and resumes
+at the pass it stopped in, so that a session's end costs at most one pass),
+and the same command was called again; synthesis and floorplan were up to
+date. Stage times: synthesis 1.7 min, floorplan 1.4, global placement 6.2,
+placement 7.9, tree 164.6, global route 19.4 minutes.
+
+Its tree step hung 132 spare flops on ungated leaves, each with a register
+of the leaf within 20 um, and the other 205, in 70 groups, on buffers of their
+own: 18 beside a leaf's buffer and 52 at the start of a branch of repeaters.
+The branches started at a nearby leaf's buffer or one of its drivers up to six
+levels above, and on this tree 28 of them started at the tree's root buffer
+(``clkbuf_regs_0_core_clk``), up to 197 um from their group. The groups read
+from 130.2 ps before to 148.2 ps after the registers' mean on the estimate,
+and the nearby leaves' registers moved by 16.9 to 26.8 ps. The input port
+registers then read 33 to 37 ps after the clock's mean and took 25 port
+groups (third clone 7). Against release 1.0 at the same stage (run record
+Sixth closure pass) and the third clone, read on the tree database with the
+placement estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Fourth clone
+     - Third clone
+   * - port groups
+     - 25
+     - 7
+   * - hold buffers, tree + global route
+     - 4,998 + 744
+     - 3,256 + 465
+   * - setup after the tree's repair
+     - -51.42 ps
+     - -14.78 ps
+   * - setup at global route, before and after repair
+     - -35.50 to -14.60 ps
+     - -20.33 to +0.44 ps
+   * - SRAM clocks, farthest from the target (``check_macro_skew.py``)
+     - 38.3 ps SS (5 off), 29.4 ps FF (3 off)
+     - 10.1 ps SS (1 off), 7.5 ps FF
+   * - clock-tree slew, worst (``check_clock_slew.py``)
+     - 64.1 ps, pass
+     - 59.7 ps, pass
+   * - spare flops outside the registers' range (``spare_clocks.py``)
+     - 31 SS, 21 FF; worst +182.4 ps from the neighbours
+     - 7 SS, 7 FF
+
+Every figure moved the wrong way, and the clone was stopped when its detailed
+routing began. The SRAM spread ranking did what it was meant to: bank 1's
+macro 3 took a feed and read 3.1 ps between its corners (third clone: 8.1 ps),
+but the port groups' 25 feeds made bank 0's macro 0, bank 2's macro 3 and the
+vector buffer's macro late.
+
+Fifth clone (commits 4200ee8 to 1e6f623)
+----------------------------------------
+
+The far spare groups of the fourth clone were late because their branches
+started where a nearby leaf's drivers stood, which for many groups was the
+core's centre. On the third clone's tree the ungated tree's nets arrive from
+under 50 to about 450 ps at SS at their buffer inputs, and for every spare flop
+some net gives an arrival plus branch delay near the registers' mean (read
+with the placement estimate, a branch taken as 25 ps plus 0.6 ps a micron).
+The tree step now starts each far group's branch at the pin, nearest the
+group, of any net of the ungated tree above the leaves: twelve rounds in which
+every group tries its untried net whose arrival plus the fitted branch delay
+comes nearest the mean, at most three groups a net (commits 4200ee8 and
+1749bc7); then up to six correction rounds, with every branch in place, move
+each group more than 15 ps from the registers' mean, as they then arrive,
+onto its next net, and each group keeps its nearest setting (commit 1e6f623).
+
+A fresh clone of commit 4200ee8 started ``make signoff
+SIGNOFF_FLAGS=--record`` at 09:25 with the same lock settings; synthesis took
+2.0 min, floorplan 1.6, global placement 6.4 and placement 9.1. Its tree step
+was stopped twice and the clone moved to the next commit, each time with
+synthesis through placement up to date. With 4200ee8 (reach 150 um, a fixed
+0.6 ps a micron) 39 of the 70 groups fell within 35 ps of the mean and the
+rest from 97.5 ps early to 157.3 ps late, and three groups kept a buffer over
+the slew target, two of them beside a leaf 177 and 197 um away with no net in
+reach; it was stopped at 10:04 during its port groups. With 1749bc7 the fitted branch delay settled at 34 ps plus
+0.87 ps a micron, 47 groups fell within 35 ps of the mean before the tree
+moved, the rest from 104.6 ps early to 151.6 ps late, with 11 port groups and
+every SRAM within 12 ps of its aim on the estimate; the tree's repair then
+read the worst hold at a spare flop's scan input (-147 ps at
+``spare_sdfh_299/SI``), and the step was stopped at 11:34 during that repair.
+With 1e6f623 the tree step began again at 11:35.
+
 Release 1.0, rebuilt
 --------------------
 
