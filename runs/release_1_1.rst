@@ -593,7 +593,20 @@ moved, the rest from 104.6 ps early to 151.6 ps late, with 11 port groups and
 every SRAM within 12 ps of its aim on the estimate; the tree's repair then
 read the worst hold at a spare flop's scan input (-147 ps at
 ``spare_sdfh_299/SI``), and the step was stopped at 11:34 during that repair.
-With 1e6f623 the tree step began again at 11:35.
+With 1e6f623 the tree step began again at 11:35. Its twelve rounds fitted
+the same branch delay (33.7 ps plus 0.87 ps a micron); each of its six
+correction rounds found 26 or 27 groups more than 15 ps from the registers'
+mean (424.6 to 426.4 ps) and moved them, and 24 groups went back to an
+earlier setting. The step's own reading after that put the groups from
+188.5 ps early to 24.9 ps late, with groups that share a tapped net reading
+the same arrival to 0.1 ps (three groups on the net that
+``clkbuf_2_2_0_clk_regs`` drives at -110.6 ps, two on the net of
+``clkbuf_1_1_0_clk_regs`` at -188.5 ps), which branches of different lengths
+cannot give. That reading is therefore suspect: a branch rebuilt under the
+name of one just removed may be timed without its own wires. The tree step
+was still running when the session ended, so its database has not been read;
+the next step is to read each branch's wires and arrivals on it before the
+clone goes on.
 
 Release 1.0, rebuilt
 --------------------
