@@ -185,11 +185,12 @@ in [24a+23:24a+12]. Beat *b* (0 to 3) carries vector bits [192b+191:192b], and
 
 ``est_tready`` is high only while ``CTRL.ENABLE`` is 1, the core is out of
 reset and the vector buffer has a free slot. The buffer holds 21 vectors, and
-a slot is taken at a vector's first beat, so a full buffer never stalls a vector
-that has started. ``est_tready`` drops for one cycle after each beat that
-completes a buffer word (beats 1, 2 and 3), and for longer while a buffer read
-blocks the write, so the slice takes at most one vector every 7 cycles. Your
-source must therefore follow ``est_tready`` on every beat.
+a slot is taken at a vector's first beat and freed at its first issue, so a
+full buffer never stalls a vector that has started. ``est_tready`` drops for
+one cycle after each beat that completes a buffer word (beats 1, 2 and 3), and
+for one more cycle while a buffer read blocks the write, so the slice takes at
+most one vector every 7 cycles. A beat at which a vector is dropped completes
+no word. Your source must therefore follow ``est_tready`` on every beat.
 
 ``est_tready`` is driven by a register and falls in the ``clk`` cycle after
 ``CTRL.ENABLE`` changes to 0. The core takes the write several ``clk`` cycles
@@ -280,9 +281,10 @@ until the 660th beat has transferred, so the rate is set by ``cov_tready``
 alone. An assertion inside the RTL checks the latency of every export.
 
 The slice never lets a vector change a user's words before that user's export
-has read them. A vector of a user whose export is pending or still being read
-waits, and so does every vector behind it. A hop_last vector that may complete
-another user also waits while an export is running, so exports never overlap.
+has read them. A vector of a user whose export is pending or still has words
+to read from the banks waits, and so does every vector behind it. A hop_last
+vector that may complete a user, its own included, also waits until the last
+beat of a running export has transferred, so exports never overlap.
 
 Issue timing
 ------------
@@ -296,8 +298,11 @@ slice is busy, the first issue is at max(t + 9, L + 1), where L is the last issu
 of the vector ahead.
 
 A vector that waits for an export has no fixed issue time. Its first issue
-comes at the latest ISSUE_DELAY + 4 cycles after the last beat of that export
-has transferred, and the vectors behind it follow the rule for a busy slice.
+comes at the latest at max(e + ISSUE_DELAY + 4, L + 1), where e is the edge at
+which the last beat of that export transferred and L is the last issue of the
+vector ahead. If the vector that the export waits for does not trigger, the
+first issue comes at the latest ISSUE_DELAY + 4 cycles after that vector's last
+issue. The vectors behind it follow the rule for a busy slice.
 
 Registers
 ---------
@@ -327,7 +332,7 @@ read 0.
    * - 0x008
      - ``STATUS``
      - RO, W1C
-     - 0
+     - 0x0000_0200
      - [0] ``FORMAT_ERROR``, [1] ``MARKER_ERROR``, [2] ``SAT``, [8] ``EXPORT_BUSY``, [9] ``BUFFER_EMPTY``
    * - 0x010
      - ``VECTOR_COUNT``
@@ -356,7 +361,11 @@ The three counters wrap at 2\ :sup:`32`. A vector is counted either in
 ``STATUS`` bits 0 to 2 are sticky and cleared by writing 1 to them. Revision A
 always reads ``SAT`` as 0. ``EXPORT_BUSY`` is high from a trigger until the last
 beat of the export has transferred. ``BUFFER_EMPTY`` is high while the buffer
-holds no vector, complete or partial. Both follow the live state.
+holds no vector, complete or partial. Both follow the live state. A read
+returns the registers as they stand at one ``clk`` edge between the start of
+its setup phase and its completion. An event reaches its counter or ``STATUS``
+bit at most 3 ``clk`` cycles after the beat or last issue that causes it, and a
+saturation at most 8 cycles after the last issue of its vector.
 
 An access to an unmapped offset completes with ``apb_pslverr`` = 1 and reads 0,
 and a write there is ignored. A write to a read-only register is ignored
@@ -384,7 +393,7 @@ Requests that meet
    * - Slot strobe and a refresh in one cycle
      - The trigger check at that last issue does not count the strobe. Afterwards the refreshed context has age 0 and every other age has grown by one.
    * - APB access during a core reset
-     - It completes with ``apb_pslverr`` = 1, reads 0 and has no effect.
+     - An access whose setup phase is sampled after ``rst_n`` falls, and that completes before ``rst_n`` rises, completes with ``apb_pslverr`` = 1, reads 0 and has no effect.
    * - APB access across a reset edge
      - See `Resets`_. No access hangs, and none takes effect after its response.
 
@@ -404,7 +413,7 @@ low.
      - Effect alone
    * - ``rst_n``
      - 40 ns
-     - ``est_tready`` and ``cov_tvalid`` are register outputs. They fall within three ``clk`` cycles of ``rst_n`` falling, one cycle before the core logic is reset, and stay low until the reset is released. Every register returns to its reset value, so ``CTRL.ENABLE`` is 0 and ``est_tready`` stays low until you set it. The buffer, refresh flags, ages and context-valid flags are cleared, and the stored contexts are lost. An export in progress stops without ``cov_tlast``, and the receiver can discard the truncated context because the next one starts with ``cov_tuser[6]`` = 1. APB accesses complete with ``apb_pslverr`` = 1.
+     - ``est_tready`` and ``cov_tvalid`` are register outputs. They fall within three ``clk`` cycles of ``rst_n`` falling, one cycle before the core logic is reset, and stay low until the reset is released. Every register returns to its reset value, so ``CTRL.ENABLE`` is 0 and ``est_tready`` stays low until you set it. The buffer, refresh flags, ages and context-valid flags are cleared, and the stored contexts are lost. An export in progress stops without ``cov_tlast``, and the receiver can discard the truncated context because the next one starts with ``cov_tuser[6]`` = 1. APB accesses fail as given under `Requests that meet`_.
    * - ``apb_rst_n``
      - 40 ns
      - ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are register outputs. ``apb_pready`` and ``apb_pslverr`` fall within two ``apb_clk`` cycles of ``apb_rst_n`` falling and stay low until the reset is released. The registers and all core traffic are unaffected. A response that is due in those two cycles may still complete its access, and any other access in progress is abandoned. A write already handed to the core may or may not take effect.
@@ -423,8 +432,10 @@ usual while it is low.
 An access whose setup phase is sampled at the fourth ``apb_clk`` rising edge
 after ``rst_n`` rises, or at a later edge, completes normally. An earlier one
 completes either normally or with ``apb_pslverr`` = 1 and no effect. An access
-that begins in the first ``apb_clk`` cycle after ``apb_rst_n`` rises completes
-normally, within the 8 wait states given under `Registers`_.
+whose setup phase is sampled at the first ``apb_clk`` rising edge after
+``apb_rst_n`` rises, or later, completes normally, within the 8 wait states
+given under `Registers`_. If ``rst_n`` rose less than four ``apb_clk`` cycles
+before, the rule for ``rst_n`` applies.
 
 Malformed input
 ---------------

@@ -207,8 +207,8 @@ prediction at commit, the issue unit reads the three buffer words on
 alternate cycles, word 2 first, and a pre-issue stage comes before the lanes'
 issue stage. The first issue is at t+9, so ISSUE_DELAY is 9. Commit captures the settings, and the
 hold rules are applied there. When the slice is busy, the first issue is
-max(t+9, L+1) for a vector ahead whose last issue is at L. A held vector issues
-within ISSUE_DELAY + 4 cycles of the last beat of the export that held it.
+max(t+9, L+1) for a vector ahead whose last issue is at L. The latest first
+issue of a held vector is given in *Pasodoble-SCA interface*, Issue timing.
 
 A vector is predicted to trigger when it is hop_last and the other four contexts
 of its user are fresh against the captured windows. A context also counts as
@@ -250,14 +250,16 @@ and 8 ps for hold in both modes, with a 5% OCV derate on cells and nets and 10%
 on the macros, whose Liberty has only a typical view.
 
 Each domain has its own reset and its own ``sca_reset_sync``, which passes the
-reset through two flops and then a third, so both assertion and release are
-synchronous to the domain's clock. The ports close at the second flop
-(``port_rst_n``), one cycle before the third flop resets the logic, and reopen
-with the release. In the core domain this drops ``est_tready`` and
-``cov_tvalid`` before the logic behind them is reset. Both are register
-outputs, and so are ``apb_pready``, ``apb_pslverr`` and ``apb_prdata``, which
-fall within two ``apb_clk`` cycles of ``apb_rst_n`` falling. Every other flop has a synchronous reset,
-because no ASAP7 scan flop has an asynchronous one.
+reset through four stages: a rising-edge flop, a falling-edge flop and two
+rising-edge flops, so both assertion and release are synchronous to the
+domain's clock. The port registers clear at the first rising edge after the
+falling-edge stage (``port_rst_n``), the logic registers take their reset
+values two rising edges later, and the ports reopen with the release. In the
+core domain this drops ``est_tready`` and ``cov_tvalid`` before the logic
+behind them is reset. Both are register outputs, and so are ``apb_pready``,
+``apb_pslverr`` and ``apb_prdata``. ``apb_pready`` and ``apb_pslverr`` fall
+within two ``apb_clk`` cycles of ``apb_rst_n`` falling. Every other flop has a
+synchronous reset, because no ASAP7 scan flop has an asynchronous one.
 
 Both resets must be low for at least 40 ns with both clocks running, which is
 four ``apb_clk`` cycles and 45 ``clk`` cycles. The APB bridge handshake model
