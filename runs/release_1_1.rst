@@ -606,7 +606,8 @@ cannot give. That reading is therefore suspect: a branch rebuilt under the
 name of one just removed may be timed without its own wires. The tree step
 was still running when the session ended, so its database has not been read;
 the next step is to read each branch's wires and arrivals on it before the
-clone goes on.
+clone goes on. Release 1.1 stopped there: the clone's build folder is gone,
+and no later clone has run.
 
 Release 1.0, rebuilt
 --------------------

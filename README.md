@@ -10,7 +10,7 @@ The picture is the final layout of the seventh closure pass (runs/closure_pass7.
 
 Release 1.0 (runs/release_1_0.rst) came from three `make` calls in one clean clone. Its two release runs ended in SIGNOFF PASS with nothing open, revision A's at commit eb80be3 (29 items passed) and revision B's at commit 51901b1 (30 items passed), but `make signoff` fails on it, because revision B misses the plan's SRAM clock offset at bank 0's macro 3 (8.2 ps from the target at SS against 8 ps), and hold at FF is met by only 1.5 ps. Its spare flops are also clocked far from the registers around them (249 of 340 outside the core registers' range at SS on its final database).
 
-Release 1.1 is being built. Its changes are in the flow and the bench: the spare flops hang on the registers' own leaves or on buffers beside them aimed at the registers' mean, and the timing ECO brings the far ones into the registers' range on the extracted wires (runs/spare_flop_clocks.rst, *Pasodoble-SCA plan*, section Clock tree); the tree step aims the SRAM clocks after the port groups, with feed buffers of at most BUFx8; the timing ECO routes the retuned clocks before it repairs hold on them and keeps a margin for revision B's routing (*Pasodoble-SCA plan*, section SRAM clock offset); and the bench covers `slot_strobe` across both resets and revision B's age hold. A first clean clone (commit e548605) was given up after its tree put six SRAM clocks up to 31.5 ps from their target, because the port groups' feeds loaded the trunk nets after the SRAMs had been aimed. A second fresh clone (commit 24cdfaf, moved to 5f744f2 before detailed routing and to 018d72a during the timing ECO, whose second pass now also sizes a late SRAM's relay repeaters) left bank 1's macro 3 7.2 ps from its target at FF after the ECO's SRAM steps, inside the plan's 8 ps but outside the 5.5 ps that revision A keeps for revision B's routing, where no ECO step reaches a late clock whose buffer taps a tree net directly. The tree step therefore now aims every SRAM clock 5 ps ahead of its target, and `make signoff SIGNOFF_FLAGS=--record` runs in a third fresh clone of commit c87dd5d, the candidate for release 1.1 (runs/release_1_1.rst). Its tree put the SRAM clocks within 10.1 ps of the target at SS on the placement estimate (bank 3's macro 0, early, which the timing ECO delays) and 7.5 ps at FF, its global route ended at +0.44 ps of setup with no overflow, and detailed routing and both ECO routings ended with 0 violations. After its timing ECO, on the ECO's own extraction, setup at SS is +6.78 ps (release 1.0: +8.0), hold at FF +6.81 ps (release 1.0: +1.5; the plan expects about 8), and bank 1's macro 3 reads 6.2 ps from its clock target at FF, inside the plan's 8 ps but outside the 5.5 ps that revision A keeps for revision B's routing, so the project's SRAM clock check fails on revision A; no local change at that macro makes its FF clock earlier (runs/release_1_1.rst). Its sign-off run of revision A found 101 spare flops whose next states the equivalence check leaves undecided, every one of them on a gated leaf, which fails that check; revision B has not run yet, and the clone is not the release. A fourth fresh clone (commit 09df774, moved to 5875723 in global placement) hung spare flops on ungated leaves only and ranked each SRAM's taps by the spread of its offsets between the corners too; its timing ECO repairs to 13 ps of setup and 12 ps of hold, repairs again where the routed result reads under 8 ps, and resumes at the pass it stopped in (*Pasodoble-SCA plan*, sections Clock tree, SRAM clock offset and Timing budgets). Its far spare groups branched from the core's centre and read up to 148 ps late, and its tree took 25 port groups and left five SRAM clocks up to 38.3 ps from their target, so it was stopped at detailed routing. A fifth fresh clone (commit 4200ee8, moved to 1e6f623 during its tree step) starts each far group's branch at the nearest suitable net of the ungated tree and corrects the groups with every branch in place (runs/release_1_1.rst). Until a clone passes, the figures below are release 1.0's.
+Release 1.1 is on hold, and no clone of it has passed. Its changes so far are in the flow and the bench: the spare flops hang on the registers' own leaves or on buffers beside them aimed at the registers' mean, and the timing ECO brings the far ones into the registers' range on the extracted wires (runs/spare_flop_clocks.rst, *Pasodoble-SCA plan*, section Clock tree); the tree step aims the SRAM clocks after the port groups, with feed buffers of at most BUFx8; the timing ECO routes the retuned clocks before it repairs hold on them and keeps a margin for revision B's routing (*Pasodoble-SCA plan*, section SRAM clock offset); and the bench covers `slot_strobe` across both resets and revision B's age hold. A first clean clone (commit e548605) was given up after its tree put six SRAM clocks up to 31.5 ps from their target, because the port groups' feeds loaded the trunk nets after the SRAMs had been aimed. A second fresh clone (commit 24cdfaf, moved to 5f744f2 before detailed routing and to 018d72a during the timing ECO, whose second pass now also sizes a late SRAM's relay repeaters) left bank 1's macro 3 7.2 ps from its target at FF after the ECO's SRAM steps, inside the plan's 8 ps but outside the 5.5 ps that revision A keeps for revision B's routing, where no ECO step reaches a late clock whose buffer taps a tree net directly. The tree step therefore now aims every SRAM clock 5 ps ahead of its target, and `make signoff SIGNOFF_FLAGS=--record` runs in a third fresh clone of commit c87dd5d, the candidate for release 1.1 (runs/release_1_1.rst). Its tree put the SRAM clocks within 10.1 ps of the target at SS on the placement estimate (bank 3's macro 0, early, which the timing ECO delays) and 7.5 ps at FF, its global route ended at +0.44 ps of setup with no overflow, and detailed routing and both ECO routings ended with 0 violations. After its timing ECO, on the ECO's own extraction, setup at SS is +6.78 ps (release 1.0: +8.0), hold at FF +6.81 ps (release 1.0: +1.5; the plan expects about 8), and bank 1's macro 3 reads 6.2 ps from its clock target at FF, inside the plan's 8 ps but outside the 5.5 ps that revision A keeps for revision B's routing, so the project's SRAM clock check fails on revision A; no local change at that macro makes its FF clock earlier (runs/release_1_1.rst). Its sign-off run of revision A found 101 spare flops whose next states the equivalence check leaves undecided, every one of them on a gated leaf, which fails that check; revision B has not run yet, and the clone is not the release. A fourth fresh clone (commit 09df774, moved to 5875723 in global placement) hung spare flops on ungated leaves only and ranked each SRAM's taps by the spread of its offsets between the corners too; its timing ECO repairs to 13 ps of setup and 12 ps of hold, repairs again where the routed result reads under 8 ps, and resumes at the pass it stopped in (*Pasodoble-SCA plan*, sections Clock tree, SRAM clock offset and Timing budgets). Its far spare groups branched from the core's centre and read up to 148 ps late, and its tree took 25 port groups and left five SRAM clocks up to 38.3 ps from their target, so it was stopped at detailed routing. A fifth fresh clone (commit 4200ee8, moved to 1e6f623 during its tree step) starts each far group's branch at the nearest suitable net of the ungated tree and corrects the groups with every branch in place; its tree step's last reading of the far groups is suspect, and it stopped during that step with no database read (runs/release_1_1.rst). The figures below are release 1.0's.
 
 ## Targets and measured results
 
