@@ -675,6 +675,24 @@ spare buffer's net within 30 um, counting an Elmore estimate of its new wire;
 a repeater left without a load is removed. Spare nets are exclusive to spare
 flops, so none of this moves a register.
 
+Sign-off holds every register's clock pin to 60 ps of slew at TT, and on the
+same wires TT reads 0.88 to 0.92 of SS at the spare flops' pins (run record
+Release 1.1, section Spare flop clock slew). The spare groups' own readings are
+taken before the port groups and SRAM clocks move the tree, so once every other
+change to the tree is in place, the tree step holds every spare flop's clock
+pin to 50 ps at every corner on the estimate: a net over it takes a larger
+repeater, one size a round up to BUFx16f, and a net still over gets a BUFx8
+halfway from its driver to the pins over the target, which then hang on it (a
+spare head keeps its size, since its input is a tree net). The timing ECO
+holds every register clock pin behind the flow's own buffers (spare heads and
+repeaters, port group buffers) to 56 ps at every corner that it times, SS
+being the larger: in its first pass for each size that it tries and each spare
+flop that it moves, adding the slew of the moved pin's new wire from the same
+Elmore estimate; and in each later pass on the last pass's routed wires, with
+larger repeaters and halfway buffers as in the tree step. That pass's report
+counts such pins over 56 ps, and one more pass runs while any is over. 56 ps
+at SS leaves about 9 ps at TT for the routing of the changed nets.
+
 The constraints hold every clock path to 75 ps of slew, and the tree is built
 to 62 ps on the placement estimate, which leaves room for the routed wires.
 The tree builder's last level leaves one BUFx24 driving up to 27 leaf buffer
@@ -718,7 +736,7 @@ timing ECO moves port registers again on the extracted wires: one more than
 29 ps of it, at most three to a leaf. It also resizes a group's buffer and
 feed where the group stands within 8 ps of the limit, and steps up the
 buffers of the spare flops' own leaves and the port groups' buffers where their
-registers see more than 70 ps of clock slew. A tree buffer whose own input reads over 72 ps on the extracted
+registers see more than 56 ps of clock slew. A tree buffer whose own input reads over 72 ps on the extracted
 wires, where its driver is already a BUFx24, is stepped down (to BUFx16f,
 BUFx12f, BUFx10 or BUFx8) where that brings its input under 72 ps, its loads
 under 70 ps, and moves their arrival by 4 ps at most: on the sixth closure
@@ -1040,7 +1058,11 @@ beside them aimed at the registers' mean (section Clock tree) and ranks SRAM
 taps by their spread between the corners too; the timing ECO routes the
 retuned clocks before it repairs hold on them, keeps a routing margin for
 revision B (section SRAM clock offset) and repairs again until setup and hold
-read 8 ps once routed (section Timing budgets); and the bench covers ``slot_strobe``
+read 8 ps once routed (section Timing budgets); the tree step and the timing
+ECO hold the clock pins of the spare flops and port register groups under
+sign-off's TT clock-pin slew limit with room for routing (section Clock tree),
+which a clean ``make signoff`` of commit 233ae37 missed at four spare flops
+(73.1 ps at TT against 60, open in ``signoff/pending``); and the bench covers ``slot_strobe``
 across both resets and revision B's age hold. Release 1.1 is built by one
 ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone, followed by the two
 release runs and ``make handoff`` on the same databases (run record Release

@@ -120,3 +120,85 @@ proc clear_of_macros { x y } {
   }
   return [list $x $y]
 }
+
+# Clock slew limit in ps for the clock pins of registers that the flow's own buffers drive (spare
+# flop branches and port register groups), read at every corner that the session loads. Sign-off
+# holds every register clock pin to 60 ps at TT, and on the same wires TT reads 0.88 to 0.92 of SS
+# at these pins (run record Release 1.1, section Spare flop clock slew), so 56 ps at SS leaves
+# about 9 ps at TT for the routing of the changed nets.
+set ::register_clock_slew_limit 56.0
+
+# Slew added by a clock wire of the given length in um into one clock pin, at the platform's clock
+# wire estimate (0.0514 kohm and 0.1445 fF a micron, 0.6 fF pin), taken as 2.2 Elmore delays
+proc clock_wire_slew { distance } {
+  return [expr { 2.2 * 0.0514 * $distance * (0.1445 * $distance / 2.0 + 0.6) }]
+}
+
+# The flow's own clock buffer that drives a net (spare head, spare repeater, port group buffer), or NULL
+proc own_clock_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set inst [$iterm getInst]
+      set name [$inst getName]
+      if { [string match clkbuf_leaf_spare_* $name] || [string match spare_clock_repeater_* $name]
+           || [string match port_clock_buffer_* $name] } {
+        return $inst
+      }
+      return NULL
+    }
+  }
+  return NULL
+}
+
+# Register clock pins over the limit on a net
+proc slow_register_pins { net limit } {
+  set slow {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] || [[$iterm getMTerm] getName] != "CLK" } {
+      continue
+    }
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/CLK"]
+    if { $pin != {} && max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $limit } {
+      lappend slow $iterm
+    }
+  }
+  return $slow
+}
+
+proc slow_own_nets { limit } {
+  set slow {}
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getSigType] == "CLOCK" && [own_clock_driver $net] != "NULL" && [slow_register_pins $net $limit] != {} } {
+      lappend slow $net
+    }
+  }
+  return $slow
+}
+
+# Put a BUFx8 halfway from a net's driver to the centre of some of its clock pins, on the net, and
+# move those pins to the buffer's output net. The wire to them halves, and they arrive a buffer
+# later. Returns the buffer.
+proc split_clock_pins { net driver pins name output_name } {
+  set block [ord::get_db_block]
+  lassign [$driver getLocation] driver_x driver_y
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $pins {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] $name]
+  set output [odb::dbNet_create $block $output_name]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation {*}[clear_of_macros [expr { ($driver_x + $sum_x / [llength $pins]) / 2 }] \
+    [expr { ($driver_y + $sum_y / [llength $pins]) / 2 }]]
+  $buffer setPlacementStatus PLACED
+  foreach iterm $pins {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  return $buffer
+}

@@ -589,8 +589,10 @@ puts "eco_clock: $trimmed port clock buffers trimmed"
 # extracted wires. These buffers sit below the tree builder's leaves, timing repair leaves clock
 # nets alone, and on the fourth closure pass a BUFx4 that clocked eight spare flops over 30 um
 # gave one of them 62.8 ps at TT in sign-off, where the limit is 60 ps (75 ps in the
-# constraints at SS).
+# constraints at SS). Register clock pins are held to register_clock_slew_limit (clock_timing.tcl);
+# own_slew_limit bounds the loads of a tree buffer that the next step downsizes.
 set own_slew_limit 70.0
+set register_slew_limit $::register_clock_slew_limit
 proc driven_slew { inst latency } {
   set worst 0.0
   foreach load [[[$inst findITerm Y] getNet] getITerms] {
@@ -609,7 +611,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set start [driven_slew $inst $latency]
-  if { $start <= $own_slew_limit } {
+  if { $start <= $register_slew_limit } {
     continue
   }
   set routed [$inst getMaster]
@@ -628,7 +630,7 @@ foreach inst [$block getInsts] {
     set_master $inst $master
     set slew [driven_slew $inst $latency]
     set kept $master
-    if { $slew <= $own_slew_limit } {
+    if { $slew <= $register_slew_limit } {
       break
     }
   }
@@ -636,7 +638,7 @@ foreach inst [$block getInsts] {
   puts [format "eco_clock: %s from %s to %s, clock slew at its registers %.1f ps, was %.1f" $name \
     [$routed getName] [$kept getName] $slew $start]
 }
-puts "eco_clock: $upsized own clock buffers upsized for slew over $own_slew_limit ps"
+puts "eco_clock: $upsized own clock buffers upsized for register clock slew over $register_slew_limit ps"
 
 # Downsize a tree buffer whose own input reads more clock slew than the limit on the extracted
 # wires, where its driver is already the largest buffer. A smaller buffer has a smaller input
@@ -731,7 +733,7 @@ puts "eco_clock: $downsized tree buffers downsized for input slew over $tree_inp
 # registers' mean. A spare flop still outside then moves to the net of another spare buffer
 # within spare_reach um where that puts it inside and leaves that net's spare flops no worse.
 # A repeater left with no load is removed; a head left with no load stays, with its input wire.
-# No setting takes a spare flop's clock slew over own_slew_limit.
+# No setting takes a spare flop's clock slew over register_slew_limit.
 set spare_reach 30.0
 set spare_sizes {}
 foreach size {BUFx4 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f} {
@@ -858,7 +860,7 @@ dict for {head entry} $branches {
       set_master $repeater $master
     }
     lassign [spare_score $flops] outside distance slew
-    if { $slew > $own_slew_limit } {
+    if { $slew > $register_slew_limit } {
       continue
     }
     # Each size other than the routed one costs half a picosecond, since it is routed again
@@ -940,7 +942,9 @@ foreach net $spare_nets {
       lassign [spare_score $others] others_after - others_slew
       $iterm disconnect
       $iterm connect $net
-      if { $slew > $own_slew_limit || $others_slew > $own_slew_limit || $others_after > $others_before } {
+      # The moved pin's wire is not yet in the parasitics: add its slew
+      set slew [expr { hypot($slew, [clock_wire_slew [expr { $nearest / double($units) }]]) }]
+      if { $slew > $register_slew_limit || $others_slew > $register_slew_limit || $others_after > $others_before } {
         continue
       }
       set key [list $outside $distance]

@@ -130,6 +130,7 @@ if { $step == "repair" } {
     retune_clocks [file join $script_dir eco_clock_drift.tcl]
   }
   if { $::env(ECO_REPAIR) == 1 } {
+    retune_clocks [file join $script_dir eco_clock_pin_slew.tcl]
     set_dont_use $::env(DONT_USE_CELLS)
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
@@ -253,6 +254,19 @@ if { $step == "report" } {
   # Routing the whole design again can push a long data net over the slew limit after its repair
   puts "eco_timing: after data slew violations [data_violations max_slew]\
     capacitance violations [data_violations max_capacitance]"
+
+  # Register clock pins behind the flow's own clock buffers over their limit (eco_clock_pin_slew.tcl)
+  source [file join [file dirname [file normalize [info script]]] clock_timing.tcl]
+  set over 0
+  foreach net [slow_own_nets $::register_clock_slew_limit] {
+    foreach iterm [slow_register_pins $net $::register_clock_slew_limit] {
+      set pin [get_pins "[[$iterm getInst] getName]/CLK"]
+      puts [format "eco_timing: %s/CLK clock slew %.1f ps" [[$iterm getInst] getName] \
+        [expr { max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) }]]
+      incr over
+    }
+  }
+  puts "eco_timing: after own clock pin slew violations $over"
   exit
 }
 

@@ -1708,6 +1708,102 @@ dict for {name entry} $macro_buffers {
 }
 set ::macro_clock_offset $sram_target_offset
 
+# Hold the spare flops' clock pins under spare_slew_target ps at every corner on the placement
+# estimate, with every other change to the tree in place. Sign-off holds each register's clock
+# pin to 60 ps at TT, and on the same wires TT reads 0.88 to 0.92 of SS at these pins. The
+# groups' own readings above are taken before the port groups and the SRAM clocks move the tree,
+# and do not hold once they have (run record Release 1.1, section Spare flop clock slew). The
+# net that drives a spare flop over the target first takes a larger driver, one size a round; a
+# net still over then gets a BUFx8 halfway from its driver to the flops over the target, which
+# it drives (split_clock_pins), and the timing ECO's spare step weighs the buffer's delay
+# against the registers' range. The spare heads' input nets are tree nets, so a head keeps its
+# size, and its flops over the target take the halfway buffer at once. The step's own reading
+# after its changes can stand above a fresh session's, so it may do more than it needs.
+set ::spare_slew_target 50.0
+proc spare_clock_net { net } {
+  set driver [net_driver $net]
+  if { $driver == {} } {
+    return 0
+  }
+  set name [[$driver getInst] getName]
+  return [expr { [string match clkbuf_leaf_spare_* $name] || [string match spare_clock_repeater_* $name] }]
+}
+proc slow_spare_pins { net } {
+  set slow {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isOutputSignal] || ![string match spare_* [$inst getName]] } {
+      continue
+    }
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    if { max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $::spare_slew_target } {
+      lappend slow $iterm
+    }
+  }
+  return $slow
+}
+proc slow_spare_nets {} {
+  set slow {}
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getSigType] == "CLOCK" && [spare_clock_net $net] && [slow_spare_pins $net] != {} } {
+      lappend slow $net
+    }
+  }
+  return $slow
+}
+set spare_upsizes {BUFx8 BUFx10 BUFx12f BUFx16f}
+estimate_parasitics -placement
+set slow_nets [slow_spare_nets]
+puts "post_cts: [llength $slow_nets] spare clock nets drive a spare flop over $::spare_slew_target ps"
+set spare_upsized 0
+for {set round 0} {$round < [llength $spare_upsizes] && $slow_nets != {}} {incr round} {
+  set changed 0
+  foreach net $slow_nets {
+    set driver [[net_driver $net] getInst]
+    if { ![string match spare_clock_repeater_* [$driver getName]] } {
+      continue
+    }
+    set size [lsearch -exact $spare_upsizes [lindex [split [[$driver getMaster] getName] _] 0]]
+    if { $size < 0 || $size + 1 >= [llength $spare_upsizes] } {
+      continue
+    }
+    $driver swapMaster [[ord::get_db] findMaster "[lindex $spare_upsizes [expr { $size + 1 }]]_ASAP7_75t_L"]
+    incr changed
+    incr spare_upsized
+  }
+  if { $changed == 0 } {
+    break
+  }
+  estimate_parasitics -placement
+  set slow_nets [slow_spare_nets]
+}
+set spare_split 0
+foreach net $slow_nets {
+  split_clock_pins $net [[net_driver $net] getInst] [slow_spare_pins $net] \
+    "spare_clock_repeater_$::clock_repeaters" "spare_clock_relay_$::clock_repeaters"
+  incr ::clock_repeaters
+  incr spare_split
+}
+if { $spare_split > 0 } {
+  detailed_placement
+}
+estimate_parasitics -placement
+set worst 0.0
+set over 0
+foreach inst [$block getInsts] {
+  if { ![string match spare_* [$inst getName]] || [$inst findITerm CLK] == "NULL" } {
+    continue
+  }
+  set pin [get_pins [$inst getName]/CLK]
+  set slew [expr { max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) }]
+  set worst [expr { max($worst, $slew) }]
+  if { $slew > $::spare_slew_target } {
+    incr over
+  }
+}
+puts [format "post_cts: %d spare clock repeaters upsized, %d halfway buffers added; spare flop clock pins\
+  worst %.1f ps, %d over %.1f ps" $spare_upsized $spare_split $worst $over $::spare_slew_target]
+
 # Read the constraints again, so that the port budgets count from the tree with the SRAM clock
 # buffers and their feeds in place
 source $::env(CONSTRAINTS_SDC)

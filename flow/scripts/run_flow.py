@@ -53,7 +53,7 @@ OWN_SETTINGS = {
 SUPPORT_FILES = {
     "floorplan": ["scripts/netlist_query.py"],
     "eco": ["scripts/eco_timing.tcl", "scripts/eco_clock_retune.tcl", "scripts/eco_clock_drift.tcl",
-            "scripts/clock_timing.tcl",
+            "scripts/clock_timing.tcl", "scripts/eco_clock_pin_slew.tcl",
             "scripts/eco_pin_contacts.py", "checks/check_macro_skew.py"],
     "gplace": ["scripts/spare_cells.tcl", "scripts/scan_enable_tree.tcl"],
     "cts": ["scripts/scan_reorder.tcl", "scripts/macro_clock_feed.tcl", "scripts/clock_feed.tcl",
@@ -145,14 +145,17 @@ def slacks_after(log):
     return {f"{corner} {side}": float(value) for corner, side, value in found}
 
 
-# Slew and capacitance violations on data nets after an ECO pass, from its report log
+# Slew and capacitance violations on data nets after an ECO pass, and register clock pins over
+# their limit behind the flow's own clock buffers, from its report log
 def violations_after(log):
     with open(log, errors="replace") as file:
-        found = re.search(r"^eco_timing: after data slew violations (\d+) capacitance violations (\d+)",
-                          file.read(), re.M)
-    if not found:
+        text = file.read()
+    found = re.search(r"^eco_timing: after data slew violations (\d+) capacitance violations (\d+)", text, re.M)
+    clocks = re.search(r"^eco_timing: after own clock pin slew violations (\d+)", text, re.M)
+    if not found or not clocks:
         sys.exit(f"run_flow: no slew or capacitance count after the ECO in {log}")
-    return {"slew violations": int(found.group(1)), "capacitance violations": int(found.group(2))}
+    return {"slew violations": int(found.group(1)), "capacitance violations": int(found.group(2)),
+            "own clock pin slew violations": int(clocks.group(1))}
 
 
 def broken_routes(log):
@@ -165,13 +168,15 @@ def broken_routes(log):
 
 
 # The first pass retunes the SRAM and port-register clocks on the routed design and routes the
-# changed clock nets. The second corrects the SRAM clocks that this routing moved, then repairs
+# changed clock nets. The second corrects the SRAM clocks that this routing moved, holds the
+# register clock pins behind the flow's own clock buffers to their slew limit, then repairs
 # slew, capacitance, setup and hold on the extracted clocks and routes the changed nets, and the
 # kept nets whose wires meet a scan flop's pin across a routing-cell line from its access point.
 # A detailed routing that stops on a pin without access or a broken net is run again with those
 # nets' wires taken off too. The last attempt takes every net's wires off and routes the whole
-# design again from its guides. Where slew or capacitance still fails on the new wires, or setup
-# or hold at any corner ends under ECO_SIGNOFF_AIM ps, a further pass repairs and routes again.
+# design again from its guides. Where slew or capacitance still fails on the new wires, a register
+# clock pin behind the flow's own clock buffers reads over its limit, or setup or hold at any
+# corner ends under ECO_SIGNOFF_AIM ps, a further pass repairs and routes again.
 #
 # Each pass that leaves work for the next saves its routed database with the stage's key, so that
 # a run stopped during a later pass resumes at that pass.
