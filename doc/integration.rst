@@ -616,6 +616,11 @@ top should know about release 1.0:
   387.2 to 460.3 ps, read on a rebuild of release 1.0 that reproduced its
   figures, run record Release 1.1), so a metal-only change that needs a flop
   must time it against the registers it serves.
+* The flow after release 1.0 (commit 233ae37) missed sign-off's 60 ps
+  clock-pin slew at the typical corner at four spare flops (73.1 ps at
+  ``spare_sdfh_300``); release 1.0 itself reads 45.9 ps at worst. The flow now
+  holds these pins tighter (*Pasodoble-SCA plan*, section Clock tree), which
+  no final layout has shown yet.
 * The SRAM views are typical only, so paths through the macros and their power
   are estimates.
 * Two mutants survive, both unobservable at the ports by reasoning that no tool

@@ -606,8 +606,81 @@ cannot give. That reading is therefore suspect: a branch rebuilt under the
 name of one just removed may be timed without its own wires. The tree step
 was still running when the session ended, so its database has not been read;
 the next step is to read each branch's wires and arrivals on it before the
-clone goes on. Release 1.1 stopped there: the clone's build folder is gone,
-and no later clone has run.
+clone goes on. Release 1.1 stopped there: the clone's build folder is gone.
+
+Spare flop clock slew
+---------------------
+
+A clean ``make signoff`` of commit 233ae37 (the fifth clone's flow), run
+outside this record, failed sign-off's clock-pin slew at TT in both modes and
+both revisions: 73.101 ps at ``spare_sdfh_300/CLK`` against 60 ps, 4 of 12,209
+pins over. Its logs and databases were not available here.
+
+That flow was rebuilt here from a clean build folder at commit 233ae37, 8
+threads (``run_flow.py --to cts``, then on to detailed routing and the timing
+ECO): synthesis 1.5 min, floorplan 1.1, global placement 5.5, placement 7.1,
+tree 83.8, global routing 14.2. Its tree step printed the same group readings
+as the fifth clone's (three groups at -110.6 ps on ``clkbuf_2_2_0_clk_regs``,
+two at -188.5 ps on ``clkbuf_1_1_0_clk_regs``, every group under the 62 ps
+slew target), so the step repeats exactly. Its database ``4_cts.odb``, read in
+a session of its own for each corner (``timing_session.py``, placement
+estimate with clock wires on M5), gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reading
+     - SS
+     - TT
+   * - worst spare flop clock pin
+     - 72.6 ps (``spare_sdfh_52``)
+     - 66.5 ps (``spare_sdfh_52``)
+   * - next two, same net
+     - 72.1, 68.5 ps
+     - 65.8, 62.0 ps
+   * - ``spare_sdfh_300``
+     -
+     - 27.5 ps
+
+The three worst stand 64 to 80 um from their driver,
+``spare_clock_repeater_2896`` (BUFx8), the last repeater of a branch. On the
+same pins TT read 0.88 to 0.92 of SS. The far groups, each read as the mean
+of its spare flops against the core registers' mean (431.5 ps at SS), ran
+from 117.0 ps early (``clkbuf_leaf_spare_62``) to 141.9 ps late
+(``clkbuf_leaf_spare_68``), not as the step had printed them: the groups on
+``clkbuf_2_2_0_clk_regs`` read -6.7 to +33.3 ps there. ``spare_sdfh_300`` and
+three more spare flops (``spare_sdfh_301``, ``_314``, ``_315``) form the group
+of ``clkbuf_leaf_spare_60``, which read 58.0 ps early at SS; those are four
+pins, the count sign-off gave. The timing ECO sizes the repeaters of such a
+group on the extracted wires to bring it into the registers' range, and moves
+its flops to other spare nets, and until this change it held their clock
+slew to 70 ps at SS (about 64 ps at TT by the ratio above), reading a moved
+pin without its new wire. That is the likely path to 73.1 ps; the rebuild's
+own ECO had not reached a database that shows it when this was written.
+
+A test in one session on the same database removed the branch of
+``clkbuf_leaf_spare_62`` and built it again under the same names, twice, and
+under a new name for ``clkbuf_leaf_spare_47``: the arrivals read 314.6 and
+314.7 ps, 343.2 and 343.0 ps, so rebuilding under a name is not what makes
+the step's readings differ; the port groups and SRAM clocks that the step
+places after the spares move the tree, and the cause was not isolated
+further.
+
+The tree step now holds every spare flop's clock pin to 50 ps at every corner
+once every other change to the tree is in place, and the timing ECO holds the
+register clock pins behind the flow's own buffers to 56 ps (commit 503d614,
+*Pasodoble-SCA plan*, section Clock tree). The new tree step, run on the
+rebuild's ``4_cts.odb`` in a session of its own (slow corner), upsized 14
+spare repeaters and added 3 halfway buffers; read again in fresh sessions, the
+worst spare flop clock pin was 50.3 ps at SS and 46.6 ps at TT
+(``spare_sdfh_5``, on a tree leaf, and ``spare_sdfh_153``), and the three that
+read 72.6 to 68.5 ps read 48.3 ps and under at SS. The step's own reading in
+that session was 55.3 ps with 5 pins over 50 ps, higher than the fresh
+sessions' in this comparison, so there it did more than it needed; the cause
+of the difference was not looked for. The ECO's new
+pass step was run once on the same database with the placement estimate and
+the 56 ps limit: it upsized six repeaters and split one net, and left no net
+over the limit.
 
 Release 1.0, rebuilt
 --------------------
