@@ -677,13 +677,16 @@ flops, so none of this moves a register.
 
 Sign-off holds every register's clock pin to 60 ps of slew at TT, and on the
 same wires TT reads 0.88 to 0.92 of SS at the spare flops' pins (run record
-Release 1.1, section Spare flop clock slew). The spare groups' own readings are
-taken before the port groups and SRAM clocks move the tree, so once every other
-change to the tree is in place, the tree step holds every spare flop's clock
-pin to 50 ps at every corner on the estimate: a net over it takes a larger
-repeater, one size a round up to BUFx16f, and a net still over gets a BUFx8
-halfway from its driver to the pins over the target, which then hang on it (a
-spare head keeps its size, since its input is a tree net). The timing ECO
+Release 1.1, section Spare flop clock slew). Read inside the tree step, after
+its later changes, the spare flops' slews come out lower than a session of
+their own reads on the same database, so the global routing stage, in its own
+session on the tree's database, first holds every spare flop's clock pin on a
+spare net to 50 ps at every corner on the placement estimate
+(``flow/scripts/spare_clock_slew.tcl``): a net over it takes a larger repeater,
+one size a round up to BUFx16f, and a net still over gets a BUFx8 halfway from
+its driver to the pins over the target, which then hang on it (a spare head
+keeps its size, since its input is a tree net); new buffers are legalized
+before routing. The timing ECO
 holds every register clock pin behind the flow's own buffers (spare heads and
 repeaters, port group buffers) to 56 ps at every corner that it times, SS
 being the larger: in its first pass for each size that it tries and each spare
@@ -1058,8 +1061,8 @@ beside them aimed at the registers' mean (section Clock tree) and ranks SRAM
 taps by their spread between the corners too; the timing ECO routes the
 retuned clocks before it repairs hold on them, keeps a routing margin for
 revision B (section SRAM clock offset) and repairs again until setup and hold
-read 8 ps once routed (section Timing budgets); the tree step and the timing
-ECO hold the clock pins of the spare flops and port register groups under
+read 8 ps once routed (section Timing budgets); the flow before global routing
+and the timing ECO hold the clock pins of the spare flops and port register groups under
 sign-off's TT clock-pin slew limit with room for routing (section Clock tree),
 which a clean ``make signoff`` of commit 233ae37 missed at four spare flops
 (73.1 ps at TT against 60, open in ``signoff/pending``); and the bench covers ``slot_strobe``

@@ -71,6 +71,7 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/post_place.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/spare_clock_slew.tcl
 export HOLD_SLACK_MARGIN = 10
 
 # Routing

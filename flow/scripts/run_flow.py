@@ -56,6 +56,7 @@ SUPPORT_FILES = {
             "scripts/clock_timing.tcl", "scripts/eco_clock_pin_slew.tcl",
             "scripts/eco_pin_contacts.py", "checks/check_macro_skew.py"],
     "gplace": ["scripts/spare_cells.tcl", "scripts/scan_enable_tree.tcl"],
+    "grt": ["scripts/clock_timing.tcl"],
     "cts": ["scripts/scan_reorder.tcl", "scripts/macro_clock_feed.tcl", "scripts/clock_feed.tcl",
             "scripts/clock_timing.tcl",
             "scripts/tree_slew.tcl", "checks/check_macro_skew.py"],
