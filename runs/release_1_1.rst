@@ -666,21 +666,47 @@ the step's readings differ; the port groups and SRAM clocks that the step
 places after the spares move the tree, and the cause was not isolated
 further.
 
-The tree step now holds every spare flop's clock pin to 50 ps at every corner
-once every other change to the tree is in place, and the timing ECO holds the
-register clock pins behind the flow's own buffers to 56 ps (commit 503d614,
-*Pasodoble-SCA plan*, section Clock tree). The new tree step, run on the
-rebuild's ``4_cts.odb`` in a session of its own (slow corner), upsized 14
-spare repeaters and added 3 halfway buffers; read again in fresh sessions, the
-worst spare flop clock pin was 50.3 ps at SS and 46.6 ps at TT
-(``spare_sdfh_5``, on a tree leaf, and ``spare_sdfh_153``), and the three that
-read 72.6 to 68.5 ps read 48.3 ps and under at SS. The step's own reading in
-that session was 55.3 ps with 5 pins over 50 ps, higher than the fresh
-sessions' in this comparison, so there it did more than it needed; the cause
-of the difference was not looked for. The ECO's new
-pass step was run once on the same database with the placement estimate and
-the 56 ps limit: it upsized six repeaters and split one net, and left no net
-over the limit.
+A step that holds every spare flop's clock pin to 50 ps at every corner once
+every other change to the tree is in place, and an ECO limit of 56 ps on the
+register clock pins behind the flow's own buffers, were first written into the
+tree step (commit 503d614, *Pasodoble-SCA plan*, section Clock tree). Run on
+the rebuild's ``4_cts.odb`` in a session of its own (slow corner), that step
+upsized 14 spare repeaters and added 3 halfway buffers, and fresh sessions
+then read the worst spare flop clock pin at 50.3 ps at SS and 46.6 ps at TT
+(``spare_sdfh_5``, on a tree leaf, and ``spare_sdfh_153``); the three that had
+read 72.6 to 68.5 ps read 48.3 ps and under at SS. Its own reading in that
+session was 55.3 ps with 5 pins over 50 ps. The ECO's new pass step, run once
+on the same database with the placement estimate, upsized six repeaters, split
+one net, and left no net over 56 ps.
+
+A fresh build folder with commit 503d614 (8 threads; synthesis through
+placement again, since the stage keys hold the checkout's paths, then the
+tree, 83 min) did not show that result: inside the tree step the new step
+found one spare net over 50 ps, upsized one repeater, and then read the worst
+spare flop pin at 72.6 ps with 18 pins over. Read in sessions of their own,
+its ``4_cts.odb`` gave the same worst pins as the rebuild of commit 233ae37
+(72.6 ps at SS and 66.5 ps at TT at ``spare_sdfh_52``). Inside the tree step,
+after its later changes, the spare flops' slews read low until the step's own
+changes were estimated again; why was not looked for. The step therefore moved
+to the start of the global routing stage (``flow/scripts/spare_clock_slew.tcl``
+as ``PRE_GLOBAL_ROUTE_TCL``), a session that reads the tree's database as
+written. That stage was run by hand (``make do-5_1_grt``) on the same
+``4_cts.odb``: in five rounds it upsized 12 spare repeaters (to BUFx16f at
+most) and added 2 halfway buffers (``spare_clock_relay_2837``, 2 flops;
+``spare_clock_relay_2896``, 3 flops), in 42 s, and read the worst spare flop
+clock pin at 50.3 ps at SS (``spare_sdfh_5``, on the tree builder's leaf
+``clknet_leaf_166_clk_regs``, which the step leaves alone), with no spare net
+over 50 ps. Its ``5_1_grt.odb``, read in sessions of their own on the
+placement estimate, gave a worst spare flop clock pin of 50.3 ps at SS
+(``spare_sdfh_5``) and 46.6 ps at TT (``spare_sdfh_153``); ``spare_sdfh_52``
+now reads 48.3 ps at SS and 42.4 ps at TT behind ``spare_clock_split_1``. That
+run used the script before its closing warning was narrowed to spare nets
+(commit e907c7a), so it warned about ``spare_sdfh_5``; the rules it applied
+are the committed ones.
+
+No routed or final layout has been built with these changes, and the
+rebuild's own timing ECO was stopped before it wrote a database, so the ECO
+limits have been run only on the placement estimate above.
 
 Release 1.0, rebuilt
 --------------------
