@@ -676,8 +676,9 @@ a repeater left without a load is removed. Spare nets are exclusive to spare
 flops, so none of this moves a register.
 
 Sign-off holds every register's clock pin to 60 ps of slew at TT, and on the
-same wires TT reads 0.88 to 0.92 of SS at the spare flops' pins (run record
-Release 1.1, section Spare flop clock slew). Read inside the tree step, after
+same wires TT reads 0.88 to 0.92 of SS at the spare flops' pins on the tree's
+placement estimate, and 0.95 to 0.96 on routed wires that set most of the slew
+(run record Release 1.1, section Spare flop clock slew). Read inside the tree step, after
 its later changes, the spare flops' slews come out lower than a session of
 their own reads on the same database, so the global routing stage, in its own
 session on the tree's database, first holds every spare flop's clock pin on a
@@ -686,15 +687,25 @@ spare net to 50 ps at every corner on the placement estimate
 one size a round up to BUFx16f, and a net still over gets a BUFx8 halfway from
 its driver to the pins over the target, which then hang on it (a spare head
 keeps its size, since its input is a tree net); new buffers are legalized
-before routing. The timing ECO
-holds every register clock pin behind the flow's own buffers (spare heads and
+before routing. That stage's halfway buffers (``spare_clock_split_*``) are not
+among the flow's own clock buffers that the stage's closing warning and the
+ECO read, so only the stage's worst-pin line and sign-off read the pins behind
+them. The timing ECO holds every register clock pin behind the flow's own buffers (spare heads and
 repeaters, port group buffers) to 56 ps at every corner that it times, SS
 being the larger: in its first pass for each size that it tries and each spare
 flop that it moves, adding the slew of the moved pin's new wire from the same
-Elmore estimate; and in each later pass on the last pass's routed wires, with
-larger repeaters and halfway buffers as in the tree step. That pass's report
-counts such pins over 56 ps, and one more pass runs while any is over. 56 ps
-at SS leaves about 9 ps at TT for the routing of the changed nets.
+Elmore estimate; and in each later pass on the last pass's routed wires
+(``flow/scripts/eco_clock_pin_slew.tcl``). There a spare net over 56 ps gets a
+BUFx8 halfway from its driver to the pins over the limit, named as a spare
+repeater so that the report and a later pass read the pins behind it; a larger
+spare repeater is not tried, since it changes the driver's pins, the net is
+routed again, and a new route can add more slew than the size takes off (run
+record Release 1.1, section Spare flop clock slew). A port group's buffer,
+whose registers are timed against the port budgets, takes larger sizes
+instead. That pass's report counts such pins over 56 ps, and another pass
+runs while any is over, up to the ECO's third pass (``ECO_PASSES``). 56 ps
+at SS leaves about 6 to 11 ps at TT for the routing of the changed nets by
+those ratios.
 
 The constraints hold every clock path to 75 ps of slew, and the tree is built
 to 62 ps on the placement estimate, which leaves room for the routed wires.

@@ -704,9 +704,55 @@ run used the script before its closing warning was narrowed to spare nets
 (commit e907c7a), so it warned about ``spare_sdfh_5``; the rules it applied
 are the committed ones.
 
-No routed or final layout has been built with these changes, and the
-rebuild's own timing ECO was stopped before it wrote a database, so the ECO
-limits have been run only on the placement estimate above.
+The ECO's later passes were then run by hand, with the flow of commit
+e823a21, on a copy of the rebuild's routed database (``5_3_fillcell.odb`` of
+commit 233ae37's flow, which has no global routing step for the spare flops),
+taken as the first pass's result, so the first pass's clock retune did not
+run (6 threads, under the routing lock). Read in sessions of their own on the
+extraction of each database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - ``spare_sdfh_52`` at SS
+     - at TT
+     - Driver
+   * - Routed rebuild
+     - 61.8 ps
+     -
+     - ``spare_clock_repeater_2896``, BUFx8
+   * - After the second pass
+     - 69.3 ps
+     - 66.5 ps
+     - the same, BUFx12f
+   * - After a third pass, with a halfway buffer
+     - 38.4 ps
+     - 32.2 ps
+     - ``spare_clock_repeater_eco_0``, BUFx8
+
+The second pass's step read the three flops of ``spare_clock_relay_2896`` at
+61.8, 61.1 and 57.4 ps at SS, and raised the repeater to BUFx12f, which read
+under 56 ps on the old wire. A new size changes the driver's pins, so the pass
+took the net's wires off and routed it again: the sum of its resistors in the
+extraction rose from 2,387 to 3,123 ohm and its capacitance fell from 14.7 to
+13.4 fF,
+and the flops read 69.3, 68.6 and 64.3 ps at SS and 66.5, 65.8 and 61.2 ps at
+TT, 0.95 to 0.96 of SS on these wire-bound pins, where the tree database's
+estimate gave 0.88 to 0.92. That pass's report counted the three pins over
+56 ps; setup was +5.26 ps at SS and hold +10.19 ps at FF, with no data slew or
+capacitance violation (the pass took its wires off 8,449 nets, and routed for
+106 min). The step now gives a spare net over the limit a BUFx8 halfway to its
+slow pins, not a larger repeater (*Pasodoble-SCA plan*, section Clock tree).
+A third pass with that step added ``spare_clock_repeater_eco_0`` for the three
+flops (their arrival at SS moved from 402.2 to 420.2 ps, the core registers'
+mean being about 420 ps), took wires off 604 nets and then 3,071 more for pin
+access, and routed in 79 min; its report counted no pin over 56 ps, setup
++12.65 ps at SS, hold +10.73 ps at FF, no data slew or capacitance violation.
+The worst spare flop clock pin then read 50.6 ps at SS (``spare_sdfh_210``)
+and 44.2 ps at TT. These runs skip the first pass and start from a database
+without the global routing step, so they test the later passes' step, not
+the flow's result; no final layout of the current flow has been built.
 
 Release 1.0, rebuilt
 --------------------

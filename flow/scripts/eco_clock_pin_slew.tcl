@@ -3,14 +3,20 @@
 # The first pass sizes the spare flop branches and the port register groups' buffers, moves
 # spare flops between spare nets, and routes those nets again, so its readings of their clock
 # pins came from the wires before that routing, or from none for a moved pin. Each later pass
-# reads every register clock pin that a spare repeater, a spare head or a port register group's
-# buffer drives on the last pass's extraction. A net over register_clock_slew_limit at any corner
-# takes larger drivers, one size a round, where its driver is a spare repeater or a port group's
-# buffer; a spare head keeps its size, since its input net is a tree net that the SRAM clocks
-# share, and would be routed again after the SRAM clocks were corrected. A net still over gets a
-# BUFx8 halfway from its driver to the pins over the limit, which it then drives. The new wires
-# are read by the pass's report, which sends the design through one more pass while any pin is
-# over.
+# reads every register clock pin that a spare head, a spare repeater or a port register group's
+# buffer drives on the last pass's extraction, and holds it to register_clock_slew_limit at
+# every corner.
+#
+# A spare net over the limit gets a BUFx8 halfway from its driver to the pins over the limit,
+# which then hang on it, so that the wire to them halves. A larger driver is not tried there: it
+# changes the driver's pins, so the net is routed again, and on a hand run of this pass on a
+# routed rebuild, spare_clock_repeater_2896 read under the limit as BUFx12f on its old wire, but
+# its new wire had 31% more resistance and its flops read 64 to 69 ps (run record Release 1.1,
+# section Spare flop clock slew). A halfway buffer is named as a spare repeater, so that the
+# report and a later pass read the pins behind it. A port register group's buffer, whose
+# registers are timed against the port budgets and sit near it, takes larger sizes instead, one a
+# round up to BUFx16f. The pass's report reads the new wires, and one more pass runs while any
+# pin is over.
 
 set script_dir [file dirname [file normalize [info script]]]
 source [file join $script_dir clock_timing.tcl]
@@ -20,16 +26,37 @@ set limit $::register_clock_slew_limit
 set sizes {BUFx4 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f}
 set slow_nets [slow_own_nets $limit]
 puts "eco_pin_slew: [llength $slow_nets] nets of the flow's own clock buffers drive a register clock pin over $limit ps"
+
+# Spare nets: halfway buffers
+set split 0
+set split_index 0
+set port_nets {}
+foreach net $slow_nets {
+  set driver [own_clock_driver $net]
+  if { [string match port_clock_buffer_* [$driver getName]] } {
+    lappend port_nets $net
+    continue
+  }
+  # A later pass finds the earlier passes' buffers in place
+  while { [$block findInst "spare_clock_repeater_eco_$split_index"] != "NULL" } {
+    incr split_index
+  }
+  set name "spare_clock_repeater_eco_$split_index"
+  set slow [slow_register_pins $net $limit]
+  split_clock_pins $net $driver $slow $name "${name}_net"
+  puts "eco_pin_slew: $name takes [llength $slow] register clock pins off [$net getName] ([$driver getName])"
+  incr split
+}
+
+# Port register groups: larger buffers
 set upsized 0
-for {set round 0} {$round < [llength $sizes] && $slow_nets != {}} {incr round} {
+for {set round 0} {$round < [llength $sizes] && $port_nets != {}} {incr round} {
   set changed 0
-  foreach net $slow_nets {
+  foreach net $port_nets {
     set driver [own_clock_driver $net]
-    if { [string match clkbuf_leaf_spare_* [$driver getName]] } {
-      continue
-    }
     set size [lsearch -exact $sizes [lindex [split [[$driver getMaster] getName] _] 0]]
     if { $size < 0 || $size + 1 >= [llength $sizes] } {
+      puts "eco_pin_slew: [$driver getName] ([[$driver getMaster] getName]) has no larger size"
       continue
     }
     set master [[ord::get_db] findMaster "[lindex $sizes [expr { $size + 1 }]]_ASAP7_75t_L"]
@@ -41,20 +68,13 @@ for {set round 0} {$round < [llength $sizes] && $slow_nets != {}} {incr round} {
   if { $changed == 0 } {
     break
   }
-  set slow_nets [slow_own_nets $limit]
-}
-
-set split 0
-set split_index 0
-foreach net $slow_nets {
-  # A later pass finds the earlier passes' buffers in place
-  while { [$block findInst "eco_clock_split_$split_index"] != "NULL" } {
-    incr split_index
+  set still {}
+  foreach net $port_nets {
+    if { [slow_register_pins $net $limit] != {} } {
+      lappend still $net
+    }
   }
-  set name "eco_clock_split_$split_index"
-  set slow [slow_register_pins $net $limit]
-  split_clock_pins $net [own_clock_driver $net] $slow $name "${name}_net"
-  puts "eco_pin_slew: $name takes [llength $slow] register clock pins off [$net getName]"
-  incr split
+  set port_nets $still
 }
-puts "eco_pin_slew: $upsized own clock buffers upsized, $split halfway buffers added"
+puts "eco_pin_slew: $split halfway buffers added, $upsized port group buffer sizes raised,\
+  [llength $port_nets] port group nets still over"
