@@ -675,37 +675,50 @@ spare buffer's net within 30 um, counting an Elmore estimate of its new wire;
 a repeater left without a load is removed. Spare nets are exclusive to spare
 flops, so none of this moves a register.
 
-Sign-off holds every register's clock pin to 60 ps of slew at TT, and on the
-same wires TT reads 0.88 to 0.92 of SS at the spare flops' pins on the tree's
-placement estimate, and 0.95 to 0.96 on routed wires that set most of the slew
-(run record Release 1.1, section Spare flop clock slew). Read inside the tree step, after
-its later changes, the spare flops' slews come out lower than a session of
-their own reads on the same database, so the global routing stage, in its own
+Sign-off holds every register's clock pin to 60 ps of slew at TT, in each
+mode. The two modes time the same clock through the same cells and wires, so a
+clock pin reads the same slew in both, and the flow holds the pins behind its
+own clock buffers (spare heads and repeaters, the halfway buffers below, port
+group buffers) in the functional mode. The global routing stage, in its own
 session on the tree's database, first holds every spare flop's clock pin on a
 spare net to 50 ps at every corner on the placement estimate
-(``flow/scripts/spare_clock_slew.tcl``): a net over it takes a larger repeater,
-one size a round up to BUFx16f, and a net still over gets a BUFx8 halfway from
-its driver to the pins over the target, which then hang on it (a spare head
-keeps its size, since its input is a tree net); new buffers are legalized
-before routing. That stage's halfway buffers (``spare_clock_split_*``) are not
-among the flow's own clock buffers that the stage's closing warning and the
-ECO read, so only the stage's worst-pin line and sign-off read the pins behind
-them. The timing ECO holds every register clock pin behind the flow's own buffers (spare heads and
-repeaters, port group buffers) to 56 ps at every corner that it times, SS
-being the larger: in its first pass for each size that it tries and each spare
-flop that it moves, adding the slew of the moved pin's new wire from the same
-Elmore estimate; and in each later pass on the last pass's routed wires
-(``flow/scripts/eco_clock_pin_slew.tcl``). There a spare net over 56 ps gets a
-BUFx8 halfway from its driver to the pins over the limit, named as a spare
-repeater so that the report and a later pass read the pins behind it; a larger
-spare repeater is not tried, since it changes the driver's pins, the net is
-routed again, and a new route can add more slew than the size takes off (run
-record Release 1.1, section Spare flop clock slew). A port group's buffer,
-whose registers are timed against the port budgets, takes larger sizes
-instead. That pass's report counts such pins over 56 ps, and another pass
-runs while any is over, up to the ECO's third pass (``ECO_PASSES``). 56 ps
-at SS leaves about 6 to 11 ps at TT for the routing of the changed nets by
-those ratios.
+(``flow/scripts/spare_clock_slew.tcl``; read inside the tree step, after its
+later changes, the spare flops' slews came out lower than a session of their
+own reads on the same database, run record Release 1.1, section Spare flop
+clock slew): a net over it takes a larger repeater, one size a round up to
+BUFx16f, and a net still over, or one that a spare head or a halfway buffer
+drives, gets a BUFx8 halfway from its driver to the pins over the target
+(``spare_clock_split_*``), which then hang on it; new buffers are legalized
+before routing. The timing ECO's first pass upsizes any of these buffers whose
+registers read over 56 ps at any corner that it times on the extracted wires,
+and holds the spare flops to 56 ps for each repeater size that it tries and
+each spare flop that it moves, adding the slew of a moved pin's new wire from
+an Elmore estimate. Each later pass reads every register clock pin behind
+these buffers on the last pass's routed wires
+(``flow/scripts/eco_clock_pin_slew.tcl``), and a spare net over 56 ps gets a
+BUFx8 halfway from its driver to the pins over it, named as a spare repeater
+(``spare_clock_repeater_eco_*``); a port group's buffer, whose registers are
+timed against the port budgets, takes larger sizes instead. A larger spare
+repeater is not tried there, since its net is then routed again as a whole and
+a new route can add more slew than the size takes off (run record Release
+1.1, section Spare flop clock slew). Each pass's report reads the pins on its
+own routed wires, the second pass always runs, a further pass runs while any
+pin is over 56 ps, up to the third (``ECO_PASSES``), and the flow names each
+pin that the last pass leaves over. No later stage adds a cell or a wire in
+revision A.
+
+The margin. On routed wires, where the wire sets most of the slew, TT read
+0.95 to 0.96 of SS at these pins (run record Release 1.1, section Spare flop
+clock slew), so a pin that the ECO's last report reads at 56 ps at SS reads at
+most about 54 ps at TT (0.96 x 56 = 53.8 ps). The last report reads the wires
+that go into the layout, so the 6 ps left to sign-off's 60 ps is not for the
+routing of these nets; it covers what that report does not read: revision B's
+routing, which routes the nets of its changes again beside these nets and
+moved the SRAM clocks' arrivals by up to 1.9 ps on the rebuild of release 1.0
+(section SRAM clock offset), and the spread of the TT to SS ratio beyond the
+pins measured. The global routing stage's 50 ps is not a bound on the result:
+it keeps 6 ps under the ECO's limit for the routing of the nets, so that few
+pins need the ECO's halfway buffers.
 
 The constraints hold every clock path to 75 ps of slew, and the tree is built
 to 62 ps on the placement estimate, which leaves room for the routed wires.
@@ -749,8 +762,8 @@ timing ECO moves port registers again on the extracted wires: one more than
 36 ps from the mean goes to a leaf within 40 um whose registers sit within
 29 ps of it, at most three to a leaf. It also resizes a group's buffer and
 feed where the group stands within 8 ps of the limit, and steps up the
-buffers of the spare flops' own leaves and the port groups' buffers where their
-registers see more than 56 ps of clock slew. A tree buffer whose own input reads over 72 ps on the extracted
+buffers of the spare flops' own leaves, their halfway buffers and the port
+groups' buffers where their registers see more than 56 ps of clock slew. A tree buffer whose own input reads over 72 ps on the extracted
 wires, where its driver is already a BUFx24, is stepped down (to BUFx16f,
 BUFx12f, BUFx10 or BUFx8) where that brings its input under 72 ps, its loads
 under 70 ps, and moves their arrival by 4 ps at most: on the sixth closure

@@ -123,9 +123,8 @@ proc clear_of_macros { x y } {
 
 # Clock slew limit in ps for the clock pins of registers that the flow's own buffers drive (spare
 # flop branches and port register groups), read at every corner that the session loads. Sign-off
-# holds every register clock pin to 60 ps at TT, and on the same wires TT reads 0.88 to 0.92 of SS
-# at these pins (run record Release 1.1, section Spare flop clock slew), so 56 ps at SS leaves
-# about 9 ps at TT for the routing of the changed nets.
+# holds every register clock pin to 60 ps at TT. The plan's section Clock tree derives the 4 ps
+# between the two.
 set ::register_clock_slew_limit 56.0
 
 # Slew added by a clock wire of the given length in um into one clock pin, at the platform's clock
@@ -134,14 +133,16 @@ proc clock_wire_slew { distance } {
   return [expr { 2.2 * 0.0514 * $distance * (0.1445 * $distance / 2.0 + 0.6) }]
 }
 
-# The flow's own clock buffer that drives a net (spare head, spare repeater, port group buffer), or NULL
+# The flow's own clock buffer that drives a net (spare head, spare repeater and the timing ECO's
+# halfway buffer spare_clock_repeater_eco_*, the global routing stage's halfway buffer, port group
+# buffer), or NULL
 proc own_clock_driver { net } {
   foreach iterm [$net getITerms] {
     if { [$iterm isOutputSignal] } {
       set inst [$iterm getInst]
       set name [$inst getName]
       if { [string match clkbuf_leaf_spare_* $name] || [string match spare_clock_repeater_* $name]
-           || [string match port_clock_buffer_* $name] } {
+           || [string match spare_clock_split_* $name] || [string match port_clock_buffer_* $name] } {
         return $inst
       }
       return NULL

@@ -1,22 +1,21 @@
 # Register clock slew behind the flow's own clock buffers, on the routed wires of the last pass
 
-# The first pass sizes the spare flop branches and the port register groups' buffers, moves
-# spare flops between spare nets, and routes those nets again, so its readings of their clock
-# pins came from the wires before that routing, or from none for a moved pin. Each later pass
-# reads every register clock pin that a spare head, a spare repeater or a port register group's
-# buffer drives on the last pass's extraction, and holds it to register_clock_slew_limit at
-# every corner.
+# Runs in each pass after the first. It reads every register clock pin that the flow's own clock
+# buffers drive (own_clock_driver: spare heads, spare repeaters, the global routing stage's and
+# this step's halfway buffers, port register groups' buffers) on the last pass's extraction, and
+# holds it to register_clock_slew_limit at every corner. The first pass's spare step judges the
+# nets it changes on the wires before it routes them, or on none for a moved pin, so the second
+# pass always reads them routed.
 #
 # A spare net over the limit gets a BUFx8 halfway from its driver to the pins over the limit,
-# which then hang on it, so that the wire to them halves. A larger driver is not tried there: it
-# changes the driver's pins, so the net is routed again, and on a hand run of this pass on a
-# routed rebuild, spare_clock_repeater_2896 read under the limit as BUFx12f on its old wire, but
-# its new wire had 31% more resistance and its flops read 64 to 69 ps (run record Release 1.1,
-# section Spare flop clock slew). A halfway buffer is named as a spare repeater, so that the
-# report and a later pass read the pins behind it. A port register group's buffer, whose
-# registers are timed against the port budgets and sit near it, takes larger sizes instead, one a
-# round up to BUFx16f. The pass's report reads the new wires, and one more pass runs while any
-# pin is over.
+# which then hang on it, so that the wire to them halves. A larger driver is not tried there:
+# the net is then routed again as a whole, and its new wire can read over the limit where the
+# old one read under it (run record Release 1.1, section Spare flop clock slew). A halfway buffer
+# is named as a spare repeater (spare_clock_repeater_eco_*), so that the report and a later pass
+# read the pins behind it. A port register group's buffer, whose registers are timed against the
+# port budgets and sit near it, takes larger sizes instead, one a round up to BUFx16f. The pass's
+# report reads the new wires; one more pass runs while any pin is over, and the flow names the
+# pins that the last pass leaves over.
 
 set script_dir [file dirname [file normalize [info script]]]
 source [file join $script_dir clock_timing.tcl]

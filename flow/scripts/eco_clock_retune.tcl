@@ -584,8 +584,9 @@ foreach inst [$block getInsts] {
 }
 puts "eco_clock: $trimmed port clock buffers trimmed"
 
-# Upsize the clock buffers and repeaters of the spare flops' own leaves and of the port
-# registers' own groups where a pin that they drive has more clock slew than the limit, on the
+# Upsize the clock buffers, repeaters and halfway buffers (spare_clock_split_*, from the global
+# routing stage) of the spare flops' own leaves and the buffers of the port registers' own groups
+# where a pin that they drive has more clock slew than the limit, on the
 # extracted wires. These buffers sit below the tree builder's leaves, timing repair leaves clock
 # nets alone, and on the fourth closure pass a BUFx4 that clocked eight spare flops over 30 um
 # gave one of them 62.8 ps at TT in sign-off, where the limit is 60 ps (75 ps in the
@@ -607,7 +608,7 @@ set upsized 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { ![string match clkbuf_leaf_spare_* $name] && ![string match spare_clock_repeater_* $name]
-       && ![string match port_clock_buffer_* $name] } {
+       && ![string match spare_clock_split_* $name] && ![string match port_clock_buffer_* $name] } {
     continue
   }
   set start [driven_slew $inst $latency]
@@ -732,8 +733,8 @@ puts "eco_clock: $downsized tree buffers downsized for input slew over $tree_inp
 # takes the one that brings its spare flops furthest inside the range, then nearest the
 # registers' mean. A spare flop still outside then moves to the net of another spare buffer
 # within spare_reach um where that puts it inside and leaves that net's spare flops no worse.
-# A repeater left with no load is removed; a head left with no load stays, with its input wire.
-# No setting takes a spare flop's clock slew over register_slew_limit.
+# The global routing stage's halfway buffers count as repeaters of their branch. A repeater left
+# with no load is removed; a head left with no load stays, with its input wire. No setting takes a spare flop's clock slew over register_slew_limit.
 set spare_reach 30.0
 set spare_sizes {}
 foreach size {BUFx4 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f} {
@@ -744,7 +745,8 @@ foreach size {BUFx4 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f} {
 }
 proc spare_buffer { inst } {
   set name [$inst getName]
-  return [expr { [string match clkbuf_leaf_spare_* $name] || [string match spare_clock_repeater_* $name] }]
+  return [expr { [string match clkbuf_leaf_spare_* $name] || [string match spare_clock_repeater_* $name]
+                 || [string match spare_clock_split_* $name] }]
 }
 
 # The core registers' range and mean at each corner, from their late rising arrivals, as the
@@ -974,7 +976,7 @@ set found 1
 while { $found } {
   set found 0
   foreach inst [$block getInsts] {
-    if { ![string match spare_clock_repeater_* [$inst getName]] } {
+    if { ![string match spare_clock_repeater_* [$inst getName]] && ![string match spare_clock_split_* [$inst getName]] } {
       continue
     }
     set output [output_net $inst]

@@ -155,8 +155,18 @@ def violations_after(log):
     clocks = re.search(r"^eco_timing: after own clock pin slew violations (\d+)", text, re.M)
     if not found or not clocks:
         sys.exit(f"run_flow: no slew or capacitance count after the ECO in {log}")
+    if len(slow_clock_pins(log)) != int(clocks.group(1)):
+        sys.exit(f"run_flow: {log} names {len(slow_clock_pins(log))} register clock pins over their limit"
+                 f" but counts {clocks.group(1)}")
     return {"slew violations": int(found.group(1)), "capacitance violations": int(found.group(2)),
             "own clock pin slew violations": int(clocks.group(1))}
+
+
+# Register clock pins over their limit behind the flow's own clock buffers, by name, with their
+# slew in ps, from an ECO pass's report log
+def slow_clock_pins(log):
+    with open(log, errors="replace") as file:
+        return re.findall(r"^eco_timing: (\S+/CLK) clock slew (\S+) ps", file.read(), re.M)
 
 
 def broken_routes(log):
@@ -210,6 +220,10 @@ def run_eco(overrides, settings, key):
             return True
         if eco_pass > 1:
             print(f"run_flow: eco pass {eco_pass} leaves {failing}", flush=True)
+        if eco_pass == passes:
+            for pin, slew in slow_clock_pins(log):
+                print(f"run_flow: warning: the last eco pass leaves {pin} at {slew} ps of clock slew,"
+                      f" over its limit", flush=True)
         if eco_pass < passes:
             shutil.copyfile(os.path.join(settings["RESULTS_DIR"], "5_4_eco.odb"),
                             os.path.join(settings["RESULTS_DIR"], f"5_4_eco_pass{eco_pass}.odb"))

@@ -1,18 +1,18 @@
 # Spare flop clock slew on the built tree, before global routing
 
-# Sign-off holds each register's clock pin to 60 ps of slew at TT, and on the same wires TT reads
-# 0.88 to 0.92 of SS at the spare flops' pins. This runs in the global route stage's own session,
-# on the tree database as written: read inside the tree step after its later changes, the spare
-# flops' slews came out lower than a session of their own reads on the same database, and a step
-# there found one net of the six over the target (run record Release 1.1, section Spare flop
-# clock slew). Every spare flop's clock pin on a spare net (a spare head's or repeater's) is held
-# to spare_slew_target ps at every corner on the placement estimate, with clock wires on M5 as the tree step estimates them. A spare net
-# over it takes a larger repeater, one size a round up to BUFx16f, and is read again; a net still
-# over, or one driven by a spare head, whose input is a tree net and which keeps its size, gets
-# a BUFx8 halfway from its driver to the pins over the target, which then hang on it
-# (split_clock_pins). The flops on a halfway buffer arrive a buffer later, which the timing
-# ECO's spare step weighs against the registers' range. New buffers are legalized before
-# routing.
+# Every spare flop's clock pin on a spare net (one that a spare head, a spare repeater or a
+# halfway buffer of this step drives) is held to spare_slew_target ps at every corner on the
+# placement estimate, with clock wires on M5 as the tree step estimates them. The target keeps
+# 6 ps under the timing ECO's register_clock_slew_limit for the routing of these nets (plan,
+# section Clock tree). A spare net over it takes a larger repeater, one size a round up to
+# BUFx16f, and is read again; a net still over, or one driven by a spare head (whose input is a
+# tree net and which keeps its size) or by a halfway buffer, gets a BUFx8 halfway from its driver
+# to the pins over the target, which then hang on it (split_clock_pins). The flops on a halfway
+# buffer arrive a buffer later, which the timing ECO's spare step weighs against the registers'
+# range. New buffers are legalized before routing. This runs in the global route stage's own
+# session, on the tree database as written, since readings taken inside the tree step after its
+# later changes came out lower than a session of its own reads on the same database (run record
+# Release 1.1, section Spare flop clock slew).
 
 set script_dir [file dirname [file normalize [info script]]]
 source [file join $script_dir clock_timing.tcl]
