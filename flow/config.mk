@@ -7,7 +7,9 @@ export PLATFORM = asap7
 FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
 export WORK_HOME ?= $(PROJECT_DIR)/build/flow
-export NUM_CORES = 8
+# Threads of every stage: one run at a time fits in memory (detailed routing took about 30 GB
+# on 8 threads), so it takes 14 of the machine's 15 cores
+export NUM_CORES = 14
 
 # Sources, in the order of design.json
 export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/design.json))

@@ -23,7 +23,7 @@ REVB_ROUTE_ALL ?= 0
 # Detailed routing takes a shared lock, since only one may run on this machine at a time,
 # and every openroad session waits for 12 GB of free memory once it holds the lock
 REVB_ROUTE_LOCK ?= build/route.lock
-REVB_THREADS ?= 8
+REVB_THREADS ?= 14
 SIGNOFF_JOBS ?= 6
 REVB_FREE_GB ?= 12
 WAIT_FOR_MEMORY = until [ $$(free -g | awk '/^Mem:/ { print $$7 }') -ge $(REVB_FREE_GB) ]; do \

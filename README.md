@@ -69,7 +69,7 @@ The project needs these installed tools, and nothing from outside its own checko
 | `flow/checks/spare_clocks.py DB` | Each spare flop's leaf, clock gate and arrival at both corners against the core registers' range (run by `check_spares.py --clocks` and revision B's spare report). |
 | `flow/checks/net_wires.py DB... --net NAME` | A routed net's wire by layer in one or more databases. |
 
-Results go under `build/`, which is not committed. The flow runs on 8 threads, and detailed routing needs about 30 GB of memory, so only one routing run fits on this machine at a time.
+Results go under `build/`, which is not committed. The flow runs on 14 threads (`NUM_CORES` in `flow/config.mk`; revision B's `REVB_THREADS`), since detailed routing needed about 30 GB of memory on 8 threads and only one routing run fits on this machine at a time. The runs recorded before that setting used 8 threads.
 
 ## Documents
 
