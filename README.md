@@ -10,7 +10,7 @@ The picture is the final layout of the seventh closure pass (runs/closure_pass7.
 
 Release 1.0 (runs/release_1_0.rst) came from three `make` calls in one clean clone. Its two release runs ended in SIGNOFF PASS with nothing open, revision A's at commit eb80be3 (29 items passed) and revision B's at commit 51901b1 (30 items passed), but `make signoff` fails on it, because revision B misses the plan's SRAM clock offset at bank 0's macro 3 (8.2 ps from the target at SS against 8 ps), and hold at FF is met by only 1.5 ps. Its spare flops are also clocked far from the registers around them (249 of 340 outside the core registers' range at SS on its final database).
 
-Release 1.1 is on hold, and no clone of it has passed. Its changes so far are in the flow and the bench: the spare flops hang on the registers' own leaves or on buffers beside them aimed at the registers' mean, and the timing ECO brings the far ones into the registers' range on the extracted wires (runs/spare_flop_clocks.rst, *Pasodoble-SCA plan*, section Clock tree); the tree step aims the SRAM clocks after the port groups, with feed buffers of at most BUFx8; the timing ECO routes the retuned clocks before it repairs hold on them and keeps a margin for revision B's routing (*Pasodoble-SCA plan*, section SRAM clock offset); and the bench covers `slot_strobe` across both resets and revision B's age hold. A first clean clone (commit e548605) was given up after its tree put six SRAM clocks up to 31.5 ps from their target, because the port groups' feeds loaded the trunk nets after the SRAMs had been aimed. A second fresh clone (commit 24cdfaf, moved to 5f744f2 before detailed routing and to 018d72a during the timing ECO, whose second pass now also sizes a late SRAM's relay repeaters) left bank 1's macro 3 7.2 ps from its target at FF after the ECO's SRAM steps, inside the plan's 8 ps but outside the 5.5 ps that revision A keeps for revision B's routing, where no ECO step reaches a late clock whose buffer taps a tree net directly. The tree step therefore now aims every SRAM clock 5 ps ahead of its target, and `make signoff SIGNOFF_FLAGS=--record` runs in a third fresh clone of commit c87dd5d, the candidate for release 1.1 (runs/release_1_1.rst). Its tree put the SRAM clocks within 10.1 ps of the target at SS on the placement estimate (bank 3's macro 0, early, which the timing ECO delays) and 7.5 ps at FF, its global route ended at +0.44 ps of setup with no overflow, and detailed routing and both ECO routings ended with 0 violations. After its timing ECO, on the ECO's own extraction, setup at SS is +6.78 ps (release 1.0: +8.0), hold at FF +6.81 ps (release 1.0: +1.5; the plan expects about 8), and bank 1's macro 3 reads 6.2 ps from its clock target at FF, inside the plan's 8 ps but outside the 5.5 ps that revision A keeps for revision B's routing, so the project's SRAM clock check fails on revision A; no local change at that macro makes its FF clock earlier (runs/release_1_1.rst). Its sign-off run of revision A found 101 spare flops whose next states the equivalence check leaves undecided, every one of them on a gated leaf, which fails that check; revision B has not run yet, and the clone is not the release. A fourth fresh clone (commit 09df774, moved to 5875723 in global placement) hung spare flops on ungated leaves only and ranked each SRAM's taps by the spread of its offsets between the corners too; its timing ECO repairs to 13 ps of setup and 12 ps of hold, repairs again where the routed result reads under 8 ps, and resumes at the pass it stopped in (*Pasodoble-SCA plan*, sections Clock tree, SRAM clock offset and Timing budgets). Its far spare groups branched from the core's centre and read up to 148 ps late, and its tree took 25 port groups and left five SRAM clocks up to 38.3 ps from their target, so it was stopped at detailed routing. A fifth fresh clone (commit 4200ee8, moved to 1e6f623 during its tree step) starts each far group's branch at the nearest suitable net of the ungated tree and corrects the groups with every branch in place; its tree step's last reading of the far groups is suspect, and it stopped during that step with no database read (runs/release_1_1.rst). A clean `make signoff` of commit 233ae37 (the flow of the fifth clone) failed sign-off's clock-pin slew at TT at four spare flops, 73.1 ps at `spare_sdfh_300` against 60 ps, in both modes and both revisions. A rebuild of that flow's tree step here read its spare flops at up to 72.6 ps at SS and 66.5 ps at TT on the placement estimate, and `spare_sdfh_300`'s group 58 ps early. Before global routing the flow now holds every spare flop's clock pin on a spare net to 50 ps at every corner on the placement estimate, and the timing ECO holds every register clock pin behind the flow's own buffers to 56 ps at SS in every pass, with a halfway buffer on a spare net (*Pasodoble-SCA plan*, section Clock tree); on the rebuilt tree database that step left the worst spare flop pin at 50.3 ps at SS (`spare_sdfh_5`, on a tree leaf; runs/release_1_1.rst, section Spare flop clock slew). No final layout has been built with it yet, so `signoff/pending` lists the item. The figures below are release 1.0's.
+Release 1.1 is not signed off, and no layout of it has passed `make signoff`. Its changes are in the flow and the bench: the spare flops hang on the registers' own leaves or on buffers beside them aimed at the registers' mean, and the timing ECO brings the far ones into the registers' range on the extracted wires (runs/spare_flop_clocks.rst, *Pasodoble-SCA plan*, section Clock tree); the tree step aims the SRAM clocks after the port groups, with feed buffers of at most BUFx8; the timing ECO routes the retuned clocks before it repairs hold on them and keeps a margin for revision B's routing (*Pasodoble-SCA plan*, section SRAM clock offset); and the bench covers `slot_strobe` across both resets and revision B's age hold. The run record Release 1.1 gives its five clones and what stopped each. The last layout built through sign-off is that of commit 233ae37: its clean `make signoff`, run outside the run records, failed sign-off's clock-pin slew at TT at four spare flops, 73.1 ps at `spare_sdfh_300` against 60 ps, in both modes and both revisions (run record Release 1.1, section Spare flop clock slew). The flow now holds every register clock pin behind its own clock buffers to 56 ps at SS on the wires that go into the layout, and names any pin that the timing ECO's last pass leaves over (*Pasodoble-SCA plan*, section Clock tree). A clean `make signoff SIGNOFF_FLAGS=--record` of commit b3d08db, on 14 threads, has not ended yet (run record Release 1.1, section Clean run of commit b3d08db); until one reads every clock pin at 60 ps or less, `signoff/pending` lists the item, and it is open. The figures below are release 1.0's.
 
 ## Targets and measured results
 
@@ -31,7 +31,7 @@ Figures marked "release" come from the release run of revision A, `signoff run s
 | DRC | no class of error beyond a stock block's | passes (first full pass: 230 M6.W.2 and 17 V7.M7.EN.1) | signoff drc, release |
 | Routing | clean | 0 router violations, no open or short | signoff routing, release |
 | Slew (Liberty 320 ps) | met | met: worst 289.5 ps at SS (closure 5: 330.7 ps on one 121-load net) | signoff electrical, release |
-| Clock-pin slew at TT | at most 60 ps | met: 45.9 ps worst; not met by commit 233ae37's flow: 73.1 ps at `spare_sdfh_300`, 4 of 12,209 pins over (a clean `make signoff` of that commit), open in `signoff/pending` until a final layout of the current flow is read | signoff clocks, release |
+| Clock-pin slew at TT | at most 60 ps | release 1.0: met, 45.9 ps worst. Release 1.1: open; the layout of commit 233ae37 read 73.1 ps at `spare_sdfh_300`, 4 of 12,209 pins over (its clean `make signoff`); no layout of the current flow has been read | signoff clocks, release; `make signoff` at 233ae37 |
 | Clock-tree slew (constraints) | 75 ps at every pin of the tree, every corner | met: 0 of 15,697 pins over, worst 70.2 ps at SS (closure 6: 11 pins, worst 86.7 ps; closure 5: 89 pins) | check_clock_slew, release |
 | Port-register skew | within 44.4 ps of the mean | met: worst 31.2 ps at SS (u_export/cov_tdata[171]) | signoff clocks, release |
 | Spare cells | about 2%, each kind within 20 um | 1,700 spares and 340 ties (2.17%), farthest logic cell 15.9 um | check_spares, release |
@@ -86,7 +86,7 @@ Release 1.0 is the layout of the seventh closure pass, RTL of d4b50bf and flow o
 Weaknesses and misses that stay:
 
 - Revision B misses the plan's SRAM clock offset at bank 0's macro 3 by 0.2 ps at SS (8.2 ps from the target against 8; revision A 7.7 ps), run by hand on its final database and listed in `signoff/pending`. Revision B changes no cell and cannot move the macro's clock; its new routing and extraction move it by 0.5 ps. `make signoff` now runs this check, the clock-tree slew and the scan shift on revision B too (revb-checks).
-- The flow at commit 233ae37 misses sign-off's clock-pin slew at TT: a clean `make signoff` of it read 73.1 ps at `spare_sdfh_300` against 60 ps (4 of 12,209 pins over, both modes, both revisions). The global routing stage and the timing ECO now hold these pins (above). That has been measured before global routing (worst spare flop pin 50.3 ps at SS on the placement estimate) and, for the ECO's later passes alone, by hand on a routed rebuild of commit 233ae37: there a larger repeater left three spare flops at 66.5 ps at TT once its net was routed again, and the halfway buffer that the ECO now adds instead brought them to 32.2 ps (runs/release_1_1.rst, section Spare flop clock slew). No final layout of the current flow has been read, and the item stays in `signoff/pending` until `make signoff` reads it. The global routing stage's halfway buffers (`spare_clock_split_*`) are not among the buffers that its closing warning and the ECO read, so only sign-off reads the pins behind them after that stage. The tighter limit leaves the ECO fewer repeater sizes for bringing an early spare group into the registers' range, so more spare flops may stay outside it (`check_spares --clocks`); that has not been measured either.
+- Sign-off's clock-pin slew at TT is open for release 1.1: the layout of commit 233ae37 read 73.1 ps at `spare_sdfh_300` against 60 ps (4 of 12,209 pins over, both modes, both revisions), and no layout of the current flow has been read. The current flow's hold on these pins has been measured in parts only: the global routing stage on a rebuilt tree database (worst spare flop pin 50.3 ps at SS on the placement estimate), and the timing ECO's later passes run by hand on a routed rebuild of commit 233ae37, after which the worst spare flop pin read 50.6 ps at SS and 44.2 ps at TT (run record Release 1.1, section Spare flop clock slew). The ECO holds these pins to 56 ps at SS; the 6 ps left at TT rests on a TT to SS ratio of 0.95 to 0.96 read at three routed pins (*Pasodoble-SCA plan*, section Clock tree). The ECO's first pass judges the nets that it changes on an Elmore estimate before it routes them; only the second pass reads them routed. The 56 ps limit leaves the ECO fewer repeater sizes for bringing an early spare group into the registers' range, so more spare flops may stay outside it; `check_spares --clocks` has not been run on a layout of the current flow.
 - Hold at FF is met by 1.5 ps in both revisions (bank 0's macro enable register into its macro 1). The ECO repaired hold while the timer read the macros that its retune had rewired without their input wire, so it saw their clocks early; on the routed wires bank 0's macros 1 and 3 came out 6 to 7 ps later than the retune read (run record Seventh closure pass). A top timed flat can read hold inside a block a few picoseconds worse than the block alone, so a top should time this path flat.
 - The SRAM clock offset passes with 0.3 ps to spare at bank 0's macro 3 (7.7 ps from the target against 8 ps), for the same cause.
 - Revision B's routing and the timing ECO's take the wires off the nets whose wires meet a scan flop's strip pin across a routing-cell line from its access point, which has ended the DRT-1231 stops in three routing runs so far (sixth and seventh passes, revision B). That is three results, not a proof.
