@@ -692,8 +692,9 @@ to the start of the global routing stage (``flow/scripts/spare_clock_slew.tcl``
 as ``PRE_GLOBAL_ROUTE_TCL``), a session that reads the tree's database as
 written. That stage was run by hand (``make do-5_1_grt``) on the same
 ``4_cts.odb``: in five rounds it upsized 12 spare repeaters (to BUFx16f at
-most) and added 2 halfway buffers (``spare_clock_relay_2837``, 2 flops;
-``spare_clock_relay_2896``, 3 flops), in 42 s, and read the worst spare flop
+most) and added 2 halfway buffers (``spare_clock_split_0``, taking 2 flops off
+the net ``spare_clock_relay_2837``; ``spare_clock_split_1``, taking 3 off
+``spare_clock_relay_2896``), in 42 s, and read the worst spare flop
 clock pin at 50.3 ps at SS (``spare_sdfh_5``, on the tree builder's leaf
 ``clknet_leaf_166_clk_regs``, which the step leaves alone), with no spare net
 over 50 ps. Its ``5_1_grt.odb``, read in sessions of their own on the
@@ -753,6 +754,57 @@ The worst spare flop clock pin then read 50.6 ps at SS (``spare_sdfh_210``)
 and 44.2 ps at TT. These runs skip the first pass and start from a database
 without the global routing step, so they test the later passes' step, not
 the flow's result; no final layout of the current flow has been built.
+
+Clean run of commit b3d08db
+---------------------------
+
+Commit a8f2571 made the global routing stage's halfway buffers
+(``spare_clock_split_*``) part of the flow's own clock drivers. Before it, the
+pins behind them were held on the placement estimate only: that stage's
+closing warning, the timing ECO's later passes and the ECO's report did not
+read them, and neither did the first pass's slew and range steps. Now the
+global routing stage splits a net behind such a buffer again where it is still
+over its target, the first pass upsizes one whose registers read over 56 ps
+and counts it among the repeaters of its spare branch, each later pass reads
+its pins on the last pass's routed wires, the report counts them, and the
+flow prints a warning naming each register clock pin that the last pass
+leaves over, with its slew (``run_flow.py`` stops where the report's count and
+its named pins disagree; it was seen stopping on a log that counted 2 and
+named 1). Commit b3d08db runs every stage and revision B's build on 14
+threads instead of 8, since only one routing run fits in memory and a clean
+``make signoff`` had taken more than eight hours on 8.
+
+A fresh clone of commit b3d08db with an empty build folder ran
+``make signoff SIGNOFF_FLAGS=--record`` with ``ECO_ROUTE_LOCK`` and
+``REVB_ROUTE_LOCK`` set, from 00:31 on 2026-12-30.
+
+Stage times (14 threads): synthesis 3.7 min, floorplan 2.9, global placement
+15.3, placement 13.2, tree 142.6, global routing 23.5. Synthesis through
+placement took about 2.5 times as long as the same stages of the rebuild of
+commit 233ae37 on 8 threads (1.5, 1.1, 5.5 and 7.1 min), a single-threaded
+Python loop timed here ran about three times as long as one would on a
+current desktop processor, and global placement kept under two cores busy
+with 14 threads, so the machine, not the thread count, set these times.
+
+The tree step built 10 port groups (``port_clock_buffer_0`` to ``_9``) and
+aimed the 17 SRAM clocks, on the placement estimate, between 18.6 ps
+(bank 3's macro 3, early, which the timing ECO delays) and 38.7 ps (bank 3's
+macro 1 at FF) ahead of their registers' mean, against a target of 30 ps.
+The global routing stage's spare step printed the same lines as the hand run
+on the rebuild's tree database above: worst spare flop clock pin 72.6 ps
+(``spare_sdfh_52``) before it; in four rounds 12 repeaters upsized (three to
+BUFx16f) and 2 halfway buffers (``spare_clock_split_0`` on
+``spare_clock_relay_2837``, 2 flops; ``spare_clock_split_1`` on
+``spare_clock_relay_2896``, 3 flops); then no spare net over 50 ps and the
+worst spare flop clock pin at 50.3 ps (``spare_sdfh_5``, on the tree builder's
+leaf, which the step does not change), in 100 s. So the tree step and that
+step repeat on 14 threads what they gave on 8. Global routing ended with no
+overflow (18.0% of the routing resource used); its repair ended at +0.64 ps of
+setup with 591 hold buffers (3,651 at the tree).
+
+Detailed routing started at about 04:00 and was running when this was
+written; no routed, ECO or final database of this run has been read, and its
+``make signoff`` has not ended.
 
 Release 1.0, rebuilt
 --------------------
