@@ -802,9 +802,12 @@ step repeat on 14 threads what they gave on 8. Global routing ended with no
 overflow (18.0% of the routing resource used); its repair ended at +0.64 ps of
 setup with 591 hold buffers (3,651 at the tree).
 
-Detailed routing started at about 04:00 and was running when this was
-written; no routed, ECO or final database of this run has been read, and its
-``make signoff`` has not ended.
+Detailed routing started at about 04:00 and was still running when this
+record was last changed, before the work here ended. A stage that stops runs
+again from its start when ``make signoff`` is called again in the same clone;
+the clone's databases through global routing are kept there. No routed, ECO or
+final database of this run has been read, and its ``make signoff`` has not
+ended.
 
 Release 1.0, rebuilt
 --------------------
